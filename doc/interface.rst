@@ -1,0 +1,209 @@
+WAINSCOT-TRS interface
+======================
+
+This page gives what you see at the ports and registers of ``wainscot_trs``:
+every port, every register, every transfer and its outcome, and what happens
+where two requests meet on one register or resource. The function behind it is
+in :doc:`specification`.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ==================================  ====  ======  ======  ===============================
+   port                                dir   edge    clock   meaning
+   ==================================  ====  ======  ======  ===============================
+   ``core_clk``                        in    west            125 MHz core clock
+   ``fabric_clk``                      in    west            50 MHz AHB clock, asynchronous
+   ``core_rst_n``                      in    west            core reset, active low
+   ``fabric_rst_n``                    in    west    fabric  AHB reset, active low,
+                                                             released synchronously
+   ``pix_in_data[63:0]``               in    south   core    four pixels, lane i in 16i+15:16i
+   ``pix_in_valid``                    in    south   core    group offered
+   ``pix_in_eol``                      in    south   core    last group of a line
+   ``pix_in_eos``                      in    south   core    last group of a swath
+   ``pix_in_ready``                    out   south   core    group accepted when valid too
+   ``pix_out_data[63:0]``              out   south   core    four resampled pixels
+   ``pix_out_valid``                   out   south   core    group offered
+   ``pix_out_eol``                     out   south   core    last group of a line
+   ``pix_out_eos``                     out   south   core    last group of a swath
+   ``pix_out_ready``                   in    south   core    sink takes the group
+   ``ifm_data[31:0]``                  in    west    core    interferometer word
+   ``ifm_valid``                       in    west    core    word offered
+   ``ifm_ready``                       out   west    core    word accepted when valid too
+   ``cor_data[31:0]``                  in    west    core    correlation word
+   ``cor_valid``                       in    west    core    word offered
+   ``cor_ready``                       out   west    core    word accepted when valid too
+   ``ahb_h*``                          in    west    fabric  AHB-Lite slave inputs
+   ``ahb_hrdata[31:0]``                out   west    fabric  read data
+   ``ahb_hreadyout``                   out   west    fabric  transfer done
+   ``ahb_hresp``                       out   west    fabric  1 for ERROR
+   ``scan_en``                         in    west            scan shift enable
+   ``test_mode``                       in    west            reset bypass for scan test
+   ``scan_in[7:0]``                    in    west            scan chain inputs
+   ``scan_out[7:0]``                   out   west            scan chain outputs
+   ==================================  ====  ======  ======  ===============================
+
+Every stream is valid/ready: a word or group moves in a cycle where both are
+high. A sender must hold its data until then. ``scan_en`` and ``test_mode`` are
+0 in the functional mode.
+
+Pixel streams
+-------------
+
+The input accepts a group when ``pix_in_ready`` is high. Ready is low while the
+core is in reset or not running, while the skid buffer is full, and at a line
+start until that line may start (see the flow-control rules of the
+specification: the wait for output line ``w - 5``, for record ``n - 2``, and
+for a pending swath copy).
+
+The output offers every group of a line on consecutive cycles as long as
+``pix_out_ready`` stays high and the line's inputs are ready, with ``eol`` on
+its last group and ``eos`` on the last group of a swath's last line. When the
+sink drops ready, the output holds its group, and the input is stalled at its
+next line start once four lines are waiting. No group is ever lost or
+repeated.
+
+Measurement streams
+-------------------
+
+``ifm_ready`` and ``cor_ready`` are low while the core is in reset or not
+running, and while the stream's message FIFO is full. Words with a wrong index
+are accepted and dropped as the specification's framing rule says.
+
+Registers
+---------
+
+Every register is 32 bits wide. Only 32-bit, aligned accesses (``HSIZE`` =
+2, ``HADDR[1:0]`` = 0) are served. ``HBURST`` and ``HPROT`` are ignored, and
+``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
+
+.. table:: Register map
+
+   ===============  ===============  ======  ============  ====================================
+   offset           name             access  reset         content
+   ===============  ===============  ======  ============  ====================================
+   0x000            ``ID``           R       0x57545253    block identifier
+   0x004            ``CTRL``         RW      0x00000002    bit 0 ``START`` (write 1, reads 0),
+                                                           bit 1 ``COR_EN``, bit 2
+                                                           ``GATE_FORCE``
+   0x008            ``STATUS``       R core  0x00000000    bit 0 ``RUNNING``, bit 1 ``WINDOW``,
+                                                           bit 2 ``SHIFT``, bit 3 ``DIVIDE``,
+                                                           bit 4 ``COR_DISCARD``
+   0x00C            ``IN_LINE``      R core  0             input lines started
+   0x010            ``OUT_LINE``     R core  0             output lines emitted
+   0x014            ``REC_LINE``     R core  0             records written
+   0x018            ``FLAG_LINE``    R core  0             last output line with a window flag
+   0x01C            ``XFER``         R       0x00000000    bit 0 configuration transfer
+                                                           pending, bit 1 core seen running
+                                                           out of reset
+   0x020 to 0x02C   ``Q0`` to        RW      see below     process noise, Q16.16
+                    ``Q3``
+   0x030 to 0x040   ``R_IFM_IN``,    RW      see below     measurement noise, Q16.16
+                    ``R_IFM_CROSS``,
+                    ``R_IFM_YAW``,
+                    ``R_COR_IN``,
+                    ``R_COR_CROSS``
+   0x050 to 0x05C   ``X_INIT_0`` to  RW      0             initial state, Q16.16
+                    ``X_INIT_3``
+   0x060 to 0x06C   ``P_INIT_0`` to  RW      0x00010000    initial covariance diagonal,
+                    ``P_INIT_3``                           Q16.16
+   0x1000 to        ``TRAJ``         R core  undefined     record of entry ``(a >> 4) & 255``,
+   0x1FFC                                                  word ``(a >> 2) & 3``
+   ===============  ===============  ======  ============  ====================================
+
+The reset values of ``Q0`` to ``Q3`` are 0x00000100, 0x00000010, 0x00000100 and
+0x00000100. Every ``R`` resets to 0x00001000. None is zero, so a fresh block
+never divides by zero.
+
+``STATUS`` bits 1 to 4 are sticky. They are cleared when a core reset is
+asserted and when a transfer carrying ``START`` is accepted. ``WINDOW`` is set
+when an output line has a window flag, ``SHIFT`` when a cross-scan offset was
+limited, ``DIVIDE`` when ``S <= 0`` was seen, and ``COR_DISCARD`` when a
+correlation message was discarded. Record word ``w`` of a ``TRAJ`` entry is
+record bits ``32w+31:32w``. An entry that was never written since power-up
+reads undefined data.
+
+Register accesses
+-----------------
+
+Registers marked R or RW, other than core registers, are served with zero wait
+states. ``R core`` registers are read across the clock domains: the transfer
+is extended with ``HREADYOUT`` low until the core's answer arrives, which takes
+a few fabric cycles (longer for ``TRAJ``, which waits for the store).
+
+.. table:: Access outcomes
+
+   ===============================================  ===================================
+   access                                           outcome
+   ===============================================  ===================================
+   read or write of a served register               OKAY
+   write to ``ID``, ``STATUS``, a count, ``XFER``   ERROR, no effect
+   or ``TRAJ``
+   access to an unmapped offset                     ERROR, no effect
+   ``HSIZE`` other than 2, or ``HADDR[1:0]`` not 0  ERROR, no effect
+   read of an ``R core`` register while the core    ERROR
+   is in reset or not yet seen out of reset
+   write of ``CTRL`` with ``START`` set while the   ERROR, no effect
+   core is in reset or not yet seen out of reset
+   core reset while a core read is waiting          ERROR when the fabric domain sees
+                                                    the reset
+   write of ``CTRL``, a noise term or an initial    wait states until the transfer is
+   value while a configuration transfer is in       acknowledged, then written
+   flight
+   ===============================================  ===================================
+
+An ERROR takes two cycles, as AHB-Lite requires: ``HREADYOUT`` low with
+``HRESP`` high, then both high. ``XFER`` bit 1 tells you when the fabric domain
+sees the core out of reset: from then on core reads and ``START`` are served.
+After ``core_rst_n`` rises this takes the core's two synchronizer cycles plus
+up to three fabric cycles.
+
+After ``fabric_rst_n`` is released, the slave answers in the very first cycle:
+a write or a read there is served as usual.
+
+Configuration transfer
+----------------------
+
+Writes to ``CTRL``, the noise terms and the initial values mark the
+configuration dirty. The fabric domain then sends the whole configuration
+(every noise term, every initial value, ``COR_EN``, ``GATE_FORCE`` and a
+pending ``START``) to the core by a request and acknowledge handshake with
+two-stage synchronizers while the data stay stable. It also sends it after a
+fabric reset, and whenever the core asks for it after a core reset. ``XFER``
+bit 0 is high from the write until the acknowledge has returned.
+
+The core captures the data into a holding register and accepts them only if
+the request stays high for four core cycles after the capture. Otherwise, for
+example when a fabric reset cuts the transfer short, the core keeps its
+previous configuration and the transfer is sent again. An accepted
+configuration takes effect at the next swath start, except ``GATE_FORCE``,
+which acts at once, and ``START``, which lets a stopped core run.
+
+Trajectory store
+----------------
+
+The store serves one access a cycle. Four requesters share it, in this fixed
+priority: the estimator (record writes and reference reads), the in-scan
+resampler, the cross-scan resampler and the AHB read-back. A request waits
+until it is granted and is never dropped. A read granted in a later cycle than
+a write to the same entry returns the new record, and a read granted earlier
+returns the old one. Within one cycle only one access is made, so two requests
+never meet on the banks.
+
+.. table:: Requests that meet
+
+   ============================================  ====================================
+   case                                          outcome
+   ============================================  ====================================
+   resampler reads record ``n`` while the        the resampler waits until the record
+   estimator writes it                           is written (it waits for the count)
+   AHB reads an entry the estimator writes in    either the old or the new record,
+   the same period                               whole, by the grant order
+   status read while a flag or count changes     the value at the cycle the core
+                                                 serves the read
+   two correlation messages in one line          the second waits for the next line
+   measurement FIFO full                         ready low until a message is used
+   output stalled                                input stalls at its next line start
+   ============================================  ====================================

@@ -1,0 +1,366 @@
+WAINSCOT-TRS specification
+==========================
+
+WAINSCOT-TRS takes one 1024-pixel sensor tap of a TDI inspection tool, estimates
+the stage trajectory with a four-state Kalman filter, and resamples every line
+onto the ideal grid, first across the line and then across lines. It sits
+between flat-field correction and defect detection and reaches both through the
+image crossbar south of it. It is hardened flat on IHP SG13G2 as the level
+``wainscot_trs`` at 125 MHz, with eight line-buffer banks and two
+trajectory-store banks.
+
+This document is the specification from which the RTL, the reference model and
+the testbench are written. What is seen at the ports and registers is given in
+:doc:`interface`. The review findings and the tests that cover them are in
+:doc:`design_review`.
+
+Data flow
+---------
+
+Pixels enter at the south edge four at a time. The cross-scan resampler shifts
+each line by its estimated cross-scan offset and writes it into the line
+buffer. The in-scan resampler reads four lines around the estimated in-scan
+position of each group, interpolates across them and sends the result out at
+the south edge. The estimator runs beside this path. It takes the
+interferometer and correlation streams, runs one filter update per line and
+writes one record per line into the trajectory store, from which both
+resamplers read.
+
+.. table:: Units
+
+   =========================  ==========================================================
+   module                     function
+   =========================  ==========================================================
+   ``wtrs_pix_in``            input registers, skid buffer, line and swath counting,
+                              line-start flow control
+   ``wtrs_xs_resampler``      4-tap kernel across the line, edge clamp, shift clamp,
+                              writes to the line buffer
+   ``wtrs_line_buffer``       eight 512x64 banks, read addressing, capture registers,
+                              row crossbar, window check
+   ``wtrs_is_resampler``      phase per group from in-scan offset and yaw, 4-tap kernel
+                              across four lines, rounding and clamp
+   ``wtrs_pix_out``           skid buffer and output registers
+   ``wtrs_estimator``         measurement framing and FIFOs, filter control, records;
+                              contains ``wtrs_kf_sequencer``, ``wtrs_kf_mac``,
+                              ``wtrs_kf_divider`` and ``wtrs_kf_regfile``
+   ``wtrs_traj_store``        two 256x64 banks as one 128-bit record per line,
+                              arbitration of four requesters
+   ``wtrs_ahb_regs``          AHB-Lite registers in the fabric domain, configuration
+                              transfer and read-back across the clock domains
+   =========================  ==========================================================
+
+The kit's cells and macros appear only inside ``wtrs_sram_512x64``,
+``wtrs_sram_256x64``, ``wtrs_clock_gate``, ``wtrs_sync`` and
+``wtrs_reset_sync``.
+
+Number formats
+--------------
+
+Pixels are 16-bit unsigned. State, covariance, noise terms and measurements are
+32-bit two's complement Q16.16, so the value of a word ``v`` is ``v / 65536``.
+The in-scan offset is in lines, the in-scan velocity in lines per line, the
+cross-scan offset in pixels, and the yaw is the in-scan displacement, in lines,
+across 1024 pixels.
+
+Two rounding rules are used throughout:
+
+* ``sat32(v)`` limits an integer to the range -2^31 to 2^31-1.
+* ``rnd(p)`` takes a 64-bit product of two Q16.16 words to Q16.16 by rounding
+  half-up and saturating: ``rnd(p) = sat32(floor((p + 2^15) / 2^16))``.
+
+Note that half-up rounds towards plus infinity, so ``rnd`` of a product of
+exactly half an LSB is 1 and ``rnd`` of minus half an LSB is 0.
+
+Measurement streams
+-------------------
+
+Every measurement word carries its index within its message in bits 31:30 and
+a 30-bit two's complement payload in bits 29:0. The payload is sign-extended to
+a Q16.16 word (so it is Q14.16), except for the reference line, whose bits 23:0
+are taken as a line number.
+
+.. table:: Measurement messages
+
+   ======  ==========================  ==================================
+   index   interferometer word         correlation word
+   ======  ==========================  ==================================
+   0       in-scan offset (lines)      reference line number (bits 23:0)
+   1       cross-scan offset (pixels)  in-scan shift (lines)
+   2       yaw (lines)                 cross-scan shift (pixels)
+   ======  ==========================  ==================================
+
+Each stream has its own framing. The receiver keeps the index it expects next,
+which is 0 after a core reset. A word whose index is the expected one is taken
+into the message, and the message is complete when word 2 is taken. A word with
+index 0 that was not expected drops the partial message and starts a new one. A
+word with any other unexpected index, 3 included, drops the partial message and
+is itself dropped, and the receiver then expects index 0. Dropped words are
+still accepted at the port.
+
+The n-th complete interferometer message after a core reset (counting from 0)
+belongs to line n. Each correlation message gets a tag when it completes: the
+number of interferometer messages completed in earlier cycles. A correlation
+message with tag k is applied in the update of line k if no earlier correlation
+message was applied there, otherwise in the first later line that has none. So
+a line applies at most one correlation message, and a second one that arrives
+in the same line waits for the next line.
+
+The interferometer FIFO holds four complete messages and the correlation FIFO
+four. A stream's ready is low while its FIFO is full, and while the core is not
+running (see `Resets`_).
+
+Lines, swaths and line numbers
+------------------------------
+
+A pixel group is four 16-bit pixels, pixel ``i`` in bits ``16i+15:16i``. ``eol``
+marks the last group of a line and ``eos`` the last group of a swath. A group
+with ``eos`` ends its line too, whatever its ``eol``. The 256th group of a line
+ends it whether or not it is marked. Every line of a swath must have the same
+length, from 1 to 256 groups; a half-width line has 128.
+
+Lines are numbered by a 24-bit count that starts at 0 after a core reset and
+keeps running across swaths. It chooses the line-buffer bank and address, the
+flow-control rules and the record. Comparisons of line numbers are made modulo
+2^24. The first line after a core reset, and every line that follows a group
+with ``eos``, starts a swath.
+
+Configuration for a swath
+-------------------------
+
+The core holds the configuration last received from the fabric domain
+(:doc:`interface` gives the registers and the transfer). When the first group
+of a swath is accepted, the core copies this configuration for the swath. The
+cross-scan resampler uses the copy's initial cross-scan offset at once. The
+estimator switches to the copy when it starts the swath's first update. A
+further swath start is held back while a copy is still waiting for the
+estimator. A register write or a fabric reset in mid-swath therefore takes
+effect exactly at the next swath that starts after the transfer has completed.
+
+Estimator
+---------
+
+The state is ``x = (x0, x1, x2, x3)``: in-scan offset, in-scan velocity,
+cross-scan offset and yaw. The covariance is symmetric and held as its ten
+upper words ``Pik`` with ``i <= k``. ``Pki`` means ``Pik``.
+
+Each line runs one update. The first line of a swath starts from the initial
+state of the swath's configuration (``x = X_INIT``, ``Pii = P_INIT_i``, off-
+diagonal words 0) and has no time update. Every other line starts with the time
+update. Then follow the three interferometer updates of the line's message, and
+the two correlation updates if a correlation message is applied. At the end the
+line's record is written.
+
+An update starts only after the line's first group has been accepted and the
+line's interferometer message is complete, and after the previous line's record
+has been written.
+
+Time update
+~~~~~~~~~~~
+
+The constant-velocity model with ``Q = diag(Q0, Q1, Q2, Q3)`` gives, with every
+sum saturated by ``sat32``::
+
+   x0'  = x0 + x1
+   P01' = P01 + P11
+   P00' = ((P00 + P01) + P01') + Q0
+   P11' = P11 + Q1
+   P02' = P02 + P12
+   P03' = P03 + P13
+   P22' = P22 + Q2
+   P33' = P33 + Q3
+
+The other words are unchanged. The parentheses give the order of the saturating
+additions.
+
+Scalar update
+~~~~~~~~~~~~~
+
+Every measurement observes one state ``j`` directly, with noise term ``R``.
+Every word on the right-hand side is the value before this scalar update::
+
+   S   = sat32(Pjj + R)
+   inv = recip(S)
+   y   = sat32(z - xj)
+   Ki  = rnd(Pij * inv)                      for i = 0..3
+   xi' = sat32(xi + rnd(Ki * y))             for i = 0..3
+   Pik' = sat32(Pik - rnd(Ki * Pjk))         for 0 <= i <= k <= 3
+
+``recip`` is the 24-bit truncated divide. For ``S > 0`` it gives
+``min(floor(2^32 / S), 2^24 - 1)``, which is ``1/S`` in Q16.16. For ``S <= 0``
+it gives ``2^24 - 1`` and raises the divide flag.
+
+.. table:: Scalar updates
+
+   ===========================  =====  ============  =====================
+   measurement                  j      noise term    z
+   ===========================  =====  ============  =====================
+   interferometer word 0        0      R_IFM_IN      payload
+   interferometer word 1        2      R_IFM_CROSS   payload
+   interferometer word 2        3      R_IFM_YAW     payload
+   correlation, in-scan         0      R_COR_IN      sat32(rec.x0 + word 1)
+   correlation, cross-scan      2      R_COR_CROSS   sat32(rec.x2 + word 2)
+   ===========================  =====  ============  =====================
+
+The updates run in the order of the table.
+
+Correlation messages
+~~~~~~~~~~~~~~~~~~~~
+
+A correlation message with reference line ``r`` is used in the update of line
+``n`` only if all of these hold: the swath copy has ``COR_EN`` set, ``r`` lies in
+the same swath as ``n`` and before it (from the swath's first line ``F`` to
+``n - 1``), and the record stored at entry ``r mod 256`` carries line number
+``r``. ``rec`` is then that record. Otherwise the message is consumed without
+an update, and the line's record and the status flag show the discard (when
+``COR_EN`` is clear, the message is consumed silently).
+
+Datapath
+~~~~~~~~
+
+Every step above is one operation of a single multiply-accumulate pipeline,
+``sat32(C + rnd(A * B))`` or ``sat32(C - rnd(A * B))``. A sum of two words is
+taken as a product with ``ONE = 0x00010000``, which ``rnd`` returns exactly. The
+divider runs beside it. The sequencer issues at most one operation a cycle from
+a small window of the program and wakes a dependent operation so that it takes
+its operand from the bypass no more than six cycles after its producer issued
+(the wake-up and select scheme of the reference documents on instruction
+scheduling). Results do not depend on the issue order: the program's result is
+that of the formulas above.
+
+The per-line budget is 24 cycles for the time update and 52 for each scalar
+update, so a line with a correlation message takes at most 284 of its 320
+cycles.
+
+Records
+-------
+
+The trajectory store holds one 128-bit record per line at entry ``n mod 256``,
+for the last 256 lines. Bank 0 holds bits 63:0 and bank 1 bits 127:64.
+
+.. table:: Record
+
+   ========  ==================================================
+   bits      field
+   ========  ==================================================
+   31:0      ``x0``, in-scan offset after the line's update
+   63:32     ``x2``, cross-scan offset
+   95:64     ``x3``, yaw
+   119:96    line number
+   120       first line of a swath
+   121       correlation message applied
+   122       correlation message discarded
+   123       divide flag raised in this line's update
+   127:124   0
+   ========  ==================================================
+
+Catmull-Rom weights
+-------------------
+
+Both resamplers use the same table of 32 phases. For phase ``k`` (``t = k/32``)
+the outer weights are the Catmull-Rom kernel scaled by 1024 and rounded
+half-up, which in integers is::
+
+   w0 = floor((-k^3 +  64 k^2 - 1024 k + 32) / 64)
+   w2 = floor((-3 k^3 + 128 k^2 + 1024 k + 32) / 64)
+   w3 = floor((k^3 - 32 k^2 + 32) / 64)
+   w1 = 1024 - w0 - w2 - w3
+
+Every weight is a signed 12-bit value and every phase sums to exactly 1024.
+Phase 0 is (0, 1024, 0, 0). Taps 0 to 3 sit at source positions ``i - 1`` to
+``i + 2`` around the integer part ``i`` of the source position.
+
+A pixel is resampled as ``clamp(floor((w0 a0 + w1 a1 + w2 a2 + w3 a3 + 512) /
+1024), 0, 65535)``, which rounds half-up and clamps.
+
+Cross-scan resampler
+--------------------
+
+Input line ``n`` is shifted by ``c``, the cross-scan offset of record ``n - 2``.
+The first two lines of a swath take the swath copy's ``X_INIT_2`` instead. ``c``
+is limited to plus or minus 32 pixels (``0xFFE00000`` to ``0x00200000``), and a
+limited value raises the shift flag. Output pixel ``p`` of a line of ``L``
+pixels interpolates at source position ``p + c``: with ``ci = floor(c)`` and
+phase ``c[15:11]``, tap ``k`` takes input pixel ``clamp(p + ci - 1 + k, 0,
+L - 1)``.
+
+Input line ``n`` waits at its first group until record ``n - 2`` has been
+written, except for the first two lines of a swath, which never wait. The
+groups at the end of a line that need the whole line are written during the
+line turnaround.
+
+Line buffer
+-----------
+
+Input line ``n`` goes to bank ``n mod 8`` at address ``256 * ((n / 8) mod 2) +
+group``, so the eight banks hold the last 16 lines. A bank is enabled only in a
+cycle that reads or writes it.
+
+In-scan resampler
+-----------------
+
+Output line ``m`` has the length of input line ``m`` and uses record ``m``. For
+group ``g`` the in-scan position relative to line ``m`` is::
+
+   d = sat32(x0 + floor((x3 * (g - 128) + 128) / 256))
+
+in Q16.16 lines, with ``x0`` and ``x3`` from record ``m``. With ``i = floor(d)``
+and phase ``d[15:11]``, tap ``k`` reads row ``m + i - 1 + k``. Each row offset
+``i - 1 + k`` is first clamped to the window -3 to +3; a group where any
+offset was changed raises the window flag for the line. The offset is then
+clamped to the line's swath, from its first line ``F`` to its last line ``L``
+(``F - m`` to ``L - m``). The pipeline never stalls for a window miss.
+
+Output line ``m`` starts when record ``m`` has been written and line ``m + 3``
+has been written completely into the line buffer, or, when ``m``'s swath ends
+before ``m + 3``, its last line has. After a swath's last group the remaining
+output lines, four or the swath's length if it is shorter, are emitted without
+further input.
+
+Flow control
+------------
+
+At four lanes the block moves one group a cycle, so a line of 256 groups takes
+256 cycles, and the remaining 64 of the 320-cycle line period cover the
+turnaround. With fewer lanes a group takes ``ceil(4/LANES)`` cycles: 1088
+cycles a line at one lane and 576 at two or three.
+
+Input line ``w`` starts only after output line ``w - 5`` has been emitted, so
+output back-pressure stalls the input at a line boundary and a write never
+lands in a bank that is being read. Inside a line the input accepts a group
+every cycle as long as the output is not stalled.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through a synchronizer
+in the core domain. A core reset alone clears the pixel path, the estimator and
+the line count, and stops the core: pixel and measurement inputs show ready
+low, the output shows valid low, and the core asks the fabric domain for the
+configuration. The core runs again only when a configuration transfer carrying
+``START`` arrives, so the senders must first drop their unfinished swath and
+restart at a swath's first line and its message. The fabric registers keep
+their values.
+
+``fabric_rst_n`` is the AHB reset, released synchronously to ``fabric_clk`` by
+the system. A fabric reset alone returns the registers to their reset values,
+which are then sent to the core, and leaves the pixel path running. The new
+values take effect at the next swath start.
+
+Clock gating and power
+----------------------
+
+Every register group sits behind a ``wtrs_clock_gate`` enabled by its valid or
+write strobe, so that at least 90% of flip-flops are gated. Multiplier and
+divider operands and bank inputs hold their values unless an operation issues.
+The gate's test enable is ``scan_en``. ``GATE_FORCE`` opens every gate.
+
+.. table:: Power budgets
+
+   ====================================  ======================================
+   figure                                limit
+   ====================================  ======================================
+   idle standard-cell power              at most 15% of full load (design 8%)
+   half-width swath, cells and total     at most 65% of full load
+   estimator share at full load          design budget 12%
+   flip-flops behind clock gates         at least 90%
+   ====================================  ======================================
