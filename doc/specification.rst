@@ -352,7 +352,11 @@ Clock gating and power
 Every register group sits behind a ``wtrs_clock_gate`` enabled by its valid or
 write strobe, so that at least 90% of flip-flops are gated. Multiplier and
 divider operands and bank inputs hold their values unless an operation issues.
-The gate's test enable is ``scan_en``. ``GATE_FORCE`` opens every gate.
+The gate's test enable is ``scan_en``. ``GATE_FORCE`` opens the gates of the
+pixel path and of the filter's multiplier pipeline and never changes the
+function: pixel-path registers that must hold a value keep their load enable
+behind the gate, and the registers that hold the filter's state, its FIFOs and
+the configuration stay gated by their write strobes.
 
 .. table:: Power budgets
 
