@@ -1,0 +1,394 @@
+# Floorplan and scan check
+
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir settings.tcl]
+source [file join $flow_dir floorplan_procs.tcl]
+source [file join $flow_dir scan_procs.tcl]
+set_thread_count $thread_count
+
+# Read the placed design
+set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach bank [list $bank_512 $bank_256] {
+  read_lef $kit_views/sg13g2_sram/lef/$bank.lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# Record each check
+set failures 0
+proc check {passed message} {
+  puts "[expr {$passed ? {pass} : {FAIL}}]: $message"
+  if {!$passed} {
+    incr ::failures
+  }
+}
+proc microns {value} {
+  return [expr {$value / $::units}]
+}
+proc near {value expected tolerance} {
+  return [expr {abs($value - $expected) <= $tolerance}]
+}
+
+puts "check: utilization"
+
+# Compare cell and bank area with the core
+# The plan sizes the die for 62%. A miss of more than 10 points either way
+# means the outline no longer fits the netlist: above 72% the cells would
+# fill two thirds of the rows beside the banks before the clock tree and
+# repair add theirs, and below 52% the die is a sixth larger than needed.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {$cell_area / $core_area}]
+check [expr {abs($utilization - $utilization_target) <= 0.10}] \
+  [format "utilization %.1f%% (cells and banks %.0f um2 in a core of %.0f um2), target %.0f%%" \
+    [expr {100 * $utilization}] $cell_area $core_area [expr {100 * $utilization_target}]]
+
+puts "check: banks"
+
+# Hold each bank to the plan
+# Plan coordinates count from the nominal core corner, 20 um inside the die.
+# x must match within half a micron. The rows' grid puts the top of the rows
+# 3.48 um under the nominal core edge, so y may be up to 4 um lower.
+set line_banks [find_banks $bank_512]
+set store_banks [find_banks $bank_256]
+check [expr {[dict size $line_banks] == 8 && [dict size $store_banks] == 2}] \
+  "8 line-buffer and 2 trajectory-store banks found"
+set plan {
+  line 0 491.00  1621.66 R0
+  line 1 1315.48 1621.66 R0
+  line 2 2139.96 1621.66 R0
+  line 3 491.00  1230.32 MX
+  line 4 1315.48 1230.32 MX
+  line 5 2139.96 1230.32 MX
+  line 6 1315.48 998.98  R0
+  line 7 2139.96 998.98  R0
+  store 0 491.00 1071.22 R0
+  store 1 491.00 893.00  MX
+}
+foreach {kind index plan_x plan_y plan_orient} $plan {
+  set banks [expr {$kind eq "line" ? $line_banks : $store_banks}]
+  if {![dict exists $banks $index]} {
+    check 0 "$kind bank $index is missing"
+    continue
+  }
+  set inst [dict get $banks $index]
+  set box [$inst getBBox]
+  set x [expr {[microns [$box xMin]] - $core_inset}]
+  set y [expr {[microns [$box yMin]] - $core_inset}]
+  set orient [$inst getOrient]
+  check [expr {[near $x $plan_x 0.5] && $y <= $plan_y + 0.5 && $y >= $plan_y - 4.0
+      && $orient eq $plan_orient && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+    [format "%s bank %d at (%.2f, %.2f) %s %s, plan (%.2f, %.2f) %s" $kind $index $x $y \
+      $orient [$inst getPlacementStatus] $plan_x $plan_y $plan_orient]
+}
+
+# Hold the gaps between banks exactly
+proc bank_box {kind index} {
+  set banks [expr {$kind eq "line" ? $::line_banks : $::store_banks}]
+  if {![dict exists $banks $index]} {
+    return {0 0 0 0}
+  }
+  set box [[dict get $banks $index] getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+foreach {west east} {0 1 1 2 3 4 4 5 6 7} {
+  set gap [expr {[lindex [bank_box line $east] 0] - [lindex [bank_box line $west] 2]}]
+  check [near $gap 40.0 0.01] [format "gap between banks %d and %d is %.2f um, plan 40" $west $east $gap]
+}
+foreach {upper lower plan_gap name} {0 3 200.0 "stripe AB" 4 7 40.0 "row B to row C"} {
+  set gap [expr {[lindex [bank_box line $upper] 1] - [lindex [bank_box line $lower] 3]}]
+  check [near $gap $plan_gap 0.01] [format "%s is %.2f um, plan %.0f" $name $gap $plan_gap]
+}
+set gap [expr {[lindex [bank_box store 0] 1] - [lindex [bank_box store 1] 3]}]
+check [near $gap 60.0 0.01] [format "store stripe is %.2f um, plan 60" $gap]
+set top [expr {[microns [[$block getCoreArea] yMax]] - [lindex [bank_box line 0] 3]}]
+check [expr {$top >= 0 && $top < 0.01}] [format "row A is %.2f um under the top of the rows" $top]
+
+puts "check: halos"
+
+# Find cells in a bank or its halo
+set halos {}
+foreach banks [list $line_banks $store_banks] {
+  dict for {index inst} $banks {
+    set box [$inst getBBox]
+    set margin [expr {int($bank_halo * $units)}]
+    lappend halos [list [$inst getName] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set intruders [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach halo $halos {
+    lassign $halo name x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      dict lappend intruders $name [$inst getName]
+    }
+  }
+}
+foreach halo $halos {
+  set name [lindex $halo 0]
+  set found [expr {[dict exists $intruders $name] ? [dict get $intruders $name] : {}}]
+  check [expr {[llength $found] == 0}] \
+    "no cell within $bank_halo um of $name[expr {[llength $found] ? ": [llength $found] such as [lindex $found 0]" : ""}]"
+}
+
+puts "check: pins"
+
+# Expected south order, west to east
+proc bus_bits {name low high} {
+  set bits {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+proc lane_pins {lane} {
+  set low [expr {16 * $lane}]
+  return [concat [bus_bits pix_in_data $low [expr {$low + 15}]] \
+    [bus_bits pix_out_data $low [expr {$low + 15}]]]
+}
+set south_plan [concat [lane_pins 0] [lane_pins 1] \
+  {pix_in_valid pix_in_eol pix_in_eos pix_in_ready} \
+  {pix_out_valid pix_out_eol pix_out_eos pix_out_ready} \
+  [lane_pins 2] [lane_pins 3]]
+
+# Sort the ports by edge
+set die [$block getDieArea]
+set sides [dict create south {} west {} north {} east {} none {}]
+set bad_layers {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side none
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] == [$die yMin]} {
+        set side south
+      } elseif {[$box xMin] == [$die xMin]} {
+        set side west
+      } elseif {[$box yMax] == [$die yMax]} {
+        set side north
+      } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+      }
+      set position [expr {$side in {south north} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+        lappend bad_layers "[$bterm getName] on $layer"
+      }
+    }
+  }
+  dict lappend sides $side [list $position [$bterm getName]]
+}
+set south [lmap item [lsort -integer -index 0 [dict get $sides south]] {lindex $item 1}]
+check [expr {$south eq $south_plan}] \
+  "[llength $south] south pins in lane order, lane 0 at the west end, handshake between lanes 1 and 2"
+set west [lmap item [dict get $sides west] {lindex $item 1}]
+set others [lsort [lmap bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND} || [$bterm getName] in $south_plan} continue
+  $bterm getName
+}]]
+check [expr {[lsort $west] eq $others}] "[llength $west] west pins, all the ports that are not pixel pins"
+foreach side {north east none} {
+  set names [lmap item [dict get $sides $side] {lindex $item 1}]
+  check [expr {[llength $names] == 0}] \
+    "no pins [expr {$side eq "none" ? "off the edges" : "on the $side edge"}][expr {[llength $names] ? ": $names" : ""}]"
+}
+check [expr {[llength $bad_layers] == 0}] "pins on Metal2 to Metal5[expr {[llength $bad_layers] ? ": $bad_layers" : ""}]"
+
+puts "check: routing layers"
+
+# Hold the flow's layer range and the supply wires to Metal1 to TopMetal1
+set allowed {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+check [expr {$min_routing_layer in $allowed && $max_routing_layer in $allowed}] \
+  "the flow routes from $min_routing_layer to $max_routing_layer"
+set top_layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set layer [[$box getTechLayer] getName]
+      } elseif {[$box getTechVia] ne "NULL"} {
+        set layer [[[$box getTechVia] getTopLayer] getName]
+      } else {
+        set layer [[[$box getBlockVia] getTopLayer] getName]
+      }
+      if {$layer ni $allowed} {
+        dict set top_layers $layer 1
+      }
+    }
+  }
+}
+check [expr {[dict size $top_layers] == 0}] \
+  "supply wires on Metal1 to TopMetal1[expr {[dict size $top_layers] ? ": also on [dict keys $top_layers]" : ""}]"
+
+puts "check: scan chains"
+
+# Find the next chain element behind a net, through buffers and inverters
+# Returns a list of {kind object}, kind being flop, lockup or port.
+proc chain_successors {net} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {$master eq $::lockup_latch && $pin eq "D"} {
+        lappend found [list lockup $inst]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Walk each chain from its scan input to its scan output
+set lengths {}
+set chained [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$scan_in eq "NULL" ? "NULL" : [$scan_in getNet]}]
+  set length 0
+  set changes 0
+  set unlatched 0
+  set last ""
+  set clock ""
+  set problem ""
+  set latched 0
+  while {$problem eq ""} {
+    if {$net eq "NULL"} {
+      set problem "chain breaks after $length flip-flops"
+      break
+    }
+    set next [chain_successors $net]
+    if {[llength $next] != 1} {
+      set problem "[llength $next] successors after $length flip-flops"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      if {[$object getName] ne "scan_out\[$chain\]"} {
+        set problem "ends on [$object getName]"
+      }
+      break
+    }
+    if {$kind eq "lockup"} {
+      set latched 1
+      set net [[$object findITerm Q] getNet]
+      continue
+    }
+    set flop_clock [clock_root [$object findITerm CLK]]
+    if {$clock ne "" && $flop_clock ne $clock} {
+      incr changes
+      if {!$latched} {
+        incr unlatched
+      }
+    }
+    set latched 0
+    set clock $flop_clock
+    if {[dict exists $chained [$object getName]]} {
+      set problem "[$object getName] stands in two chains"
+      break
+    }
+    dict set chained [$object getName] $chain
+    incr length
+    set last $object
+    set net [[$object findITerm Q] getNet]
+  }
+  lappend lengths $length
+  check [expr {$problem eq ""}] "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flip-flops[expr {$problem ne "" ? ": $problem" : ""}]"
+  check [expr {$changes <= 1 && $unlatched == 0}] \
+    "chain $chain changes clock $changes times, $unlatched of them without a lockup latch"
+  check [expr {$last ne "" && ![is_sync_first_stage $last]}] \
+    "chain $chain ends on [expr {$last eq "" ? "nothing" : [$last getName]}], no synchronizer's first stage"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+check [expr {[dict size $chained] == $scan_flops}] \
+  "[dict size $chained] of $scan_flops scan flip-flops are on a chain"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+check [expr {[llength $lengths] == 8 && $longest - $shortest <= 1}] \
+  "$scan_chain_count chains of $shortest to $longest flip-flops, balanced within one"
+
+# Follow the scan enable's buffer tree
+set nets [list [[$block findBTerm scan_en] getNet]]
+set enables 0
+set widest 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr enables
+    }
+  }
+  set widest [expr {max($widest, $fanout)}]
+}
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
+    incr gates
+  }
+}
+check [expr {$enables == $gates && $widest <= 8}] \
+  "scan_en reaches $enables of $gates scan enables through a tree of fanout $widest at most (limit 8)"
+
+# Report the verdict
+if {$failures} {
+  puts "check: $failures checks failed"
+  exit 1
+}
+puts "check: all passed"

@@ -1,0 +1,30 @@
+# Layout settings
+
+set design_name wainscot_trs
+set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+
+# Outline
+set die_width 2965
+set die_height 1853
+set core_inset 20
+set utilization_target 0.62
+
+# Banks
+set bank_512 RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_256 RM_IHPSG13_1P_256x64_c2_bm_bist
+set bank_halo 10
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# Scan
+set scan_chain_count 8
+set scan_pairs {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set lockup_latch sg13g2_dllrq_1
+set tie_high sg13g2_tiehi
