@@ -7,24 +7,28 @@ source [file join $flow_dir scan_procs.tcl]
 set_thread_count $thread_count
 
 # Read the placed design
-set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach bank [list $bank_512 $bank_256] {
-  read_lef $kit_views/sg13g2_sram/lef/$bank.lef
-}
+source [file join $flow_dir views.tcl]
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
-# Record each check
-set failures 0
-proc check {passed message} {
-  puts "[expr {$passed ? {pass} : {FAIL}}]: $message"
+# Record each check under its key
+# A FAIL line starts with its key, so that a known miss can be told from a
+# new one. The key is one word without a colon.
+set failed_keys {}
+proc check {key passed message} {
+  if {![regexp {^[a-z_]+$} $key]} {
+    error "check key '$key' is not one word"
+  }
+  puts "[expr {$passed ? {pass} : {FAIL}}]: $key $message"
   if {!$passed} {
     incr ::failures
+    if {$key ni $::failed_keys} {
+      lappend ::failed_keys $key
+    }
   }
 }
+set failures 0
 proc microns {value} {
   return [expr {$value / $::units}]
 }
@@ -47,7 +51,8 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]
-check [expr {abs($utilization - $utilization_target) <= 0.10}] \
+puts [format "check: utilization is %.1f%% of the core" [expr {100 * $utilization}]]
+check floorplan_utilization [expr {abs($utilization - $utilization_target) <= 0.10}] \
   [format "utilization %.1f%% (cells and banks %.0f um2 in a core of %.0f um2), target %.0f%%" \
     [expr {100 * $utilization}] $cell_area $core_area [expr {100 * $utilization_target}]]
 
@@ -59,7 +64,7 @@ puts "check: banks"
 # 3.48 um under the nominal core edge, so y may be up to 4 um lower.
 set line_banks [find_banks $bank_512]
 set store_banks [find_banks $bank_256]
-check [expr {[dict size $line_banks] == 8 && [dict size $store_banks] == 2}] \
+check bank_count [expr {[dict size $line_banks] == 8 && [dict size $store_banks] == 2}] \
   "8 line-buffer and 2 trajectory-store banks found"
 set plan {
   line 0 491.00  1621.66 R0
@@ -76,7 +81,7 @@ set plan {
 foreach {kind index plan_x plan_y plan_orient} $plan {
   set banks [expr {$kind eq "line" ? $line_banks : $store_banks}]
   if {![dict exists $banks $index]} {
-    check 0 "$kind bank $index is missing"
+    check bank_place 0 "$kind bank $index is missing"
     continue
   }
   set inst [dict get $banks $index]
@@ -84,7 +89,7 @@ foreach {kind index plan_x plan_y plan_orient} $plan {
   set x [expr {[microns [$box xMin]] - $core_inset}]
   set y [expr {[microns [$box yMin]] - $core_inset}]
   set orient [$inst getOrient]
-  check [expr {[near $x $plan_x 0.5] && $y <= $plan_y + 0.5 && $y >= $plan_y - 4.0
+  check bank_place [expr {[near $x $plan_x 0.5] && $y <= $plan_y + 0.5 && $y >= $plan_y - 4.0
       && $orient eq $plan_orient && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
     [format "%s bank %d at (%.2f, %.2f) %s %s, plan (%.2f, %.2f) %s" $kind $index $x $y \
       $orient [$inst getPlacementStatus] $plan_x $plan_y $plan_orient]
@@ -101,16 +106,16 @@ proc bank_box {kind index} {
 }
 foreach {west east} {0 1 1 2 3 4 4 5 6 7} {
   set gap [expr {[lindex [bank_box line $east] 0] - [lindex [bank_box line $west] 2]}]
-  check [near $gap 40.0 0.01] [format "gap between banks %d and %d is %.2f um, plan 40" $west $east $gap]
+  check bank_gap [near $gap 40.0 0.01] [format "gap between banks %d and %d is %.2f um, plan 40" $west $east $gap]
 }
 foreach {upper lower plan_gap name} {0 3 200.0 "stripe AB" 4 7 40.0 "row B to row C"} {
   set gap [expr {[lindex [bank_box line $upper] 1] - [lindex [bank_box line $lower] 3]}]
-  check [near $gap $plan_gap 0.01] [format "%s is %.2f um, plan %.0f" $name $gap $plan_gap]
+  check bank_stripe [near $gap $plan_gap 0.01] [format "%s is %.2f um, plan %.0f" $name $gap $plan_gap]
 }
 set gap [expr {[lindex [bank_box store 0] 1] - [lindex [bank_box store 1] 3]}]
-check [near $gap 60.0 0.01] [format "store stripe is %.2f um, plan 60" $gap]
+check bank_stripe [near $gap 60.0 0.01] [format "store stripe is %.2f um, plan 60" $gap]
 set top [expr {[microns [[$block getCoreArea] yMax]] - [lindex [bank_box line 0] 3]}]
-check [expr {$top >= 0 && $top < 0.01}] [format "row A is %.2f um under the top of the rows" $top]
+check bank_top [expr {$top >= 0 && $top < 0.01}] [format "row A is %.2f um under the top of the rows" $top]
 
 puts "check: halos"
 
@@ -140,7 +145,7 @@ foreach inst [$block getInsts] {
 foreach halo $halos {
   set name [lindex $halo 0]
   set found [expr {[dict exists $intruders $name] ? [dict get $intruders $name] : {}}]
-  check [expr {[llength $found] == 0}] \
+  check bank_halo [expr {[llength $found] == 0}] \
     "no cell within $bank_halo um of $name[expr {[llength $found] ? ": [llength $found] such as [lindex $found 0]" : ""}]"
 }
 
@@ -194,26 +199,50 @@ foreach bterm [$block getBTerms] {
   dict lappend sides $side [list $position [$bterm getName]]
 }
 set south [lmap item [lsort -integer -index 0 [dict get $sides south]] {lindex $item 1}]
-check [expr {$south eq $south_plan}] \
+check pin_south [expr {$south eq $south_plan}] \
   "[llength $south] south pins in lane order, lane 0 at the west end, handshake between lanes 1 and 2"
 set west [lmap item [dict get $sides west] {lindex $item 1}]
 set others [lsort [lmap bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND} || [$bterm getName] in $south_plan} continue
   $bterm getName
 }]]
-check [expr {[lsort $west] eq $others}] "[llength $west] west pins, all the ports that are not pixel pins"
+check pin_west [expr {[lsort $west] eq $others}] "[llength $west] west pins, all the ports that are not pixel pins"
 foreach side {north east none} {
   set names [lmap item [dict get $sides $side] {lindex $item 1}]
-  check [expr {[llength $names] == 0}] \
+  check pin_edge [expr {[llength $names] == 0}] \
     "no pins [expr {$side eq "none" ? "off the edges" : "on the $side edge"}][expr {[llength $names] ? ": $names" : ""}]"
 }
-check [expr {[llength $bad_layers] == 0}] "pins on Metal2 to Metal5[expr {[llength $bad_layers] ? ": $bad_layers" : ""}]"
+check pin_layer [expr {[llength $bad_layers] == 0}] "pins on Metal2 to Metal5[expr {[llength $bad_layers] ? ": $bad_layers" : ""}]"
+
+# Find ports that meet anything but one buffer of their own
+# The clock ports get theirs from the clock tree, later in the flow, and
+# inputs that the design never reads drive nothing to buffer.
+set unbuffered {}
+set unread 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $cells] == 0 && [$bterm getIoType] eq "INPUT"} {
+    incr unread
+    continue
+  }
+  set own [expr {[llength $cells] == 1 && [llength [$net getBTerms]] == 1
+    && [regexp {^sg13g2_buf_} [[[lindex $cells 0] getMaster] getName]]}]
+  if {!$own} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+check port_buffers [expr {[llength $unbuffered] == 0}] \
+  "every port but the clocks and $unread unread inputs has a buffer of its own[expr {[llength $unbuffered] ? ": [llength $unbuffered] have none, such as [lrange $unbuffered 0 3]" : ""}]"
 
 puts "check: routing layers"
 
 # Hold the flow's layer range and the supply wires to Metal1 to TopMetal1
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
-check [expr {$min_routing_layer in $allowed && $max_routing_layer in $allowed}] \
+check routing_layers [expr {$min_routing_layer in $allowed && $max_routing_layer in $allowed}] \
   "the flow routes from $min_routing_layer to $max_routing_layer"
 set top_layers {}
 foreach net [$block getNets] {
@@ -232,7 +261,7 @@ foreach net [$block getNets] {
     }
   }
 }
-check [expr {[dict size $top_layers] == 0}] \
+check supply_layers [expr {[dict size $top_layers] == 0}] \
   "supply wires on Metal1 to TopMetal1[expr {[dict size $top_layers] ? ": also on [dict keys $top_layers]" : ""}]"
 
 puts "check: scan chains"
@@ -332,10 +361,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set net [[$object findITerm Q] getNet]
   }
   lappend lengths $length
-  check [expr {$problem eq ""}] "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flip-flops[expr {$problem ne "" ? ": $problem" : ""}]"
-  check [expr {$changes <= 1 && $unlatched == 0}] \
+  check scan_chain [expr {$problem eq ""}] "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flip-flops[expr {$problem ne "" ? ": $problem" : ""}]"
+  check scan_lockup [expr {$changes <= 1 && $unlatched == 0}] \
     "chain $chain changes clock $changes times, $unlatched of them without a lockup latch"
-  check [expr {$last ne "" && ![is_sync_first_stage $last]}] \
+  check scan_chain_end [expr {$last ne "" && ![is_sync_first_stage $last]}] \
     "chain $chain ends on [expr {$last eq "" ? "nothing" : [$last getName]}], no synchronizer's first stage"
 }
 set scan_flops 0
@@ -344,11 +373,11 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-check [expr {[dict size $chained] == $scan_flops}] \
+check scan_cover [expr {[dict size $chained] == $scan_flops}] \
   "[dict size $chained] of $scan_flops scan flip-flops are on a chain"
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-check [expr {[llength $lengths] == 8 && $longest - $shortest <= 1}] \
+check scan_balance [expr {[llength $lengths] == 8 && $longest - $shortest <= 1}] \
   "$scan_chain_count chains of $shortest to $longest flip-flops, balanced within one"
 
 # Follow the scan enable's buffer tree
@@ -383,12 +412,12 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-check [expr {$enables == $gates && $widest <= 8}] \
+check scan_enable [expr {$enables == $gates && $widest <= 8}] \
   "scan_en reaches $enables of $gates scan enables through a tree of fanout $widest at most (limit 8)"
 
 # Report the verdict
 if {$failures} {
-  puts "check: $failures checks failed"
+  puts "check: $failures checks failed, keys [join $failed_keys {, }]"
   exit 1
 }
 puts "check: all passed"

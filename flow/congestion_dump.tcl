@@ -1,5 +1,36 @@
 # Routing usage by gcell
 
+# List the global router's routing layers, Metal2 to TopMetal1
+proc gcell_layers {} {
+  set layers {}
+  foreach layer [[[ord::get_db_block] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2
+        && [$layer getName] ne "TopMetal2"} {
+      lappend layers $layer
+    }
+  }
+  return $layers
+}
+
+# Sum the tracks by which gcells exceed their capacity, over all layers
+proc gcell_overflow {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set overflow 0
+  foreach layer [gcell_layers] {
+    for {set i 0} {$i < $columns} {incr i} {
+      for {set j 0} {$j < $rows} {incr j} {
+        set excess [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
+        if {$excess > 0} {
+          set overflow [expr {$overflow + $excess}]
+        }
+      }
+    }
+  }
+  return [expr {round($overflow)}]
+}
+
 # Write the global router's capacity and usage of each gcell and routing
 # layer, with the banks' outlines. Usage counts blocked tracks too.
 proc write_gcell_usage {file_name} {
@@ -11,13 +42,7 @@ proc write_gcell_usage {file_name} {
   set die [$block getDieArea]
   lappend xs [$die xMax]
   lappend ys [$die yMax]
-  set layers {}
-  foreach layer [[$block getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2
-        && [$layer getName] ne "TopMetal2"} {
-      lappend layers $layer
-    }
-  }
+  set layers [gcell_layers]
 
   set out [open $file_name w]
   puts $out "# gcell usage, written by flow/congestion_dump.tcl"

@@ -91,6 +91,31 @@ foreach {inst column y orient} $bank_places {
 # rails and a strap whose via stacks take a fifth of their tracks.
 cut_rows -halo_width_x [expr {$bank_gap / 2}] -halo_width_y $bank_halo -row_min_width 10
 
+# Clear the whole west gap beside the trajectory store
+# The store reaches 106 um below row C, so the halos leave rows in half the
+# gap beside it and in the store stripe's east end. The VSS strap at
+# x = 1331.68 um drops a via stack on each of those rows, right where the
+# crossing leaves the gap, and global route overflowed there on Metal2.
+set west_gap_x [expr {[column_x 0] + $line_width}]
+set cut [cut_rows_in_box $west_gap_x [expr {$store_1_y - $bank_halo}] [column_x 1] $row_b_y]
+puts "rows: $cut rows cut in the west gap beside the store"
+
+# Open the gaps' mouths
+# Every 40 um gap holds a supply strap or stands beside one, and each row
+# that the strap crosses gets a Metal1 to TopMetal1 via stack, which blocks
+# a tenth of the gap's Metal2 and Metal4 tracks. Rows are cut over the whole
+# of stripe AB and 30 um into the south band in line with each gap, so the
+# crossing keeps the gap's full width until it turns.
+set mouth_depth 30.0
+foreach column {0 1} {
+  set x1 [expr {[column_x $column] + $line_width}]
+  set x2 [column_x [expr {$column + 1}]]
+  set bottom [expr {($column == 0 ? $store_1_y : $row_c_y) - $bank_halo}]
+  set cut [cut_rows_in_box $x1 [expr {$bottom - $mouth_depth}] $x2 $bottom]
+  incr cut [cut_rows_in_box $x1 [expr {$row_b_y + $line_height}] $x2 $row_a_y]
+  puts "rows: $cut rows cut at the mouths of gap $column"
+}
+
 # Keep the placer out of the channel between row B and the rows under it
 # A soft blockage keeps global placement out and still lets repair put
 # buffers there.

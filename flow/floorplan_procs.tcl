@@ -65,3 +65,39 @@ proc free_top_tracks {x1 y1 x2 y2} {
   }
   return [list $free $total]
 }
+
+# Take the rows out of a box, keeping the pieces on either side
+# Pieces narrower than min_width um are dropped. The box is in um.
+proc cut_rows_in_box {x1 y1 x2 y2 {min_width 10}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}] x1 y1 x2 y2
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set count [$row getSiteCount]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set west_count [expr {max(0, ($x1 - $origin_x) / $step)}]
+    set east_start [expr {max(0, ($x2 - $origin_x + $step - 1) / $step)}]
+    set east_count [expr {$count - $east_start}]
+    odb::dbRow_destroy $row
+    incr cut
+    if {$west_count * $step >= $min_width * $units} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction \
+        $west_count $step
+    }
+    if {$east_count * $step >= $min_width * $units} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_start * $step}] \
+        $origin_y $orient $direction $east_count $step
+    }
+  }
+  return $cut
+}

@@ -4,13 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS_DIR)
 set_thread_count $thread_count
 
-# Read the placement
-set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_views/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach bank [list $bank_512 $bank_256] {
-  read_lef $kit_views/sg13g2_sram/lef/$bank.lef
-}
+# Read the routed design
+source [file join [file dirname [info script]] views.tcl]
 read_def $results/3_grt.def
 
 # Draw cells, banks and the TopMetal1 straps

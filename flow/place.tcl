@@ -16,14 +16,23 @@ remove_buffers
 
 # Place once for the scan order
 # The cells fill little more than a third of the rows beside the banks. A
-# target density of 0.65 lets connected logic gather. A target near their
-# own density spread it, which lengthened the crossing of rows B and C and
-# doubled the overflow at global route.
-set place_density 0.65
+# target density of 0.55 lets connected logic gather and still spreads the
+# estimator's register file, which is the most crowded spot once the gaps
+# and their mouths are open. At 0.65 it overflowed Metal5 by a track at
+# global route, at 0.6 by two before repair. A target near the cells' own
+# density spread the units apart and lengthened the crossing of rows B
+# and C.
+set place_density 0.55
 global_placement -density $place_density
 
 # Stitch the chains by place
 source [file join $flow_dir scan_stitch.tcl]
+
+# Buffer every port that switches, the scan ports included
+# Sign-off asks for a buffer at each such port. The scan ports get their
+# nets only in stitching, so this comes after it, and the last flip-flop of
+# each chain then drives its port through a buffer of its own.
+buffer_ports
 
 # Place again with timing, the chains included
 global_placement -incremental -timing_driven -density $place_density

@@ -14,6 +14,9 @@ set bank_512 RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_256 RM_IHPSG13_1P_256x64_c2_bm_bist
 set bank_halo 10
 
+# Clock ports, which the clock tree buffers
+set clock_ports {core_clk fabric_clk}
+
 # Routing
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
