@@ -10,10 +10,21 @@ PNR_SDC ?= constraints/flow.sdc
 PNR_REPORT_SDC ?= constraints/func.sdc
 PNR_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
+# laypnr's global route gives up the real tracks when its first rounds stall
+# (GRT-9013) and puts TopMetal1's in step with the straps. That took a tenth
+# of TopMetal1 over the banks and ended at an overflow of 184, where the same
+# placement on the real tracks reached 13, so the tracks are kept.
+PNR_ROUTE_OPTIONS ?= -keep_to_tracks
+
+# laypnr's setup repair after global route resizes every cell it can for
+# slack beyond the target. -few_cells keeps it to the cells of failing paths.
+PNR_REPAIR_OPTIONS ?= -few_cells
+
 # Each stage script reads its inputs from these variables
 PNR_ENV = env RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(PNR_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
   SDC_FILE=$(PNR_SDC) REPORT_SDC_FILE=$(PNR_REPORT_SDC) PLATFORM_DIR=$(PNR_PLATFORM) \
-  PDK_ROOT=$(PDK_ROOT)
+  PDK_ROOT=$(PDK_ROOT) ROUTE_OPTIONS="$(PNR_ROUTE_OPTIONS)" \
+  REPAIR_OPTIONS="$(PNR_REPAIR_OPTIONS)"
 PNR_RUN = $(PNR_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init
 PNR_VIEW = $(PNR_ENV) QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) -threads $(PNR_THREADS) -exit -no_init
 
@@ -32,7 +43,8 @@ pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_FLOW)/floorplan.tcl \
     $(PNR_FLOW)/floorplan_procs.tcl $(PNR_FLOW)/pins.tcl $(PNR_FLOW)/pdn.tcl \
-    $(PNR_FLOW)/scan_replace.tcl $(PNR_FLOW)/settings.tcl $(PNR_FLOW)/libraries.tcl
+    $(PNR_FLOW)/scan_replace.tcl $(PNR_FLOW)/settings.tcl $(PNR_FLOW)/libraries.tcl \
+    $(PNR_FLOW)/views.tcl
 	@mkdir -p $(PNR_DIR)
 	@$(call pnr_stage,1_floorplan,$(PNR_RUN) $(PNR_FLOW)/floorplan.tcl)
 
@@ -41,20 +53,20 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_FLOW)/place.tcl \
     $(PNR_REPORT_SDC)
 	@$(call pnr_stage,2_place,$(PNR_RUN) $(PNR_FLOW)/place.tcl)
 
-$(PNR_DIR)/3_grt.odb: $(PNR_DIR)/2_place.odb $(PNR_FLOW)/grt.tcl $(PNR_FLOW)/grt_layers.tcl \
+$(PNR_DIR)/3_grt.odb: $(PNR_DIR)/2_place.odb $(PNR_FLOW)/grt.tcl $(PNR_FLOW)/grt_layers.tcl $(PNR_FLOW)/timing_report.tcl \
     $(PNR_FLOW)/congestion_dump.tcl
 	@$(call pnr_stage,3_grt,$(PNR_RUN) $(PNR_FLOW)/grt.tcl)
 
 # OpenROAD draws the layout from the DEF, since laypnr draws no pictures
 # and OpenROAD cannot read laypnr's database
-$(PNR_DIR)/layout.png: $(PNR_DIR)/3_grt.odb $(PNR_FLOW)/pictures.tcl
+$(PNR_DIR)/layout.png: $(PNR_DIR)/3_grt.odb $(PNR_FLOW)/pictures.tcl $(PNR_FLOW)/views.tcl
 	@$(call pnr_stage,pictures,$(PNR_VIEW) -gui $(PNR_FLOW)/pictures.tcl)
 
 $(PNR_DIR)/congestion.png: $(PNR_DIR)/3_grt.odb $(PNR_FLOW)/congestion_map.py
 	python3 $(PNR_FLOW)/congestion_map.py $(PNR_DIR)/3_grt_usage.txt $@
 
 # The check prints every verdict and exits with 1 on any miss
-check-floorplan: $(PNR_DIR)/2_place.odb $(PNR_FLOW)/check_floorplan.tcl
+check-floorplan: $(PNR_DIR)/2_place.odb $(PNR_FLOW)/check_floorplan.tcl $(PNR_FLOW)/views.tcl
 	@echo "check-floorplan: $(PNR_DIR)/2_place.def, log in $(PNR_DIR)/check_floorplan.log"
 	@$(PNR_ENV) DEF_FILE=$(PNR_DIR)/2_place.def $(PNR_VIEWER) -threads $(PNR_THREADS) -exit -no_init \
 	  $(PNR_FLOW)/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1; status=$$?; \
