@@ -57,13 +57,26 @@
     "top": "wainscot_trs_tb",
     "files": [
       "model/wtrs_model_pkg.sv",
+      "tb/wtrs_tb_if.sv",
+      "tb/wtrs_bench_pkg.sv",
       "tb/wainscot_trs_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=half_width",
+      "+test=idle",
+      "+test=swaths",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=config",
+      "+test=window",
+      "+test=random +seed=1",
+      "+test=ahb",
+      "+test=rounding",
+      "+test=correlation"
     ]
   },
   "spec": "doc/specification.rst",

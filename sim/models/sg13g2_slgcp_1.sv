@@ -9,10 +9,11 @@ module sg13g2_slgcp_1 (
 
   logic enable_latch;
 
-  // Open the latch while the clock is low
-  always_latch begin
+  // Follow the enable while the clock is low. A nonblocking update keeps
+  // flip-flops on the same edge from seeing the new enable.
+  always @(CLK or GATE or SCE) begin
     if (!CLK) begin
-      enable_latch = GATE | SCE;
+      enable_latch <= GATE | SCE;
     end
   end
 
