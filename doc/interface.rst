@@ -53,10 +53,12 @@ Pixel streams
 -------------
 
 The input accepts a group when ``pix_in_ready`` is high. Ready is low while the
-core is in reset or not running, while the skid buffer is full, and at a line
-start until that line may start (see the flow-control rules of the
+core is in reset or not running and while the input buffer is full. The
+buffer holds three groups, so at most the first three groups of a line are
+taken before that line may start (see the flow-control rules of the
 specification: the wait for output line ``w - 5``, for record ``n - 2``, and
-for a pending swath copy).
+for a pending swath copy). Output line ``w - 5`` counts as emitted once its
+last group has been taken at the port.
 
 The output offers every group of a line on consecutive cycles as long as
 ``pix_out_ready`` stays high and the line's inputs are ready, with ``eol`` on

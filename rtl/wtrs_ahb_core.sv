@@ -163,10 +163,12 @@ module wtrs_ahb_core
     holding_q <= {cfg_data_start, cfg_data_gate_force, cfg_data_cor_enable, cfg_data};
   end
 
-  // Accepted configuration, at the register reset values after a core reset
+  // Accepted configuration, at the register reset values after a core reset.
+  // The gate opens in reset too, so that they load even from a reset held since
+  // power-up.
   wtrs_clock_gate u_words_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (words_clk)
   );
@@ -210,9 +212,10 @@ module wtrs_ahb_core
     end
   end
 
+  // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_flag_line_gate (
     .clk         (clk),
-    .enable      (flag_window),
+    .enable      (flag_window | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (flag_line_clk)
   );
@@ -267,9 +270,10 @@ module wtrs_ahb_core
     end
   end
 
+  // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      ((serve & read_word[10])),
+    .enable      ((serve & read_word[10]) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
@@ -288,9 +292,10 @@ module wtrs_ahb_core
   assign load_data = serve_status | (waiting_q & store_rvalid);
   assign load_value = serve_status ? status_value : store_rdata[32*store_word_q +: 32];
 
+  // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load_data),
+    .enable      (load_data | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

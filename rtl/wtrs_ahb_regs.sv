@@ -132,21 +132,42 @@ module wtrs_ahb_regs
   assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign offset = ahb_haddr[12:2];
   assign aligned = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
-  assign is_ctrl = (offset == OFFSET_CTRL);
-  assign is_config = is_ctrl
-                  || (offset >= OFFSET_Q0 && offset < OFFSET_Q0 + 11'd9)
-                  || (offset >= OFFSET_X_INIT0 && offset < OFFSET_X_INIT0 + 11'd8);
-  assign is_core = offset[10] || (offset >= 11'h002 && offset <= 11'h006);
+
+  // Classify the word offset
+  always_comb begin
+    is_ctrl = 1'b0;
+    is_config = 1'b0;
+    is_core = offset[10];
+    case (offset)
+      OFFSET_CTRL: begin
+        is_ctrl = 1'b1;
+        is_config = 1'b1;
+      end
+      11'h002, 11'h003, 11'h004, 11'h005, 11'h006: begin
+        is_core = 1'b1;
+      end
+      11'h008, 11'h009, 11'h00A, 11'h00B, 11'h00C, 11'h00D, 11'h00E, 11'h00F, 11'h010: begin
+        is_config = 1'b1;
+      end
+      11'h014, 11'h015, 11'h016, 11'h017, 11'h018, 11'h019, 11'h01A, 11'h01B: begin
+        is_config = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   assign is_local_read = (offset == OFFSET_ID) || (offset == OFFSET_XFER) || is_config;
   assign is_mapped = is_local_read || is_core;
   assign writable = is_config;
   assign fail = !aligned || !is_mapped || (ahb_hwrite && !writable) || (!ahb_hwrite && is_core && !alive_sync);
   assign config_write = address_phase && !fail && ahb_hwrite;
 
-  // Keep the target of the data phase
+  // Keep the target of the data phase. The gate opens in reset too, so that the
+  // reset value loads even from a reset held since power-up.
   wtrs_clock_gate u_target_gate (
     .clk         (fabric_clk),
-    .enable      (address_phase),
+    .enable      (address_phase | !fabric_rst_n),
     .test_enable (scan_en),
     .gated_clk   (target_clk)
   );
@@ -177,9 +198,10 @@ module wtrs_ahb_regs
 
   // Noise terms and initial values
   for (genvar k = 0; k < CFG_WORDS; k++) begin : g_word
+    // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
     wtrs_clock_gate u_gate (
       .clk         (fabric_clk),
-      .enable      (write_now & !target_ctrl & (target_word == 5'(k))),
+      .enable      ((write_now & !target_ctrl & (target_word == 5'(k))) | !fabric_rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk[k])
     );
@@ -312,9 +334,10 @@ module wtrs_ahb_regs
                   || (phase_q == READ_WAIT && read_req_q && read_ack_sync && alive_sync);
   assign read_value = (phase_q == READ_WAIT) ? core_read_data : local_value;
 
+  // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_read_gate (
     .clk         (fabric_clk),
-    .enable      (load_read),
+    .enable      (load_read | !fabric_rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

@@ -192,9 +192,10 @@ module wtrs_pix_in
   // Count the lines at the head and the lines started
   assign line_next = line_number + 1'b1;
 
+  // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_end | gate_force),
+    .enable      (line_end | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
@@ -207,9 +208,10 @@ module wtrs_pix_in
     end
   end
 
+  // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (line_start | gate_force),
+    .enable      (line_start | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );

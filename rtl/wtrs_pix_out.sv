@@ -87,10 +87,11 @@ module wtrs_pix_out
   end
 
   // Load the port, from the skid entry first. Reset it so that the pins are
-  // known from reset on.
+  // known from reset on, with the gate open in reset, so that the reset value
+  // loads even from a reset held since power-up.
   wtrs_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (port_load | gate_force),
+    .enable      (port_load | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -113,10 +114,11 @@ module wtrs_pix_out
     end
   end
 
-  // Count the lines whose last group has left
+  // Count the lines whose last group has left. The gate opens in reset too, so
+  // that the count clears even from a reset held since power-up.
   wtrs_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (line_sent | gate_force),
+    .enable      (line_sent | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );

@@ -199,9 +199,10 @@ module wtrs_xs_resampler
 
   assign want_load = (accept_first & (group_swath_pos != 2'd0)) | demand;
 
+  // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_want_gate (
     .clk         (clk),
-    .enable      (want_load | gate_force),
+    .enable      (want_load | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (want_clk)
   );
