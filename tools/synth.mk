@@ -65,3 +65,7 @@ eqcheck: $(NETLIST)
 	  echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0 || { grep -h "diagnosis" run.log; echo "eqcheck: FAILED"; exit 1; }; \
 	  echo "eqcheck: PASS"
+
+# The project's name for the equivalence check
+.PHONY: equivalence
+equivalence: eqcheck
