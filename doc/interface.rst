@@ -179,7 +179,9 @@ bit 0 is high from the write until the acknowledge has returned.
 The core captures the data into a holding register and accepts them only if
 the request stays high for four core cycles after the capture. Otherwise, for
 example when a fabric reset cuts the transfer short, the core keeps its
-previous configuration and the transfer is sent again. An accepted
+previous configuration and the transfer is sent again. The core also holds back the
+acceptance while the first group of a swath waits in its input buffer, so a
+write can then see wait states until that swath has started. An accepted
 configuration takes effect at the next swath start, except ``GATE_FORCE``,
 which acts at once, and ``START``, which lets a stopped core run.
 

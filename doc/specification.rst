@@ -128,8 +128,12 @@ Configuration for a swath
 -------------------------
 
 The core holds the configuration last received from the fabric domain
-(:doc:`interface` gives the registers and the transfer). When the first group
-of a swath is accepted, the core copies this configuration for the swath. The
+(:doc:`interface` gives the registers and the transfer). A swath takes the
+configuration that the core holds when the swath's first group is accepted at
+the port. The group may wait in the input buffer before it is handed on, so
+while a swath's first group waits there, the core holds back the acceptance
+of a new transfer, and the copy taken at the hand-over is still that
+configuration. The
 cross-scan resampler uses the copy's initial cross-scan offset at once. The
 estimator switches to the copy when it starts the swath's first update. A
 further swath start is held back while a copy is still waiting for the

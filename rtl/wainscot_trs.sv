@@ -70,6 +70,7 @@ module wainscot_trs #(
   logic [LINE_BITS-1:0] line_start_line;
   logic                 line_start_swath_first;
   logic                 swath_copy_pending;
+  logic                 swath_start_waiting;
   logic [LINE_BITS-1:0] in_line_count;
   logic [LINE_BITS-1:0] out_line_count;
   logic [LINE_BITS-1:0] rec_count;
@@ -181,6 +182,7 @@ module wainscot_trs #(
     .flag_shift       (flag_shift),
     .flag_divide      (flag_divide),
     .flag_cor_discard (flag_cor_discard),
+    .swath_start_waiting (swath_start_waiting),
     .store_req        (reg_req),
     .store_addr       (reg_addr),
     .store_gnt        (reg_gnt),
@@ -212,7 +214,8 @@ module wainscot_trs #(
     .line_start             (line_start),
     .line_start_line        (line_start_line),
     .line_start_swath_first (line_start_swath_first),
-    .in_line_count          (in_line_count)
+    .in_line_count          (in_line_count),
+    .swath_start_waiting    (swath_start_waiting)
   );
 
   wtrs_xs_resampler #(

@@ -15,6 +15,7 @@ module wtrs_ahb_core
   input  logic                    cfg_data_start,
   output logic                    cfg_ack,
   output logic                    cfg_needed,
+  input  logic                    hold_accept,
   output logic                    alive,
 
   // Read-back, address stable while the request is high
@@ -126,7 +127,7 @@ module wtrs_ahb_core
 
   // Capture on the request, accept after it has stayed high for four more cycles
   assign capture = cfg_req_sync && !captured_q && !cfg_ack_q;
-  assign accept = cfg_req_sync && captured_q && (held_q == 3'(CHECK_CYCLES - 1));
+  assign accept = cfg_req_sync && captured_q && (held_q == 3'(CHECK_CYCLES - 1)) && !hold_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,7 +145,7 @@ module wtrs_ahb_core
       end else if (accept) begin
         captured_q <= 1'b0;
         cfg_ack_q <= 1'b1;
-      end else if (captured_q) begin
+      end else if (captured_q && (held_q != 3'(CHECK_CYCLES - 1))) begin
         held_q <= held_q + 3'd1;
       end
     end

@@ -38,6 +38,7 @@ module wtrs_ahb_regs
   input  logic                    flag_shift,
   input  logic                    flag_divide,
   input  logic                    flag_cor_discard,
+  input  logic                    swath_start_waiting,
 
   // Trajectory store requester in the core domain
   output logic                    store_req,
@@ -118,7 +119,7 @@ module wtrs_ahb_regs
   logic                    start_refused;
   logic                    send;
   logic                    xfer_pending;
-  logic [31:0]             word_next [CFG_WORDS];
+  logic [31:0]             word_next [32];
   logic                    cor_enable_next;
   logic                    gate_force_next;
   logic [31:0]             local_value;
@@ -187,10 +188,14 @@ module wtrs_ahb_regs
   assign start_refused = target_ctrl & ahb_hwdata[0] & !alive_sync;
   assign write_now = (phase_q == WRITE_LAST);
 
-  // Register values after this cycle's write, which reads in the same cycle already see
+  // Register values after this cycle's write, which reads in the same cycle already see.
+  // Every 5-bit read index has a word, zero above the configuration.
   always_comb begin
     for (int k = 0; k < CFG_WORDS; k++) begin
       word_next[k] = (write_now && !target_ctrl && target_word == 5'(k)) ? ahb_hwdata : word_q[k];
+    end
+    for (int k = CFG_WORDS; k < 32; k++) begin
+      word_next[k] = '0;
     end
     cor_enable_next = (write_now && target_ctrl) ? ahb_hwdata[1] : cor_enable_q;
     gate_force_next = (write_now && target_ctrl) ? ahb_hwdata[2] : gate_force_q;
@@ -395,6 +400,7 @@ module wtrs_ahb_regs
     .cfg_data_start      (start_q),
     .cfg_ack             (core_cfg_ack),
     .cfg_needed          (core_cfg_needed),
+    .hold_accept         (swath_start_waiting),
     .alive               (core_alive),
     .read_req            (read_req_q),
     .read_word           (target_q),

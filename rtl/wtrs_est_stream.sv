@@ -182,7 +182,18 @@ module wtrs_est_stream
   assign head_word1 = slot1[head_q];
   assign head_word2 = slot2[head_q];
 
+  // Hold the checks off until a reset has been applied. Only assertions read
+  // this flag, so synthesis drops it, and as a two-state variable it starts at
+  // 0 even in simulations that draw random start values.
+  bit reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A completed message never finds the queue full, because ready was low
-  assert property (@(posedge clk) disable iff (!rst_n) !(complete && count_q == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(complete && count_q == 3'(DEPTH)));
 
 endmodule

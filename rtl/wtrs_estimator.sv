@@ -444,8 +444,19 @@ module wtrs_estimator
   assign flag_divide = flag_divide_q;
   assign flag_cor_discard = flag_cor_discard_q;
 
+  // Hold the checks off until a reset has been applied. Only assertions read
+  // this flag, so synthesis drops it, and as a two-state variable it starts at
+  // 0 even in simulations that draw random start values.
+  bit reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // At most four line starts are outstanding, and lines arrive in order
-  assert property (@(posedge clk) disable iff (!rst_n) !(line_start && queued_q == 3'd4 && !ifm_pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !line_start || line_start_line == line_q + 24'(queued_q));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(line_start && queued_q == 3'd4 && !ifm_pop));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !line_start || line_start_line == line_q + 24'(queued_q));
 
 endmodule

@@ -70,8 +70,19 @@ module wtrs_is_fifo #(
   assign head_valid = (count != '0);
   assign head_data = entries[read_pointer];
 
+  // Hold the checks off until a reset has been applied. Only assertions read
+  // this flag, so synthesis drops it, and as a two-state variable it starts at
+  // 0 even in simulations that draw random start values.
+  bit reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Callers keep within the depth and pop only what is there
-  assert property (@(posedge clk) disable iff (!rst_n) !(push & !pop & (count == (POINTER_BITS+1)'(DEPTH))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop & (count == '0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push & !pop & (count == (POINTER_BITS+1)'(DEPTH))));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop & (count == '0)));
 
 endmodule

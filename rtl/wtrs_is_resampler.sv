@@ -484,8 +484,19 @@ module wtrs_is_resampler
   assign meta_eol = meta_head[5];
   assign meta_eos = meta_head[6];
 
+  // Hold the checks off until a reset has been applied. Only assertions read
+  // this flag, so synthesis drops it, and as a two-state variable it starts at
+  // 0 even in simulations that draw random start values.
+  bit reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every answer has its phase waiting
-  assert property (@(posedge clk) disable iff (!rst_n) !read_data_valid | meta_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !read_data_valid | meta_valid);
 
   // Capture the rows and the phase's weights
   wtrs_kernel_weights u_weights (

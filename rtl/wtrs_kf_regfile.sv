@@ -37,9 +37,11 @@ module wtrs_kf_regfile
   output logic [31:0]  x3
 );
 
-  logic [31:0] word [STORED];
+  logic [31:0] word [32];
   logic [31:0] init_word [STORED];
   logic [STORED-1:0] word_clk;
+  logic [255:0] noise_r_words;
+  logic [127:0] measured_words;
 
   // Initial values: state, covariance diagonal, zero elsewhere
   always_comb begin
@@ -84,22 +86,31 @@ module wtrs_kf_regfile
     end
   end
 
+  // Fill the register ids above the stored words with zero, so that every 5-bit id reads a defined word
+  for (genvar k = STORED; k < 32; k++) begin : g_unused
+    assign word[k] = '0;
+  end
+
   // Register reads see the pending write-back, which closes the accumulate loop
   function automatic logic [31:0] stored(logic [5:0] id);
     if (result_valid && {1'b0, result_dest} == id) begin
       return result;
     end
-    return word[int'(id)];
+    return word[id[4:0]];
   endfunction
+
+  // Pad the read-only groups to whole powers of two words, so that no index passes their end
+  assign noise_r_words = {96'd0, noise_r};
+  assign measured_words = {32'd0, measured};
 
   // A: state, covariance, S, gains, noise terms, shifts
   always_comb begin
     if (a_select < 6'(STORED)) begin
       a_value = stored(a_select);
     end else if (a_select >= ID_Q0 && a_select < ID_Q0 + 6'd4) begin
-      a_value = noise_q[32*(a_select - ID_Q0) +: 32];
+      a_value = noise_q[32*2'(a_select - ID_Q0) +: 32];
     end else if (a_select >= ID_R0 && a_select < ID_R0 + 6'd5) begin
-      a_value = noise_r[32*(a_select - ID_R0) +: 32];
+      a_value = noise_r_words[32*3'(a_select - ID_R0) +: 32];
     end else if (a_select == ID_W1) begin
       a_value = shift[31:0];
     end else begin
@@ -123,7 +134,7 @@ module wtrs_kf_regfile
     if (c_select < 6'(STORED)) begin
       c_value = stored(c_select);
     end else if (c_select >= ID_Z0 && c_select < ID_Z0 + 6'd3) begin
-      c_value = measured[32*(c_select - ID_Z0) +: 32];
+      c_value = measured_words[32*2'(c_select - ID_Z0) +: 32];
     end else if (c_select == ID_REC0) begin
       c_value = recorded[31:0];
     end else if (c_select == ID_REC2) begin

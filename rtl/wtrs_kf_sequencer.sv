@@ -37,6 +37,10 @@ module wtrs_kf_sequencer
 
   localparam int SLOT_BITS = $clog2(WINDOW + 1);
 
+  // Pad the program with empty operations to the reach of the 7-bit counter,
+  // which reads past the last operation while it stands at the limit
+  localparam logic [128*OP_BITS-1:0] PROGRAM_TABLE = (128*OP_BITS)'(PROGRAM);
+
   typedef struct packed {
     op_t        op;
     logic [5:0] seq;
@@ -55,7 +59,7 @@ module wtrs_kf_sequencer
   // Window, oldest entry at slot 0
   logic [SLOT_BITS-1:0] count_q;
   entry_t               entry_q [WINDOW];
-  logic [5:0]           writer_q [REGISTERS];
+  logic [5:0]           writer_q [32];
   logic [WINDOW-1:0]    wait_a_q;
   logic [WINDOW-1:0]    wait_b_q;
   logic [WINDOW-1:0]    wait_c_q;
@@ -64,6 +68,8 @@ module wtrs_kf_sequencer
   // Youngest writer of each register and whether its result is still due
   logic [REGISTERS-1:0] due_c_q;
   logic [REGISTERS-1:0] due_ab_q;
+  logic [31:0]          due_c;
+  logic [31:0]          due_ab;
 
   logic [WINDOW-1:0]    valid;
   logic [WINDOW-1:0]    conflict;
@@ -89,7 +95,7 @@ module wtrs_kf_sequencer
   logic [REGISTERS-1:0] writer_clk;
 
   // Walk the program up to the limit
-  assign next_op = op_t'(PROGRAM[32'(pc_q) * OP_BITS +: OP_BITS]);
+  assign next_op = op_t'(PROGRAM_TABLE[32'(pc_q) * OP_BITS +: OP_BITS]);
   assign at_limit = (pc_q == limit_q);
   assign dispatch = !at_limit && ((count_q != SLOT_BITS'(WINDOW)) || issue);
   assign drained = at_limit && (count_q == '0) && !mac_busy && !div_busy;
@@ -167,10 +173,18 @@ module wtrs_kf_sequencer
     end
   end
 
-  // Look up the producers of an arriving operation
+  // Look up the producers of an arriving operation. The tables cover every
+  // 5-bit id, with untracked ids never due.
   function automatic logic tracked(logic [5:0] id);
     return (id < 6'(REGISTERS));
   endfunction
+
+  for (genvar r = REGISTERS; r < 32; r++) begin : g_untracked
+    assign writer_q[r] = '0;
+  end
+
+  assign due_c = {{(32 - REGISTERS){1'b0}}, due_c_q};
+  assign due_ab = {{(32 - REGISTERS){1'b0}}, due_ab_q};
 
   always_comb begin
     arriving.op = next_op;
@@ -178,12 +192,12 @@ module wtrs_kf_sequencer
     arriving.tag_a = writer_q[next_op.a[4:0]];
     arriving.tag_b = writer_q[next_op.b[4:0]];
     arriving.tag_c = writer_q[next_op.c[4:0]];
-    arriving_wait_a = tracked(next_op.a) && due_ab_q[next_op.a[4:0]]
+    arriving_wait_a = tracked(next_op.a) && due_ab[next_op.a[4:0]]
                    && !(mac_wake && mac_wake_seq == arriving.tag_a);
-    arriving_wait_b = tracked(next_op.b) && due_ab_q[next_op.b[4:0]]
+    arriving_wait_b = tracked(next_op.b) && due_ab[next_op.b[4:0]]
                    && !(mac_wake && mac_wake_seq == arriving.tag_b)
                    && !(div_wake && div_wake_seq == arriving.tag_b);
-    arriving_wait_c = tracked(next_op.c) && due_c_q[next_op.c[4:0]]
+    arriving_wait_c = tracked(next_op.c) && due_c[next_op.c[4:0]]
                    && !(issue && selected.seq == arriving.tag_c);
   end
 

@@ -122,6 +122,17 @@ module wtrs_line_buffer
     end
   end
 
+  // Hold the checks off until a reset has been applied. Only assertions read
+  // this flag, so synthesis drops it, and as a two-state variable it starts at
+  // 0 even in simulations that draw random start values.
+  bit reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Load the write data shared by all banks, only for a write
   logic [63:0] bank_write_data;
   logic        bank_data_clk;
@@ -287,11 +298,7 @@ module wtrs_line_buffer
     assign capture_word[b] = capture;
 
     // Check that the flow control keeps reads and writes on different banks
-    always_ff @(posedge clk) begin
-      if (write_hit[b]) begin
-        assert (!read_hit[b]);
-      end
-    end
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_hit[b] && read_hit[b]));
   end
 
   // Reduce banks 0 to 5 (rows A and B) to the four row words

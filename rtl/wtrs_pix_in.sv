@@ -34,7 +34,8 @@ module wtrs_pix_in
   output logic                 line_start,
   output logic [LINE_BITS-1:0] line_start_line,
   output logic                 line_start_swath_first,
-  output logic [LINE_BITS-1:0] in_line_count
+  output logic [LINE_BITS-1:0] in_line_count,
+  output logic                 swath_start_waiting
 );
 
   // Hold up to three groups, the head oldest and the pin register newest
@@ -60,6 +61,8 @@ module wtrs_pix_in
   logic [2:0]           held;
   logic [7:0]           group_index;
   logic [1:0]           swath_pos;
+  logic                 port_at_swath_start;
+  logic [1:0]           swath_starts_held;
   logic [LINE_BITS-1:0] line_number;
   logic [LINE_BITS-1:0] line_next;
   logic [LINE_BITS-1:0] lines_ahead;
@@ -169,6 +172,27 @@ module wtrs_pix_in
       end
     end
   end
+
+  // Count swath starts taken at the port and not yet handed on. While one
+  // waits, the core holds back a new configuration, so that the swath gets
+  // the configuration that stood when its first group was taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_at_swath_start <= 1'b1;
+      swath_starts_held <= '0;
+    end else begin
+      if (take) begin
+        port_at_swath_start <= pix_in_eos;
+      end
+      if (take & port_at_swath_start & !(line_start & line_start_swath_first)) begin
+        swath_starts_held <= swath_starts_held + 2'd1;
+      end else if (!(take & port_at_swath_start) & line_start & line_start_swath_first) begin
+        swath_starts_held <= swath_starts_held - 2'd1;
+      end
+    end
+  end
+
+  assign swath_start_waiting = (swath_starts_held != 2'd0);
 
   // Track the position in the line and the swath
   always_ff @(posedge clk or negedge rst_n) begin
