@@ -55,3 +55,4 @@ report_stage_timing grt
 report_design_area
 write_db $results/3_grt.odb
 write_def $results/3_grt.def
+write_verilog $results/3_grt.v
