@@ -11,6 +11,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include sim/sim.mk
+include sim/power.mk
 
 .PHONY: help signoff-function early check-layout power ci
 

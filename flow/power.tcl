@@ -1,0 +1,198 @@
+# Power at three loads
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Read technology, cells and banks
+source [file join [file dirname [info script]] views.tcl]
+
+# Read the typical corner
+set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach bank [list $bank_512 $bank_256] {
+  read_liberty $kit_views/sg13g2_sram/lib/${bank}_typ_1p20V_25C.lib
+}
+
+# Read the placed design and its clocks
+read_def $::env(DEF_FILE)
+read_sdc $::env(SDC_FILE)
+
+# Estimate parasitics from the placement
+# An ideal clock net gets no wire estimate, so the clocks are propagated
+# while the wires are estimated. They are ideal again for the power, because
+# without a clock tree the propagated slews at the flip-flops would be those
+# of nets with hundreds of loads.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+unset_propagated_clock [all_clocks]
+
+# Sum the power of a group of instances
+proc instances_power {instances scene} {
+  set total 0.0
+  foreach instance $instances {
+    set total [expr {$total + [lindex [sta::instance_power $instance $scene] 3]}]
+  }
+  return $total
+}
+
+# Charge the clock ports' nets to the block
+# A net driven by a port has no driving cell, so its switching power is in no
+# group. The clock tree will drive these nets from inside the block, and
+# they toggle at every load, so their power is added to the cells.
+set supply_voltage 1.20
+set scene [sta::cmd_scene]
+set clock_port_power 0.0
+foreach clock [all_clocks] {
+  set period [expr {1e-9 * [get_property $clock period]}]
+  foreach port [get_property $clock sources] {
+    set net [lindex [get_nets [get_full_name $port]] 0]
+    set capacitance [$net capacitance $scene max]
+    set net_power [expr {$capacitance * $supply_voltage * $supply_voltage / $period}]
+    puts [format "power: clock net %s, %.3f pF, %.3f mW" [get_full_name $net] \
+      [expr {1e12 * $capacitance}] [expr {1e3 * $net_power}]]
+    set clock_port_power [expr {$clock_port_power + $net_power}]
+  }
+}
+
+# Read the estimator's cells, its unnamed logic included
+set listing $::env(ESTIMATOR_CELLS)
+if {![file readable $listing]} {
+  puts "power: FAIL: cannot read $listing"
+  exit 1
+}
+set listing_file [open $listing]
+set estimator_names [split [string trim [read $listing_file]] "\n"]
+close $listing_file
+set estimator_cells {}
+foreach name $estimator_names {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    puts "power: FAIL: estimator cell $name is not in the design"
+    exit 1
+  }
+  lappend estimator_cells $cell
+}
+if {[llength $estimator_cells] == 0} {
+  puts "power: FAIL: $listing lists no cells"
+  exit 1
+}
+set estimator_named [get_cells u_estimator*]
+puts "power: estimator, [llength $estimator_cells] cells, [llength $estimator_named] of them named"
+
+# Measure each load from its own activity
+# Every flattened activity file annotates the same pins, so each read_vcd
+# overwrites all of the previous one. The count that the flattening wrote
+# beside each file is checked, so that a file whose names miss the netlist
+# stops here instead of falling back on default activity.
+set activity_dir $::env(ACTIVITY_DIR)
+set loads {full workload half half_width idle idle}
+set failures 0
+foreach {load run} $loads {
+  set activity $activity_dir/$run.flat.vcd
+  if {![file exists $activity] || ![file exists $activity.pins]} {
+    puts "power: FAIL: $activity or its pin count is missing"
+    exit 1
+  }
+  set count_file [open $activity.pins]
+  set expected [string trim [read $count_file]]
+  close $count_file
+  if {![info exists first_expected]} {
+    set first_expected $expected
+  } elseif {$expected != $first_expected} {
+    puts "power: FAIL: $run annotates $expected pins where the full load annotates $first_expected"
+    exit 1
+  }
+
+  puts "power: $load load from $activity"
+  sta::redirect_string_begin
+  read_vcd -scope design $activity
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  puts -nonewline $annotation
+  if {![regexp {vcd\s+(\d+)} $annotation -> annotated]} {
+    set annotated 0
+  }
+  puts "power: $load load, $annotated of $expected pins annotated"
+  if {$annotated == 0 || $annotated < 0.99 * $expected} {
+    puts "power: FAIL: the activity of $run does not match the netlist"
+    exit 1
+  }
+
+  report_power
+  set groups [sta::design_power $scene]
+  set total [lindex $groups 3]
+  set sequential [lindex $groups 7]
+  set combinational [lindex $groups 11]
+  set clock [lindex $groups 15]
+  set macro [lindex $groups 19]
+  set estimator [instances_power $estimator_cells $scene]
+  puts [format "power: %s load, estimator %.3f mW, its named cells alone %.3f mW" $load \
+    [expr {1e3 * $estimator}] [expr {1e3 * [instances_power $estimator_named $scene]}]]
+  if {!($total > 0.0)} {
+    puts "power: FAIL: no power for the $load load"
+    exit 1
+  }
+  set total [expr {$total + $clock_port_power}]
+  set power($load,total) $total
+  set power($load,cells) [expr {$total - $macro}]
+  set power($load,macro) $macro
+  set power($load,sequential) $sequential
+  set power($load,combinational) $combinational
+  set power($load,clock) $clock
+  set power($load,estimator) $estimator
+}
+
+# Print the table
+set lines {}
+lappend lines [format "%-6s %8s %8s %8s %8s %8s %8s %8s %8s %9s %10s %10s" \
+  load "seq mW" "comb mW" "clock mW" "ports mW" "cells mW" "macro mW" "total mW" \
+  "est mW" "est share" "cells/full" "total/full"]
+foreach {load run} $loads {
+  set cells_ratio [expr {$power($load,cells) / $power(full,cells)}]
+  set total_ratio [expr {$power($load,total) / $power(full,total)}]
+  set power($load,cells_ratio) $cells_ratio
+  set power($load,total_ratio) $total_ratio
+  lappend lines [format "%-6s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.1f%% %9.1f%% %9.1f%%" \
+    $load [expr {1e3 * $power($load,sequential)}] [expr {1e3 * $power($load,combinational)}] \
+    [expr {1e3 * $power($load,clock)}] [expr {1e3 * $clock_port_power}] \
+    [expr {1e3 * $power($load,cells)}] [expr {1e3 * $power($load,macro)}] \
+    [expr {1e3 * $power($load,total)}] [expr {1e3 * $power($load,estimator)}] \
+    [expr {100.0 * $power($load,estimator) / $power($load,cells)}] \
+    [expr {100.0 * $cells_ratio}] [expr {100.0 * $total_ratio}]]
+}
+
+# Judge the limits and budgets
+proc verdict {name value limit kind} {
+  upvar failures failures
+  set percent [format "%.1f%%" [expr {100.0 * $value}]]
+  set bound [format "%.0f%%" [expr {100.0 * $limit}]]
+  if {$value <= $limit} {
+    return [format "%-5s %-40s %7s against %s %s" pass $name $percent $kind $bound]
+  }
+  if {$kind eq "limit"} {
+    incr failures
+    set outcome FAIL
+  } else {
+    set outcome over
+  }
+  return [format "%-5s %-40s %7s against %s %s" $outcome $name $percent $kind $bound]
+}
+lappend lines [verdict "idle standard cells / full" $power(idle,cells_ratio) 0.15 limit]
+lappend lines [verdict "idle standard cells / full" $power(idle,cells_ratio) 0.08 budget]
+lappend lines [verdict "half width standard cells / full" $power(half,cells_ratio) 0.65 limit]
+lappend lines [verdict "half width total / full" $power(half,total_ratio) 0.65 limit]
+lappend lines [verdict "estimator share of full-load cells" \
+  [expr {$power(full,estimator) / $power(full,cells)}] 0.12 budget]
+
+set report [open $::env(POWER_REPORT) w]
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+close $report
+if {$failures > 0} {
+  puts "power: FAIL: limits missed: $failures"
+  exit 1
+}
+puts "power: every limit holds"

@@ -1,0 +1,89 @@
+# Power from testbench activity
+
+POWER_DIR ?= build/power
+POWER_THREADS ?= 4
+POWER_TOOL ?= openroad
+POWER_RUNS := workload half_width idle
+POWER_SCOPE := wtrs_activity_trace.bench.dut
+POWER_BIN := $(POWER_DIR)/obj/Vwtrs_activity_trace
+POWER_VCDS := $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
+POWER_FLAT := $(POWER_RUNS:%=$(POWER_DIR)/%.flat.vcd)
+POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_LIBERTY = $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+GATED_SHARE_NETLISTS ?= build/synth/wainscot_trs.v $(PNR_DIR)/3_grt.v
+POWER_ENV = env PLATFORM_DIR=$(PNR_PLATFORM) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(POWER_THREADS)
+
+# Unpacked arrays and wide words are traced whole, so that every register
+# the netlist keeps finds its bits in the dump. Packed structs stay flat
+# vectors, which is how synthesis names their bits.
+POWER_TRACE_FLAGS := --trace-vcd --trace-max-array 65536 --trace-max-width 65536
+
+.PHONY: activity power gated-share
+
+activity: $(POWER_VCDS)
+
+$(POWER_BIN): $(BENCH_SOURCES) sim/activity_trace.sv design.json
+	@mkdir -p $(POWER_DIR)
+	@echo "activity: building the traced testbench, log in $(POWER_DIR)/build.log"
+	@$(VERILATOR) --binary --timing -j $(POWER_THREADS) -Wno-fatal -Wno-lint -Wno-style $(POWER_TRACE_FLAGS) \
+	  -DFUNCTIONAL --top-module wtrs_activity_trace -Mdir $(POWER_DIR)/obj \
+	  $(BENCH_SOURCES) sim/activity_trace.sv > $(POWER_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(POWER_DIR)/build.log; exit 1; }
+
+# A plain run prints the window, and a second run dumps exactly that window
+$(POWER_VCDS): $(POWER_DIR)/%.vcd: $(POWER_BIN)
+	@echo "activity: $*, plain run, log in $(POWER_DIR)/$*.log"
+	@$(POWER_BIN) +test=$* +period_ns=$(SIM_PERIOD_NS) > $(POWER_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -q '^BENCH PASS' $(POWER_DIR)/$*.log && test $$status -eq 0 \
+	  || { tail -n 20 $(POWER_DIR)/$*.log; echo "activity: $* did not pass"; exit 1; }
+	@from=$$(awk '$$1 == "FIGURE" && $$2 == "power_start_ns" { print $$3 }' $(POWER_DIR)/$*.log); \
+	  to=$$(awk '$$1 == "FIGURE" && $$2 == "power_end_ns" { print $$3 }' $(POWER_DIR)/$*.log); \
+	  test -n "$$from" -a -n "$$to" || { echo "activity: $* printed no power window"; exit 1; }; \
+	  echo "activity: $* from $$from ns to $$to ns into $@, log in $(POWER_DIR)/$*_dump.log"; \
+	  start=$$(date +%s); \
+	  $(POWER_BIN) +test=$* +from_ns=$$from +to_ns=$$to +activity=$@.part +period_ns=$(SIM_PERIOD_NS) \
+	    > $(POWER_DIR)/$*_dump.log 2>&1; status=$$?; \
+	  test $$status -eq 0 && grep -q '^activity: window closed' $(POWER_DIR)/$*_dump.log \
+	    || { tail -n 20 $(POWER_DIR)/$*_dump.log; rm -f $@.part; exit 1; }; \
+	  mv $@.part $@; echo "activity: $* dumped in $$(( $$(date +%s) - start )) s"
+
+# Rename the dump to the pins of the netlist after global route
+$(POWER_FLAT): $(POWER_DIR)/%.flat.vcd: $(POWER_DIR)/%.vcd $(PNR_DIR)/3_grt.odb scripts/flatten_vcd.py
+	@python3 scripts/flatten_vcd.py $< --netlist $(PNR_DIR)/3_grt.v --scope $(POWER_SCOPE) \
+	  $(addprefix --liberty ,$(POWER_LIBERTY)) --output $@ || { rm -f $@ $@.pins; exit 1; }
+
+# Check the share of flip-flops behind clock gates in each netlist
+gated_share_check = failed=0; for netlist in $(GATED_SHARE_NETLISTS); do \
+  log=$(POWER_DIR)/gated_share_$$(basename $$netlist .v).log; \
+  $(POWER_ENV) NETLIST=$$netlist $(POWER_TOOL) -threads $(POWER_THREADS) -exit -no_init \
+    flow/gated_share.tcl > $$log 2>&1 || failed=1; \
+  grep '^gated_share:' $$log || tail -n 5 $$log; \
+  done; test $$failed -eq 0
+
+# List the estimator's cells, with the unnamed logic that feeds them
+$(POWER_DIR)/estimator_cells.txt: $(PNR_DIR)/3_grt.odb scripts/unit_cells.py scripts/flatten_vcd.py
+	@mkdir -p $(POWER_DIR)
+	@python3 scripts/unit_cells.py --netlist $(PNR_DIR)/3_grt.v --unit u_estimator \
+	  $(addprefix --liberty ,$(POWER_LIBERTY)) --output $@ || { rm -f $@; exit 1; }
+
+# The table is measured on every call, because a missed limit must fail again
+power: $(POWER_FLAT) $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/3_grt.odb flow/power.tcl \
+    flow/gated_share.tcl
+	@echo "power: $(PNR_DIR)/3_grt.def, log in $(POWER_DIR)/power.log"
+	@start=$$(date +%s); \
+	  $(POWER_ENV) DEF_FILE=$(PNR_DIR)/3_grt.def SDC_FILE=$(PNR_REPORT_SDC) ACTIVITY_DIR=$(POWER_DIR) \
+	    ESTIMATOR_CELLS=$(POWER_DIR)/estimator_cells.txt \
+	    POWER_REPORT=$(POWER_DIR)/power.rpt \
+	    $(POWER_TOOL) -threads $(POWER_THREADS) -exit -no_init flow/power.tcl > $(POWER_DIR)/power.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(power:|load |full |half |idle |pass |over |FAIL )' $(POWER_DIR)/power.log; \
+	  test $$status -eq 0 || grep -q '^power: FAIL: limits missed' $(POWER_DIR)/power.log \
+	    || tail -n 5 $(POWER_DIR)/power.log; \
+	  echo "power: took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  { $(gated_share_check); } && test $$status -eq 0
+
+gated-share: flow/gated_share.tcl
+	@mkdir -p $(POWER_DIR)
+	@$(gated_share_check)
