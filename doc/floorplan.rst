@@ -148,6 +148,33 @@ below 450:
 
 Nothing is routed above TopMetal1.
 
+Each Metal1 rail meets each TopMetal1 strap in a via stack from Via1 to
+TopVia1 that is two cuts wide. A stack that fills the strap's width holds 12
+cuts per layer, and its Metal2 and Metal4 pads block 11 vertical tracks of
+each layer on every row under the strap. That left 4 of the 19 vertical
+tracks in each gcell under a strap, about a seventh of the west column's
+vertical capacity. Two cuts block two or three tracks. The drop across a
+stack is derived below for a crowded spot, with four times the average power
+density at a local cell density of 0.8:
+
+.. table:: Drop across a rail via stack
+
+   ======================================  ==============================
+   figure                                  value
+   ======================================  ==============================
+   rail fed by one stack                   78.72 x 3.78 um = 298 um2
+   cell power at full load                 85 mW over 1.39 mm2 of cells
+   power at the crowded spot               4 x 0.8 x 61 nW/um2 = 196 nW/um2
+   current of one stack                    58 uW at 1.08 V = 54 uA
+   resistance, 2 cuts per via layer        4 x 10 + 2 (TopVia1) = 42 ohm
+   drop across the stack                   2.3 mV (0.4 mV with 12 cuts)
+   budget of one rail                      3% of 1.08 V = 32 mV
+   ======================================  ==============================
+
+The cut resistances (20 ohm for Via1 to Via4, 4 ohm for TopVia1) are the
+technology LEF's. Each cut carries 27 uA, under a tenth of its 0.4 mA
+limit, and the second cut keeps a stack connected if one cut fails.
+
 Scan chains
 -----------
 
@@ -180,6 +207,38 @@ routed wires with 20% of each limit in hand. Setup is repaired if the routes
 took it, on the cells of failing paths alone and without rebuilding logic,
 and the touched nets are routed again.
 
+The most crowded part of the west column is a band about 75 um tall at die
+y 800 to 875, under the trajectory store's lower bank and west of it. The
+estimator's register file holds its words above the band, and the leaves of
+its three read multiplexers sit along its lower edge, next to the MAC and the
+divider that take the read data. Every word bit runs down to three such
+leaves, so the band carries about 1.6 times the vertical wires of the
+column above and below it, on Metal2, Metal4 and TopMetal1. Most of the nets
+that cross it are the register file's words and read-multiplexer nets. The narrow rail via stacks give the band its room. Measures that
+spread the band's cells did not help, as the table below shows.
+
+.. table:: Tries on the west column's band (new netlist, overflow of the first and final route)
+
+   ======================================================  ==================
+   change                                                  seeds 1, 2, 3
+   ======================================================  ==================
+   none, via stacks 12 cuts wide                           3/3, 5/5, 3/3
+   via stacks 4 cuts wide                                  0/1, 6/5, 1/1
+   via stacks 2 cuts wide (the flow)                       0/0, 0/2, 0/0
+   and a partial blockage of 40% over the band             1/1, 3/3, 2/1
+   and a partial blockage of 30% over the band             2/0, 0/0, 2/2
+   and a placement density of 0.6                          1/1, 2/0, 2/1
+   4 cuts, placer given the router's layer cuts            10/10, 10/10, 2/2
+   the same with routability-driven placement              4/8, 6/6, 4/3
+   ======================================================  ==================
+
+The placer's seed is 1 unless ``PNR_SEED`` names another. Since the stages do
+not depend on the seed, give each seed a folder of its own:
+
+.. code-block:: sh
+
+   make floorplan place grt PNR_SEED=2 PNR_DIR=build/pnr_seed2
+
 The in-scan lanes were not placed above their own pins. Fencing each lane's
 registers over its pins and the cross-scan resampler in the middle of the
 south band cost 1.46 ns of setup at placement, because both resamplers share
@@ -192,19 +251,19 @@ Measured figures
 
 The figures below come from the run of
 ``make floorplan place grt pictures check-floorplan`` on the netlist of
-72,785 cells, with ideal clocks at the slow corner and 5% derates. The whole
-run took 50 s on 8 threads.
+73,243 cells, with ideal clocks at the slow corner and 5% derates. The whole
+run took about 45 s on 8 threads.
 
 .. table:: Layout figures
 
    =========================================  =========  ============
    figure                                     placement  global route
    =========================================  =========  ============
-   worst setup slack, ns                      +0.16      +0.16
+   worst setup slack, ns                      +0.20      +0.21
    slew, load and fanout limits broken        0          0
    overflow of the first and final route                 0 and 0
-   utilization of cells and banks             52.6%      52.6%
-   run time of the stage, s                   16         12
+   utilization of cells and banks             52.6%      52.7%
+   run time of the stage, s                   23         12
    =========================================  =========  ============
 
 The floorplan check passes on every key. Its utilization of 52.6% lies
@@ -212,3 +271,27 @@ at the lower edge of the plan's window, and the outline is left as planned
 until RTL freeze. The layout picture is ``build/pnr/layout.png``, and the
 congestion map, with overflowing gcells in magenta, is
 ``build/pnr/congestion.png``.
+
+The overflow depends on the placer's seed, so it is measured on several.
+The netlist of 73,093 cells comes from an earlier revision of the RTL.
+
+.. table:: Overflow of the first and final route by seed
+
+   ======================  ============================  ============================
+   netlist, seed           via stacks 12 cuts wide       via stacks 2 cuts wide
+   ======================  ============================  ============================
+   73,243 cells, seed 1    3 and 3                       0 and 0
+   73,243 cells, seed 2    5 and 5                       0 and 2
+   73,243 cells, seed 3    3 and 3                       0 and 0
+   73,243 cells, seed 4                                  2 and 2
+   73,243 cells, seed 5                                  0 and 0
+   73,093 cells, seed 1    0 and 0                       0 and 0
+   73,093 cells, seed 2                                  0 and 0
+   ======================  ============================  ============================
+
+The margin is still thin. Routed again with one Metal4 track less in every
+gcell of the west column, the placement of seed 1 overflows by 2 tracks
+(by 9 with the wide stacks), and two of five seeds leave 2 tracks after
+repair. On the earlier netlist with seed 2 one bank input
+(``u_traj_store.bank[0]``, ``A_DIN[36]``) ends 0.03 ns over its slew
+limit of 0.60 ns after global route.

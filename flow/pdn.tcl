@@ -32,7 +32,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Keep the rail via stacks two cuts wide
+# A stack as wide as the strap (12 cuts) blocks 11 Metal2 and 11 Metal4
+# tracks beneath every strap on every row, which took 15 of the 19 vertical
+# tracks of each gcell under a strap and overflowed the west column at the
+# register file's read ports. Two cuts block two or three tracks. At a
+# crowded spot a stack carries 54 uA and drops 2.3 mV, against a budget of
+# 32 mV per rail (derived in the floorplan document).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # Bank grid: horizontal Metal5 straps across the banks' Metal4 supply pins
 # VDD! covers the 38.8 um next to a bank's pin edge and VDDARRAY! the rest,

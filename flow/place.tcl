@@ -21,9 +21,11 @@ remove_buffers
 # and their mouths are open. At 0.65 it overflowed Metal5 by a track at
 # global route, at 0.6 by two before repair. A target near the cells' own
 # density spread the units apart and lengthened the crossing of rows B
-# and C.
+# and C. Options that only this placer knows, such as its seed, come from
+# the make include.
 set place_density 0.55
-global_placement -density $place_density
+set place_options [expr {[info exists ::env(PLACE_OPTIONS)] ? $::env(PLACE_OPTIONS) : {}}]
+global_placement -density $place_density {*}$place_options
 
 # Stitch the chains by place
 source [file join $flow_dir scan_stitch.tcl]
@@ -35,7 +37,7 @@ source [file join $flow_dir scan_stitch.tcl]
 buffer_ports
 
 # Place again with timing, the chains included
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$place_options
 
 # Repair slew, load and fanout, the scan enable's tree included
 estimate_parasitics -placement
