@@ -20,11 +20,17 @@ PNR_ROUTE_OPTIONS ?= -keep_to_tracks
 # slack beyond the target. -few_cells keeps it to the cells of failing paths.
 PNR_REPAIR_OPTIONS ?= -few_cells
 
+# laypnr's placer draws its random choices from a seed, 1 unless PNR_SEED
+# names another. Runs on a few seeds show whether a layout figure holds or
+# was drawn by luck.
+PNR_SEED ?=
+PNR_PLACE_OPTIONS ?= $(if $(PNR_SEED),-random_seed $(PNR_SEED))
+
 # Each stage script reads its inputs from these variables
 PNR_ENV = env RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(PNR_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
   SDC_FILE=$(PNR_SDC) REPORT_SDC_FILE=$(PNR_REPORT_SDC) PLATFORM_DIR=$(PNR_PLATFORM) \
   PDK_ROOT=$(PDK_ROOT) ROUTE_OPTIONS="$(PNR_ROUTE_OPTIONS)" \
-  REPAIR_OPTIONS="$(PNR_REPAIR_OPTIONS)"
+  REPAIR_OPTIONS="$(PNR_REPAIR_OPTIONS)" PLACE_OPTIONS="$(PNR_PLACE_OPTIONS)"
 PNR_RUN = $(PNR_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init
 PNR_VIEW = $(PNR_ENV) QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) -threads $(PNR_THREADS) -exit -no_init
 
