@@ -125,11 +125,16 @@ package wtrs_model_pkg;
     endcase
   endfunction
 
+  // Weighted sum of four taps, 1024 times the pixel
+  function automatic longint kernel_sum(int phase, int a0, int a1, int a2, int a3);
+    return longint'(weight(phase, 0)) * a0 + longint'(weight(phase, 1)) * a1
+         + longint'(weight(phase, 2)) * a2 + longint'(weight(phase, 3)) * a3;
+  endfunction
+
   // Four-tap interpolation of one pixel, rounded half-up and clamped
   function automatic logic [15:0] interpolate(int phase, int a0, int a1, int a2, int a3);
     longint sum;
-    sum = longint'(weight(phase, 0)) * a0 + longint'(weight(phase, 1)) * a1
-        + longint'(weight(phase, 2)) * a2 + longint'(weight(phase, 3)) * a3;
+    sum = kernel_sum(phase, a0, a1, a2, a3);
     sum = (sum + 512) >>> 10;
     if (sum < 0) begin
       return 16'd0;
@@ -367,12 +372,26 @@ package wtrs_model_pkg;
     int out_lines;
     int rec_lines;
     int flag_line;
-    bit flag_seen;
     int window_lines;
     int shift_lines;
     int cor_applied;
     int cor_discarded;
     int cor_silent;
+
+    // Resampling cases reached, index 0 across the line and 1 across lines
+    int in_scan_whole[int];
+    int in_scan_phased;
+    int rows_above;
+    int rows_below;
+    int phase_moves;
+    int window_clamps;
+    int swath_clamps_low;
+    int swath_clamps_high;
+    int cross_phased[2];
+    int cross_edges;
+    int half_sums[2];
+    int floor_clamps[2];
+    int ceiling_clamps[2];
 
     // Invariant breaks seen by the model
     string fault;
@@ -425,7 +444,6 @@ package wtrs_model_pkg;
       out_lines = 0;
       rec_lines = 0;
       flag_line = 0;
-      flag_seen = 1'b0;
     endfunction
 
     function void clear_status();
@@ -611,6 +629,22 @@ package wtrs_model_pkg;
       end
     endfunction
 
+    // Interpolate one pixel and count the rounding and clamp cases
+    function logic [15:0] resample(int stage, int phase, int a0, int a1, int a2, int a3);
+      longint sum;
+      sum = kernel_sum(phase, a0, a1, a2, a3);
+      if ((sum & 1023) == 512) begin
+        half_sums[stage]++;
+      end
+      if (sum + 512 < 0) begin
+        floor_clamps[stage]++;
+      end
+      if (sum + 512 >= 64'sd67108864) begin
+        ceiling_clamps[stage]++;
+      end
+      return interpolate(phase, a0, a1, a2, a3);
+    endfunction
+
     // Cross-scan resampling of a complete input line
     function bit cross_scan(int n);
       int first;
@@ -648,20 +682,30 @@ package wtrs_model_pkg;
       if (n == debug_line) begin
         $display("model: input line %0d shifted by %08h, %0d pixels", n, c, length);
       end
+      if (phase != 0) begin
+        cross_phased[c < 0]++;
+      end
       for (int p = 0; p < length; p++) begin
         int tap[4];
+        bit at_edge;
+        at_edge = 1'b0;
         for (int k = 0; k < 4; k++) begin
           int source;
           source = p + whole - 1 + k;
           if (source < 0) begin
             source = 0;
+            at_edge |= weight(phase, k) != 0;
           end
           if (source > length - 1) begin
             source = length - 1;
+            at_edge |= weight(phase, k) != 0;
           end
           tap[k] = int'(raw[n][source / 4][16 * (source % 4) +: 16]);
         end
-        pixels.push_back(interpolate(phase, tap[0], tap[1], tap[2], tap[3]));
+        if (at_edge) begin
+          cross_edges++;
+        end
+        pixels.push_back(resample(0, phase, tap[0], tap[1], tap[2], tap[3]));
       end
       shifted[n] = pixels;
       return 1'b1;
@@ -706,28 +750,54 @@ package wtrs_model_pkg;
         int whole;
         int phase;
         int row[4];
+        bit above;
+        bit below;
+        bit clamped[3];
         wtrs_group_t group;
         d = sat32(longint'(x0) + ((longint'(x3) * longint'(g - 128) + 128) >>> 8));
         whole = d >>> 16;
         phase = (d >> 11) & 31;
+        above = 1'b0;
+        below = 1'b0;
+        clamped = '{1'b0, 1'b0, 1'b0};
         for (int k = 0; k < 4; k++) begin
           int offset;
           offset = whole - 1 + k;
           if (offset < -3) begin
             offset = -3;
             window = 1'b1;
+            clamped[0] = 1'b1;
           end
           if (offset > 3) begin
             offset = 3;
             window = 1'b1;
+            clamped[0] = 1'b1;
           end
           if (offset < first - m) begin
             offset = first - m;
+            clamped[1] |= weight(phase, k) != 0;
           end
           if (ended && offset > last - m) begin
             offset = last - m;
+            clamped[2] |= weight(phase, k) != 0;
           end
           row[k] = m + offset;
+          if (weight(phase, k) != 0) begin
+            above |= offset > 0;
+            below |= offset < 0;
+          end
+        end
+
+        // Count the positions reached
+        in_scan_whole[(whole < -4) ? -4 : ((whole > 4) ? 4 : whole)]++;
+        in_scan_phased += (phase != 0);
+        rows_above += above;
+        rows_below += below;
+        window_clamps += clamped[0];
+        swath_clamps_low += clamped[1];
+        swath_clamps_high += clamped[2];
+        if (g > 0 && phase != ((sat32(longint'(x0) + ((longint'(x3) * longint'(g - 129) + 128) >>> 8)) >> 11) & 31)) begin
+          phase_moves++;
         end
         if (m == debug_line) begin
           $display("model: output line %0d group %0d d %08h phase %0d rows %0d %0d %0d %0d", m, g, d, phase, row[0], row[1],
@@ -736,11 +806,11 @@ package wtrs_model_pkg;
         for (int lane = 0; lane < 4; lane++) begin
           int index;
           index = 4 * g + lane;
-          group.data[16 * lane +: 16] = interpolate(phase,
-                                                    int'(shifted[row[0]][index]),
-                                                    int'(shifted[row[1]][index]),
-                                                    int'(shifted[row[2]][index]),
-                                                    int'(shifted[row[3]][index]));
+          group.data[16 * lane +: 16] = resample(1, phase,
+                                                 int'(shifted[row[0]][index]),
+                                                 int'(shifted[row[1]][index]),
+                                                 int'(shifted[row[2]][index]),
+                                                 int'(shifted[row[3]][index]));
         end
         group.eol = (g == groups - 1);
         group.eos = (g == groups - 1) && ended && (m == last);
@@ -751,7 +821,6 @@ package wtrs_model_pkg;
       if (window) begin
         status_window = 1'b1;
         flag_line = m;
-        flag_seen = 1'b1;
         window_lines++;
       end
       out_lines++;
@@ -779,6 +848,26 @@ package wtrs_model_pkg;
     // Output lines still to come from what was accepted
     function int lines_pending();
       return in_line - out_next + (in_open ? 1 : 0);
+    endfunction
+
+    // Groups of the output at in-scan integer part whole
+    function int groups_at(int whole);
+      return in_scan_whole.exists(whole) ? in_scan_whole[whole] : 0;
+    endfunction
+
+    function void report_coverage();
+      string histogram;
+      histogram = "";
+      for (int i = -4; i <= 4; i++) begin
+        histogram = {histogram, $sformatf(" %0d:%0d", i, groups_at(i))};
+      end
+      $display("coverage: in-scan groups by integer part%s", histogram);
+      $display("coverage: in-scan %0d groups with a phase, %0d phase steps along a line, rows above %0d and below %0d, window clamps %0d, swath clamps %0d low and %0d high",
+               in_scan_phased, phase_moves, rows_above, rows_below, window_clamps, swath_clamps_low, swath_clamps_high);
+      $display("coverage: cross-scan lines with a phase %0d positive and %0d negative, %0d edge pixels",
+               cross_phased[0], cross_phased[1], cross_edges);
+      $display("coverage: half-LSB sums %0d across and %0d along, clamps at 0 %0d and %0d, at 65535 %0d and %0d",
+               half_sums[0], half_sums[1], floor_clamps[0], floor_clamps[1], ceiling_clamps[0], ceiling_clamps[1]);
     endfunction
 
     function logic [31:0] status_word(bit running);

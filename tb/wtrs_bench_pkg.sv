@@ -45,9 +45,13 @@ package wtrs_bench_pkg;
     int late_last;
     int late_gate;
     int z0;
+    int z0_step;
     int z0_spread;
     int z1;
+    int z1_step;
     int z1_spread;
+    int z2;
+    int z2_step;
     int z2_spread;
   } swath_plan_t;
 
@@ -143,6 +147,9 @@ package wtrs_bench_pkg;
         return;
       end
       finished = 1'b1;
+      if (models.size() > 0) begin
+        models[0].report_coverage();
+      end
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -151,6 +158,13 @@ package wtrs_bench_pkg;
         $error("%s failed", test_name);
       end
       $finish;
+    endfunction
+
+    // A case the run is meant to reach, as counted by the model
+    function automatic void require_case(int count, int minimum, string what);
+      if (count < minimum) begin
+        fail($sformatf("%s reached %0d times, at least %0d expected", what, count, minimum));
+      end
     endfunction
 
     function automatic void check_faults();
@@ -845,9 +859,13 @@ package wtrs_bench_pkg;
       p.late_last = 0;
       p.late_gate = 0;
       p.z0 = 32'h0000_4000;
+      p.z0_step = 0;
       p.z0_spread = 32'h0000_4000;
       p.z1 = 32'h0000_8000;
+      p.z1_step = 0;
       p.z1_spread = 32'h0001_8000;
+      p.z2 = 0;
+      p.z2_step = 0;
       p.z2_spread = 32'h0000_6000;
       return p;
     endfunction
@@ -870,9 +888,9 @@ package wtrs_bench_pkg;
         if (p.late_last > 0 && k >= p.lines - p.late_last) begin
           gate_started = p.late_gate;
         end
-        queue_ifm(p.z0 + random_between(-p.z0_spread, p.z0_spread),
-                  p.z1 + random_between(-p.z1_spread, p.z1_spread),
-                  random_between(-p.z2_spread, p.z2_spread), gate_started, gate_completed);
+        queue_ifm(p.z0 + k * p.z0_step + random_between(-p.z0_spread, p.z0_spread),
+                  p.z1 + k * p.z1_step + random_between(-p.z1_spread, p.z1_spread),
+                  p.z2 + k * p.z2_step + random_between(-p.z2_spread, p.z2_spread), gate_started, gate_completed);
         for (int c = 0; c < p.cor_per_line; c++) begin
           queue_cor(n - p.cor_back, random_between(-32'h2000, 32'h2000), random_between(-32'h4000, 32'h4000),
                     n + 1, n + 1);
@@ -947,11 +965,9 @@ package wtrs_bench_pkg;
       if (value != model.rec_lines) begin
         fail($sformatf("%s: REC_LINE %0d, expected %0d", what, value, model.rec_lines));
       end
-      if (model.flag_seen) begin
-        ahb_read(REG_FLAG_LINE, value);
-        if (value != model.flag_line) begin
-          fail($sformatf("%s: FLAG_LINE %0d, expected %0d", what, value, model.flag_line));
-        end
+      ahb_read(REG_FLAG_LINE, value);
+      if (value != model.flag_line) begin
+        fail($sformatf("%s: FLAG_LINE %0d, expected %0d", what, value, model.flag_line));
       end
       $display("[%0t] %s: status %02h, %0d lines in, %0d out, %0d records, %0d window and %0d shift lines, %0d correlation messages applied, %0d discarded",
                $realtime, what, model.status_word(1'b1), model.in_lines, model.out_lines, model.rec_lines,
@@ -1057,6 +1073,18 @@ package wtrs_bench_pkg;
       p.period = 320;
       p.style = 3;
       p.cor_back = 4;
+
+      // Sweep the measured in-scan offset from -1 to +2.4 lines and the cross-scan offset from -1.5 to +2.7
+      // pixels, which the filter follows with a lag. A yaw of about one line moves the phase every eight groups.
+      p.z0 = -32'h0001_0000;
+      p.z0_step = 32'h0000_2000;
+      p.z0_spread = 32'h0000_1000;
+      p.z1 = -32'h0001_8000;
+      p.z1_step = 32'h0000_2800;
+      p.z1_spread = 32'h0000_4000;
+      p.z2 = 32'h0001_0000;
+      p.z2_step = -32'h0000_1000;
+      p.z2_spread = 32'h0000_2000;
       void'(queue_swath(p));
       $display("[%0t] %0d lines of %0d groups queued at one line every 320 cycles", $realtime, lines, groups);
       while (out_line_time.size() < 3) begin
@@ -1083,7 +1111,25 @@ package wtrs_bench_pkg;
       end
       check_status("load");
       check_records(0, lines - 1, "load");
+      require_in_scan_spread(groups);
     endtask
+
+    // In-scan positions on both sides of the line, fractional, and cross-scan phases of both signs
+    function automatic void require_in_scan_spread(int groups);
+      wtrs_model model;
+      model = models[0];
+      require_case(model.groups_at(-1), groups, "in-scan integer part -1");
+      require_case(model.groups_at(0), groups, "in-scan integer part 0");
+      require_case(model.groups_at(1), groups, "in-scan integer part 1");
+      require_case(model.in_scan_phased, groups, "in-scan groups with a non-zero phase");
+      require_case(model.phase_moves, groups / 8, "in-scan phase steps along a line");
+      require_case(model.rows_above, groups, "in-scan taps on rows above the output line");
+      require_case(model.rows_below, groups, "in-scan taps on rows below the output line");
+      require_case(model.cross_phased[0], 2, "positive cross-scan offsets with a phase");
+      require_case(model.cross_phased[1], 2, "negative cross-scan offsets with a phase");
+      require_case(model.half_sums[0], 1, "cross-scan sums of exactly half an LSB");
+      require_case(model.half_sums[1], 1, "in-scan sums of exactly half an LSB");
+    endfunction
 
     // Started and configured, with nothing in flight
     task automatic run_idle();
@@ -1149,12 +1195,13 @@ package wtrs_bench_pkg;
       configuration.p_init[0] = 32'h0000_6000;
       bring_up(configuration);
 
-      // Twelve lines; the interferometer stops after word 1 of line 7, the correlation stream after word 0
+      // Twelve lines; the interferometer stops after word 1 of line 7, the correlation stream after word 0.
+      // Line 1 leaves the window, so that FLAG_LINE holds a line number when the reset comes.
       for (int n = 0; n < 12; n++) begin
         void'(queue_line(48, n == 11, 0, 0, n == 0));
         if (n < 7) begin
-          queue_ifm(random_between(-32'h4000, 32'h8000), random_between(-32'h10000, 32'h10000),
-                    random_between(-32'h4000, 32'h4000), n + 1);
+          queue_ifm((n == 1) ? 32'h0005_0000 : random_between(-32'h4000, 32'h8000),
+                    random_between(-32'h10000, 32'h10000), random_between(-32'h4000, 32'h4000), n + 1);
         end
         if (n < 6) begin
           queue_cor(n - 3, 32'h0000_1000, -32'h0000_2000, n + 1, n + 1);
@@ -1173,6 +1220,9 @@ package wtrs_bench_pkg;
           fail("the streams never reached mid-message with a line in progress");
           finish_run();
         end
+      end
+      if (!models[0].status_window) begin
+        fail("the lines before the core reset did not leave the window in the model");
       end
       #(core_period * 0.4);
       $display("[%0t] reset during line %0d, group %0d, interferometer after word 1, correlation after word 0",
@@ -1546,6 +1596,42 @@ package wtrs_bench_pkg;
         wait_drained(20000, "rows clamped to the swath");
       end
       check_status("rows clamped to the swath");
+
+      // Fractional positions at both ends of a swath, with yaw moving the phase along full lines
+      for (int s = 0; s < 2; s++) begin
+        int sign;
+        int high_before;
+        int low_before;
+        int phase_before;
+        sign = (s == 0) ? 1 : -1;
+        high_before = models[0].swath_clamps_high;
+        low_before = models[0].swath_clamps_low;
+        phase_before = models[0].phase_moves;
+        configuration = current_config();
+        configuration.x_init[0] = sign * 32'h0001_4000;
+        configuration.x_init[2] = sign * 32'h0000_6000;
+        configuration.x_init[3] = sign * 32'h0001_8000;
+        write_config(configuration);
+        settle_config();
+        first = next_line;
+        for (int n = 0; n < 5; n++) begin
+          void'(queue_line(MAX_GROUPS, n == 4, 0, 3, n == 0));
+          queue_ifm(sign * (32'h0001_4000 + n * 32'h0000_0C00), sign * 32'h0000_6000, sign * 32'h0001_8000,
+                    first + n + 1);
+        end
+        wait_drained(30000, "fractional positions at a swath end");
+        if (sign > 0) begin
+          require_case(models[0].swath_clamps_high - high_before, MAX_GROUPS,
+                       "fractional in-scan positions clamped to the swath's last line");
+        end else begin
+          require_case(models[0].swath_clamps_low - low_before, MAX_GROUPS,
+                       "fractional in-scan positions clamped to the swath's first line");
+        end
+        require_case(models[0].phase_moves - phase_before, 5 * 16, "in-scan phase steps along the swath's lines");
+      end
+      require_case(models[0].groups_at(1), MAX_GROUPS, "in-scan integer part 1");
+      require_case(models[0].groups_at(-2), MAX_GROUPS, "in-scan integer part -2");
+      check_status("fractional positions at the swath ends");
       check_records(0, next_line - 1, "out-of-window trajectory");
 
       // Offsets of exactly 32 pixels pass, one LSB more is limited
@@ -1639,8 +1725,8 @@ package wtrs_bench_pkg;
           if ($urandom_range(99) < 15) begin
             queue_junk(1'b0);
           end
-          queue_ifm(random_between(-32'h6000, 32'hA000), random_between(-32'h40000, 32'h40000),
-                    random_between(-32'h10000, 32'h10000), n + 1 + $urandom_range(1));
+          queue_ifm(random_between(-32'h1C000, 32'h24000), random_between(-32'h40000, 32'h40000),
+                    random_between(-32'h20000, 32'h20000), n + 1 + $urandom_range(1));
           cor_count = ($urandom_range(99) < 30) ? 0 : (($urandom_range(99) < 80) ? 1 : 2);
           for (int c = 0; c < cor_count; c++) begin
             int reference;
@@ -1924,6 +2010,30 @@ package wtrs_bench_pkg;
       configuration.r_ifm[2] = 32'h0000_8000;
       measured_swath(configuration, '{0, 0}, '{32'h50000, -32'h30000}, '{32'h20000, 32'h20000}, 16,
                      "saturated and negative S");
+
+      // S = 0 in the last update of one line only, with the next line's start and message already waiting.
+      // P22 stays 0, so the gains are 0 and the divide leaves no trace but the flag.
+      configuration = reset_config();
+      configuration.q[2] = 0;
+      configuration.p_init[2] = 0;
+      configuration.r_cor[1] = 0;
+      write_config(configuration);
+      settle_config();
+      first = next_line;
+      for (int n = 0; n < 5; n++) begin
+        void'(queue_line(16, n == 4, 0, 0, n == 0));
+        if (n == 2) begin
+          queue_cor(first + 1, 32'h0000_1000, 32'h0000_2000, first + 2, 0);
+        end
+        queue_ifm(32'h0000_4000 + n * 32'h800, 32'h0000_8000, 32'h0000_1000, first + n + 1, 0, (n >= 2) ? 1 : 0);
+      end
+      wait_drained(20000, "divide flag in one line");
+      for (int n = 0; n < 5; n++) begin
+        if (models[0].records[first + n].divide != (n == 2) || models[0].records[first + n].cor_applied != (n == 2)) begin
+          fail($sformatf("the model gives line %0d divide flag %0b and correlation applied %0b", first + n,
+                         models[0].records[first + n].divide, models[0].records[first + n].cor_applied));
+        end
+      end
 
       $display("edges reached: %0d half-LSB additions, %0d half-LSB subtractions, %0d saturated products, %0d saturated sums, %0d divides",
                models[0].filter.half_add, models[0].filter.half_subtract, models[0].filter.saturated_product,
