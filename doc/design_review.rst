@@ -8,67 +8,105 @@ severity, the fix (or the reason for none) and the test or run that covers it.
 Test names are runs of the testbench (``+test=NAME``) unless a flow stage is
 named.
 
-.. table:: Review findings
+   .. list-table:: Review findings
+      :header-rows: 1
 
-   ====  ===========================================  ========  ==========================================  =====================
-   id    failing case                                 severity  fix                                         covered by
-   ====  ===========================================  ========  ==========================================  =====================
-   R1    A swath of 100 lines ends with lines 96 to   serious   A line count that keeps running across      ``swaths``
-         99 in banks 0 to 3. The next swath's line 0             swaths chooses bank, address, flow control
-         numbered from zero went to bank 0 while                 and record. The flush emits four lines or
-         output 97 still read it, and a 3-line swath             the swath's length if shorter.
-         flushed four output lines.
-   R2    Line 0 of a swath waited for record -2,      serious   The first two lines of a swath take the     ``swaths``
-         which no update writes, so the input                    initial cross-scan offset and never wait.
-         stalled for ever.                                       The filter restarts at each swath start.
-   R3    A core reset after word 1 of an              serious   Each word carries its index in bits 31:30,  ``core_reset``
-         interferometer message left every later                 and the receiver drops words until index 0.
-         triplet one word out of step.
-   R4    A transfer in the first cycle after the      serious   ``fabric_rst_n`` is used directly, with     ``fabric_reset``
-         fabric reset met a slave still in reset                 its recovery and removal timed.
-         and was lost.
-   R5    A mid-swath register write reached the       serious   The core takes configuration only at a      ``config``
-         core at an unknowable line, and a zero                  swath start. Noise terms reset to non-zero
-         noise term divided by zero.                             values, and the divider saturates and
-                                                                 flags ``S <= 0``.
-   R6    With the estimator busy every line, the      serious   Design budgets of 8% idle and 12%           power at three loads
-         half-width load came to 0.67 of full load.              estimator share, operands held unless an    on the placed
-                                                                 operation issues, and a correlation         database
-                                                                 message every line in each power run.
-   R7    The trajectory store, 297.56 um tall,        serious   The store sits at x 491 to 1276, y 893 to   floorplan stage and
-         did not fit row C (191.34 um).                          1190, and the south band drops to y 890     its check
-                                                                 under it.
-   R8    About 336 north-south nets were planned on   serious   The crossing runs on TopMetal1 and the      global route
-         Metal5, which is horizontal in the kit.                 gaps. TopMetal1 straps leave at least 450
-                                                                 tracks free over the banks.
-   R9    Rounding after the accumulate gave 0 where   serious   Each product is rounded half-up and         model check,
-         per-product rounding gives -1 LSB.                      saturated before it is added.               ``rounding``
-   R10   Bank setup (0.97 ns) and hold (1.38 ns)      minor     The plan uses these figures.                placed timing
-         were understated.
-   R11   Three lanes gave 405.3 cycles a line.        minor     A group takes ``ceil(4/LANES)`` cycles.     not testable at
-                                                                                                             ``LANES = 4``
-   ====  ===========================================  ========  ==========================================  =====================
+      * - id
+        - failing case
+        - severity
+        - fix
+        - covered by
+      * - R1
+        - A swath of 100 lines ends with lines 96 to 99 in banks 0 to 3. The next swath's line 0 numbered from zero went to bank 0 while output 97 still read it, and a 3-line swath flushed four output lines.
+        - serious
+        - A line count that keeps running across swaths chooses bank, address, flow control and record. The flush emits four lines or the swath's length if shorter.
+        - ``swaths``
+      * - R2
+        - Line 0 of a swath waited for record -2, which no update writes, so the input stalled for ever.
+        - serious
+        - The first two lines of a swath take the initial cross-scan offset and never wait. The filter restarts at each swath start.
+        - ``swaths``
+      * - R3
+        - A core reset after word 1 of an interferometer message left every later triplet one word out of step.
+        - serious
+        - Each word carries its index in bits 31:30, and the receiver drops words until index 0.
+        - ``core_reset``
+      * - R4
+        - A transfer in the first cycle after the fabric reset met a slave still in reset and was lost.
+        - serious
+        - ``fabric_rst_n`` is used directly, with its recovery and removal timed.
+        - ``fabric_reset``
+      * - R5
+        - A mid-swath register write reached the core at an unknowable line, and a zero noise term divided by zero.
+        - serious
+        - The core takes configuration only at a swath start. Noise terms reset to non-zero values, and the divider saturates and flags ``S <= 0``.
+        - ``config``
+      * - R6
+        - With the estimator busy every line, the half-width load came to 0.67 of full load.
+        - serious
+        - Design budgets of 8% idle and 12% estimator share, operands held unless an operation issues, and a correlation message every line in each power run.
+        - ``make power`` on the placed database
+      * - R7
+        - The trajectory store, 297.56 um tall, did not fit row C (191.34 um).
+        - serious
+        - The store sits at x 491 to 1276, y 893 to 1190, and the south band drops to y 890 under it.
+        - ``make floorplan``, ``make check-floorplan``
+      * - R8
+        - About 336 north-south nets were planned on Metal5, which is horizontal in the kit.
+        - serious
+        - The crossing runs on TopMetal1 and the gaps. TopMetal1 straps leave at least 450 tracks free over the banks.
+        - ``make grt``, overflow 0 on the default placement
+      * - R9
+        - Rounding after the accumulate gave 0 where per-product rounding gives -1 LSB.
+        - serious
+        - Each product is rounded half-up and saturated before it is added.
+        - model check, ``rounding``
+      * - R10
+        - Bank setup (0.97 ns) and hold (1.38 ns) were understated.
+        - minor
+        - The plan uses these figures.
+        - placed timing, hold after the clock tree
+      * - R11
+        - Three lanes gave 405.3 cycles a line.
+        - minor
+        - A group takes ``ceil(4/LANES)`` cycles.
+        - not testable at ``LANES = 4``, the only value the bench builds
 
-.. table:: Second review
+   .. list-table:: Second review
+      :header-rows: 1
 
-   ====  ===========================================  ========  ==========================================  =====================
-   id    failing case                                 severity  fix                                         covered by
-   ====  ===========================================  ========  ==========================================  =====================
-   S1    A core reset in mid-line paired every        serious   After a core reset the inputs stay not      ``core_reset``
-         later line with the next line's                         ready until software sets ``START``. The
-         interferometer message.                                 senders restart at a swath's first line.
-   S2    The first swath after a core reset ran       serious   The core asks for the configuration after   ``core_reset``
-         with reset values, since the programmed                 its reset and runs only once a transfer
-         configuration arrived later.                            with ``START`` has been accepted.
-   S3    Output lines at a swath's end read stale     serious   Output line ``m`` waits until record ``m``  ``correlation``
-         records when measurements came late.                    is written.
-   S4    A configuration taken at a swath start       serious   The swath copy is captured at the first     ``config``
-         changed the last updates of the previous                group and taken by the estimator when it
-         swath's last line.                                      starts the swath's first update.
-   S5    A correlation message used a record of the   serious   A message is used only if its reference     ``correlation``
-         previous swath or one overwritten 256                   lies in the current swath before the line
-         lines ago.                                              and the record carries that line number.
-   S6    A fabric reset during a transfer left a      serious   The core accepts a captured configuration   ``fabric_reset``
-         mixed configuration in the core.                        only if the request stays high for four
-                                                                 more core cycles.
-   ====  ===========================================  ========  ==========================================  =====================
+      * - id
+        - failing case
+        - severity
+        - fix
+        - covered by
+      * - S1
+        - A core reset in mid-line paired every later line with the next line's interferometer message.
+        - serious
+        - After a core reset the inputs stay not ready until software sets ``START``. The senders restart at a swath's first line.
+        - ``core_reset``
+      * - S2
+        - The first swath after a core reset ran with reset values, since the programmed configuration arrived later.
+        - serious
+        - The core asks for the configuration after its reset and runs only once a transfer with ``START`` has been accepted.
+        - ``core_reset``
+      * - S3
+        - Output lines at a swath's end read stale records when measurements came late.
+        - serious
+        - Output line ``m`` waits until record ``m`` is written.
+        - ``correlation``
+      * - S4
+        - A configuration taken at a swath start changed the last updates of the previous swath's last line.
+        - serious
+        - The swath copy is captured at the first group and taken by the estimator when it starts the swath's first update.
+        - ``config``
+      * - S5
+        - A correlation message used a record of the previous swath or one overwritten 256 lines ago.
+        - serious
+        - A message is used only if its reference lies in the current swath before the line and the record carries that line number.
+        - ``correlation``
+      * - S6
+        - A fabric reset during a transfer left a mixed configuration in the core.
+        - serious
+        - The core accepts a captured configuration only if the request stays high for four more core cycles.
+        - ``fabric_reset``

@@ -4,7 +4,7 @@ WAINSCOT-TRS interface
 This page gives what you see at the ports and registers of ``wainscot_trs``:
 every port, every register, every transfer and its outcome, and what happens
 where two requests meet on one register or resource. The function behind it is
-in :doc:`specification`.
+in *WAINSCOT-TRS specification*.
 
 Ports
 -----
@@ -81,39 +81,84 @@ Every register is 32 bits wide. Only 32-bit, aligned accesses (``HSIZE`` =
 2, ``HADDR[1:0]`` = 0) are served. ``HBURST`` and ``HPROT`` are ignored, and
 ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
 
-.. table:: Register map
+   .. list-table:: Register map
+      :header-rows: 1
 
-   ===============  ===============  ======  ============  ====================================
-   offset           name             access  reset         content
-   ===============  ===============  ======  ============  ====================================
-   0x000            ``ID``           R       0x57545253    block identifier
-   0x004            ``CTRL``         RW      0x00000002    bit 0 ``START`` (write 1, reads 0),
-                                                           bit 1 ``COR_EN``, bit 2
-                                                           ``GATE_FORCE``
-   0x008            ``STATUS``       R core  0x00000000    bit 0 ``RUNNING``, bit 1 ``WINDOW``,
-                                                           bit 2 ``SHIFT``, bit 3 ``DIVIDE``,
-                                                           bit 4 ``COR_DISCARD``
-   0x00C            ``IN_LINE``      R core  0             input lines started
-   0x010            ``OUT_LINE``     R core  0             output lines emitted
-   0x014            ``REC_LINE``     R core  0             records written
-   0x018            ``FLAG_LINE``    R core  0             last output line with a window flag
-   0x01C            ``XFER``         R       0x00000000    bit 0 configuration transfer
-                                                           pending, bit 1 core seen running
-                                                           out of reset
-   0x020 to 0x02C   ``Q0`` to        RW      see below     process noise, Q16.16
-                    ``Q3``
-   0x030 to 0x040   ``R_IFM_IN``,    RW      see below     measurement noise, Q16.16
-                    ``R_IFM_CROSS``,
-                    ``R_IFM_YAW``,
-                    ``R_COR_IN``,
-                    ``R_COR_CROSS``
-   0x050 to 0x05C   ``X_INIT_0`` to  RW      0             initial state, Q16.16
-                    ``X_INIT_3``
-   0x060 to 0x06C   ``P_INIT_0`` to  RW      0x00010000    initial covariance diagonal,
-                    ``P_INIT_3``                           Q16.16
-   0x1000 to        ``TRAJ``         R core  undefined     record of entry ``(a >> 4) & 255``,
-   0x1FFC                                                  word ``(a >> 2) & 3``
-   ===============  ===============  ======  ============  ====================================
+      * - offset
+        - name
+        - access
+        - reset
+        - content
+      * - 0x000
+        - ``ID``
+        - R
+        - 0x57545253
+        - block identifier
+      * - 0x004
+        - ``CTRL``
+        - RW
+        - 0x00000002
+        - bit 0 ``START`` (write 1, reads 0), bit 1 ``COR_EN``, bit 2 ``GATE_FORCE``
+      * - 0x008
+        - ``STATUS``
+        - R core
+        - 0x00000000
+        - bit 0 ``RUNNING``, bit 1 ``WINDOW``, bit 2 ``SHIFT``, bit 3 ``DIVIDE``, bit 4 ``COR_DISCARD``
+      * - 0x00C
+        - ``IN_LINE``
+        - R core
+        - 0
+        - input lines started
+      * - 0x010
+        - ``OUT_LINE``
+        - R core
+        - 0
+        - output lines emitted
+      * - 0x014
+        - ``REC_LINE``
+        - R core
+        - 0
+        - records written
+      * - 0x018
+        - ``FLAG_LINE``
+        - R core
+        - 0
+        - last output line with a window flag
+      * - 0x01C
+        - ``XFER``
+        - R
+        - 0x00000000
+        - bit 0 configuration transfer pending, bit 1 core seen running out of reset
+      * - 0x020 to 0x02C
+        - ``Q0`` to ``Q3``
+        - RW
+        - see below
+        - process noise, Q16.16
+      * - 0x030 to 0x040
+        - ``R_IFM_IN``, ``R_IFM_CROSS``, ``R_IFM_YAW``, ``R_COR_IN``, ``R_COR_CROSS``
+        - RW
+        - see below
+        - measurement noise, Q16.16
+      * - 0x050 to 0x05C
+        - ``X_INIT_0`` to ``X_INIT_3``
+        - RW
+        - 0
+        - initial state, Q16.16
+      * - 0x060 to 0x06C
+        - ``P_INIT_0`` to ``P_INIT_3``
+        - RW
+        - 0x00010000
+        - initial covariance diagonal, Q16.16
+      * - 0x1000 to
+        - ``TRAJ``
+        - R core
+        - undefined
+        - record of entry ``(a >> 4) & 255``,
+      * - 0x1FFC
+        - 
+        - 
+        - 
+        - word ``(a >> 2) & 3``
 
 The reset values of ``Q0`` to ``Q3`` are 0x00000100, 0x00000010, 0x00000100 and
 0x00000100. Every ``R`` resets to 0x00001000. None is zero, so a fresh block

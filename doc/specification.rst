@@ -11,8 +11,8 @@ trajectory-store banks.
 
 This document is the specification from which the RTL, the reference model and
 the testbench are written. What is seen at the ports and registers is given in
-:doc:`interface`. The review findings and the tests that cover them are in
-:doc:`design_review`.
+*WAINSCOT-TRS interface*. The review findings and the tests that cover them are in
+*Design review*.
 
 Data flow
 ---------
@@ -128,7 +128,7 @@ Configuration for a swath
 -------------------------
 
 The core holds the configuration last received from the fabric domain
-(:doc:`interface` gives the registers and the transfer). A swath takes the
+(*WAINSCOT-TRS interface* gives the registers and the transfer). A swath takes the
 configuration that the core holds when the swath's first group is accepted at
 the port. The group may wait in the input buffer before it is handed on, so
 while a swath's first group waits there, the core holds back the acceptance
@@ -349,6 +349,49 @@ their values.
 the system. A fabric reset alone returns the registers to their reset values,
 which are then sent to the core, and leaves the pixel path running. The new
 values take effect at the next swath start.
+
+Clocks and timing budgets
+-------------------------
+
+``core_clk`` (125 MHz, 8.0 ns) clocks everything except the AHB registers,
+which run on ``fabric_clk`` (50 MHz, 20.0 ns), asynchronous to it. In the
+shift mode both clock ports carry the 25 MHz scan clock. Every budget below is
+at the slow corner (1.08 V, 125 C) with 5% derates each way and the setup
+uncertainty subtracted.
+
+.. table:: Timing budgets
+
+   ==================================  ==========================================
+   path                                budget
+   ==================================  ==========================================
+   core register to register           8.0 - 0.24 = 7.76 ns, less 5% on the path
+   pixel input, pixel output           4.8 ns and 4.4 ns left of the period
+   measurement streams                 3.6 ns left of the period, both ways
+   AHB-Lite                            11 ns left of the 20 ns period
+   bank read data to capture register  7.76 - 1.05 x 6.6 = 0.83 ns for the
+                                       capture register's setup and the wire
+   bank inputs, hold                   1.38 ns at the slow corner and 0.64 ns at
+                                       the fast one, met by delay cells
+   crossings                           at most one period of the capturing clock
+   ==================================  ==========================================
+
+The banks give read data 6.4 to 6.6 ns after the clock, so their data go
+straight into a capture register at the bank's pins with no other load, and
+every bank input comes straight from a register. Registers at the pins take
+every port's budget, so no port path passes through logic.
+
+A dependent filter operation receives its operand on the bypass no more than
+six cycles after its producer issued. With the scalar update's chain (S, the
+divide, the gains, the state and covariance), one update fits its 52 cycles,
+and the time update fits 24.
+
+The half-width ratio follows from the power budgets. With idle power ``i``,
+the estimator's share ``e`` (the same at both loads, since every power run
+carries the same measurements) and the pixel path ``1 - i - e``, which halves
+with the line width, half width comes to ``i + e + (1 - i - e) / 2``. The
+design budgets of 8% and 12% give 0.60, under the limit of 0.65, while the
+limit of 15% idle with the same estimator share would give 0.64, so the
+design budget keeps a margin for the estimator.
 
 Clock gating and power
 ----------------------

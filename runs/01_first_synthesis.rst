@@ -27,4 +27,4 @@ the planned 105,000 instances. The design is smaller than the plan expects,
 and nothing was added to make up the difference. Scan, the clock tree and
 hold repair will add to the count later. The outline stays the plan's until
 RTL freeze, so utilization reads about 52% instead of 62% (see
-:doc:`02_first_placement`).
+*First placement and global route*).

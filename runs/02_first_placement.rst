@@ -16,4 +16,4 @@ columns and at the corner where the trajectory store meets bank 6, which is
 where the north-south crossing of rows B and C leaves the gaps (finding R8).
 The router's default 50 rounds left 1,044; 200 rounds moved most of the
 crossing onto TopMetal1. The broken limits were mostly on the trajectory
-store's bank inputs. The fixes are in :doc:`03_crossing_overflow`.
+store's bank inputs. The fixes are in *Crossing without overflow*.
