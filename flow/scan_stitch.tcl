@@ -112,6 +112,14 @@ proc release_port {bterm} {
     return
   }
   $bterm disconnect
+
+  # Rename a shared net that still bears the port's name
+  # Synthesis names a constant net after the first port it drives and may
+  # feed logic from it. Left so, the netlist writer takes it for the port.
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename "scan_released_[string map {\[ _ \] {}} [$bterm getName]]"
+  }
+
   set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
