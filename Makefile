@@ -9,6 +9,7 @@ SIGNOFF_OUT := build/signoff
 # Tool-specific rules
 include tools/synth.mk
 include tools/pnr.mk
+include tools/route.mk
 include tools/sim.mk
 include sim/sim.mk
 include sim/power.mk
