@@ -375,6 +375,10 @@ uncertainty subtracted.
    crossings                           at most one period of the capturing clock
    ==================================  ==========================================
 
+The block is hardened flat, so its own timing is the flat timing. Sign-off
+times the whole netlist with its extracted wires at once, and no part of a
+budget is held back for a level above or below.
+
 The banks give read data 6.4 to 6.6 ns after the clock, so their data go
 straight into a capture register at the bank's pins with no other load, and
 every bank input comes straight from a register. Registers at the pins take
@@ -415,3 +419,33 @@ the configuration stay gated by their write strobes.
    estimator share at full load          design budget 12%
    flip-flops behind clock gates         at least 90%
    ====================================  ======================================
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen. The files in ``rtl/`` last changed in commit ``b4bfec9``, and
+the first full pass to GDS, its sign-off run, the power ratios and the review
+findings called for no further change. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and is recorded in
+``runs/``.
+
+At freeze the outline was computed again from the routed design of the first
+full pass, whose cells take 1,485,976 um2 (89,485 cells, fill cells left out)
+beside 1,387,180 um2 of banks. The die keeps 1.6:1 with the long edge south
+and the 20 um core inset, and is rounded up to whole micrometres.
+
+.. table:: Outline at RTL freeze
+
+   ========================================  ================================
+   figure                                    value
+   ========================================  ================================
+   cells and banks at routing                2,873,156 um2
+   core at 62% utilization                   2,873,156 / 0.62 = 4,634,123 um2
+   die at 1.6:1, core 20 um inside           2775.0 x 1734.4 um
+   die, rounded up                           2776 x 1735 um, 4,816,360 um2
+   core                                      2736 x 1695 um, 4,637,520 um2
+   ========================================  ================================
+
+The floorplan is rebuilt to this outline with the banks against the east end of
+the rows, so that the west column takes what the outline leaves. The layout
+figures on it are given in *WAINSCOT-TRS floorplan*.

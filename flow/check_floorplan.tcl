@@ -39,45 +39,66 @@ proc near {value expected tolerance} {
 puts "check: utilization"
 
 # Compare cell and bank area with the core
-# The plan sizes the die for 62%. A miss of more than 10 points either way
-# means the outline no longer fits the netlist: above 72% the cells would
-# fill two thirds of the rows beside the banks before the clock tree and
-# repair add theirs, and below 52% the die is a sixth larger than needed.
+# The outline gives 62% with the routed design's cells, fill left out. On
+# the routed design the check holds utilization within one point of that.
+# On the placed design, before the clock tree and repair add about 3% of
+# cells, it only checks that the outline still fits the netlist, within 10
+# points either way.
+set window [expr {[info exists ::env(UTILIZATION_WINDOW)] ? $::env(UTILIZATION_WINDOW) : 0.10}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match sg13g2_fill_* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]
 puts [format "check: utilization is %.1f%% of the core" [expr {100 * $utilization}]]
-check floorplan_utilization [expr {abs($utilization - $utilization_target) <= 0.10}] \
-  [format "utilization %.1f%% (cells and banks %.0f um2 in a core of %.0f um2), target %.0f%%" \
-    [expr {100 * $utilization}] $cell_area $core_area [expr {100 * $utilization_target}]]
+check floorplan_utilization [expr {abs($utilization - $utilization_target) <= $window}] \
+  [format "utilization %.1f%% (cells and banks %.0f um2 in a core of %.0f um2), target %.0f%% within %.0f points" \
+    [expr {100 * $utilization}] $cell_area $core_area [expr {100 * $utilization_target}] [expr {100 * $window}]]
 
 puts "check: banks"
 
 # Hold each bank to the plan
 # Plan coordinates count from the nominal core corner, 20 um inside the die.
-# x must match within half a micron. The rows' grid puts the top of the rows
-# 3.48 um under the nominal core edge, so y may be up to 4 um lower.
+# The three bank columns stand against the east end of the rows with 40 um
+# gaps, and the rows stack down from the nominal top of the core. x must
+# match within half a micron, since the columns start on the 0.48 um site
+# grid. The rows' grid puts the top of the rows 3.48 um under the nominal
+# core edge, so y may be up to 4 um lower.
 set line_banks [find_banks $bank_512]
 set store_banks [find_banks $bank_256]
 check bank_count [expr {[dict size $line_banks] == 8 && [dict size $store_banks] == 2}] \
   "8 line-buffer and 2 trajectory-store banks found"
-set plan {
-  line 0 491.00  1621.66 R0
-  line 1 1315.48 1621.66 R0
-  line 2 2139.96 1621.66 R0
-  line 3 491.00  1230.32 MX
-  line 4 1315.48 1230.32 MX
-  line 5 2139.96 1230.32 MX
-  line 6 1315.48 998.98  R0
-  line 7 2139.96 998.98  R0
-  store 0 491.00 1071.22 R0
-  store 1 491.00 893.00  MX
-}
+set line_master [[ord::get_db] findMaster $bank_512]
+set store_master [[ord::get_db] findMaster $bank_256]
+set line_width [microns [$line_master getWidth]]
+set line_height [microns [$line_master getHeight]]
+set store_height [microns [$store_master getHeight]]
+set rows_east [expr {[microns [[$block getCoreArea] xMax]] - $core_inset}]
+set column_0 [expr {$rows_east - 3 * $line_width - 2 * 40.0}]
+set column_1 [expr {$column_0 + $line_width + 40.0}]
+set column_2 [expr {$column_1 + $line_width + 40.0}]
+set row_a [expr {$die_height - 2 * $core_inset - $line_height}]
+set row_b [expr {$row_a - 200.0 - $line_height}]
+set row_c [expr {$row_b - 40.0 - $line_height}]
+set store_0 [expr {$row_b - 40.0 - $store_height}]
+set store_1 [expr {$store_0 - 60.0 - $store_height}]
+set plan [list \
+  line 0 $column_0 $row_a R0 \
+  line 1 $column_1 $row_a R0 \
+  line 2 $column_2 $row_a R0 \
+  line 3 $column_0 $row_b MX \
+  line 4 $column_1 $row_b MX \
+  line 5 $column_2 $row_b MX \
+  line 6 $column_1 $row_c R0 \
+  line 7 $column_2 $row_c R0 \
+  store 0 $column_0 $store_0 R0 \
+  store 1 $column_0 $store_1 MX]
 foreach {kind index plan_x plan_y plan_orient} $plan {
   set banks [expr {$kind eq "line" ? $line_banks : $store_banks}]
   if {![dict exists $banks $index]} {
@@ -216,7 +237,8 @@ check pin_layer [expr {[llength $bad_layers] == 0}] "pins on Metal2 to Metal5[ex
 
 # Find ports that meet anything but one buffer of their own
 # The clock ports get theirs from the clock tree, later in the flow, and
-# inputs that the design never reads drive nothing to buffer.
+# inputs that the design never reads drive nothing to buffer. Hold repair
+# may turn an input's buffer into a delay cell.
 set unbuffered {}
 set unread 0
 foreach bterm [$block getBTerms] {
@@ -230,7 +252,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set own [expr {[llength $cells] == 1 && [llength [$net getBTerms]] == 1
-    && [regexp {^sg13g2_buf_} [[[lindex $cells 0] getMaster] getName]]}]
+    && [regexp {^sg13g2_(buf|dlygate)} [[[lindex $cells 0] getMaster] getName]]}]
   if {!$own} {
     lappend unbuffered [$bterm getName]
   }

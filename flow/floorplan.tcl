@@ -47,10 +47,14 @@ set line_width [expr {double([$master_512 getWidth]) / $db_units}]
 set line_height [expr {double([$master_512 getHeight]) / $db_units}]
 set store_height [expr {double([$master_256 getHeight]) / $db_units}]
 set rows_top [expr {double([[$block getCoreArea] yMax]) / $db_units}]
-set west_column 491.0
+set rows_east [expr {double([[$block getCoreArea] xMax]) / $db_units}]
 set bank_gap 40.0
 set stripe_ab 200.0
 set stripe_store 60.0
+
+# Stand the bank columns against the east end of the rows
+# The west column takes what is left, rounded down to the 0.48 um site.
+set west_column [expr {floor(($rows_east - $core_inset - 3 * $line_width - 2 * $bank_gap) / 0.48) * 0.48}]
 
 set row_a_y [expr {$rows_top - $line_height}]
 set row_b_y [expr {$row_a_y - $stripe_ab - $line_height}]

@@ -4,8 +4,10 @@ set design_name wainscot_trs
 set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
 # Outline
-set die_width 2965
-set die_height 1853
+# Recomputed at RTL freeze from the routed cell and bank area of
+# 2,873,156 um2 at 62% utilization, 1.6:1 with the long edge south.
+set die_width 2776
+set die_height 1735
 set core_inset 20
 set utilization_target 0.62
 
