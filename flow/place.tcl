@@ -14,6 +14,46 @@ set_dont_use [concat {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold} [dict keys $s
 # Take out the buffers of synthesis, which were chosen without places
 remove_buffers
 
+# Keep each line-buffer bank's capture registers in front of its pins
+# The banks give read data 6.4 to 6.6 ns after the clock, which leaves less
+# than a nanosecond for the wire to the capture register. Left free, the
+# placer drew a sixth of row C's capture registers across row B into
+# stripe AB, 440 um from their pins, and those paths missed after routing.
+# An inclusive region 40 um deep beyond the halo holds them, and other
+# cells may still use it. The store banks get none: their 128 registers
+# then crowded the store stripe's west end, where global route overflowed.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set capture_depth [expr {int(40.0 * $units)}]
+set halo [expr {int($bank_halo * $units)}]
+set capture_regions [dict create]
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne $bank_512} {
+    continue
+  }
+  set box [$bank getBBox]
+  if {[$bank getOrient] eq "R0"} {
+    set region_box [list [$box xMin] [expr {[$box yMin] - $halo - $capture_depth}] [$box xMax] [expr {[$box yMin] - $halo}]]
+  } else {
+    set region_box [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + $capture_depth}]]
+  }
+  set name capture_[dict size $capture_regions]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$region_box
+  set group [odb::dbGroup_create $region $name]
+  dict set capture_regions $name $group
+  set prefix "[string map {\\ {}} [file rootname [file rootname [$bank getName]]]].capture\["
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "capture: %d registers of %s held in %s" $members [$bank getName] [$group getName]]
+}
+
 # Place once for the scan order
 # The cells fill little more than a third of the rows beside the banks. A
 # target density of 0.55 lets connected logic gather and still spreads the
