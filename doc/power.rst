@@ -6,7 +6,8 @@ register group sits behind a ``wtrs_clock_gate`` that opens on its valid or
 write strobe, so a flip-flop only sees clock edges while it loads, and the
 operands of the multipliers, the divider and the banks hold their values
 unless an operation issues. The power at full, half-width and idle load is
-measured from testbench activity on the placed database and held to the
+measured from testbench activity on the routed database, with its extracted
+wires and built clock trees, and held to the
 specification's table of power budgets (section "Clock gating and power").
 
 You measure everything from the project root:
@@ -15,7 +16,7 @@ You measure everything from the project root:
 
    make power
 
-This builds the layout through global route if it is out of date, runs the
+This builds the layout to the routed database if it is out of date, runs the
 testbench for activity, measures the three loads and counts the flip-flops
 behind clock gates. It prints one table with a verdict for every limit, and it
 fails when a limit is missed or any step cannot run. All products go
@@ -58,8 +59,10 @@ twice: a plain run finds the window, and a second run dumps the design's
 switching over exactly that window into ``build/power/RUN.vcd``. Unpacked
 arrays are traced whole, so register files reach the dump.
 
-The dump holds RTL names, while the power analysis needs pins of the netlist
-after global route (``build/pnr/3_grt.v`` with ``3_grt.def``).
+The dump holds RTL names, while the power analysis needs pins of the routed
+netlist (``build/pnr/final.v`` with ``final.def``). ``POWER_STAGE=3_grt``
+measures the netlist after global route instead, on the placement's wire
+estimate, as before the clock tree was built.
 ``scripts/flatten_vcd.py`` joins the two. Synthesis keeps the RTL names of
 registers, clock gates and banks and flattens them with dots, so a register
 bit such as ``u_pix_in.pin_data[3]`` is a net of that name, driven by the
@@ -73,17 +76,17 @@ current layout are:
    =========================================  ===============
    figure                                     count
    =========================================  ===============
-   pins annotated from the dump               16,093
-   of them by net name                        11,610
+   pins annotated from the dump               16,094
+   of them by net name                        11,611
    of them on clock gate and bank pins        4,348
    of them by register instance name          135
    flip-flop outputs annotated                11,426 of 11,438
    =========================================  ===============
 
-``flow/power.tcl`` then reads the platform's LEF views, the DEF after global
-route, the typical corner of the cells and of both banks (1.20 V, 25 C) and
-``constraints/func.sdc``. It estimates the wires from the placement with the
-platform's layer resistance and capacitance, reads each renamed dump and
+``flow/power.tcl`` then reads the platform's LEF views, the routed DEF, the
+typical corner of the cells and of both banks (1.20 V, 25 C) and
+``constraints/func.sdc`` with the clocks propagated. It extracts the routed
+wires with the platform's extraction rules, reads each renamed dump and
 reports power by group. The power analysis takes the activity of every
 annotated pin as it is, and propagates activity from those pins through the
 combinational logic by the cells' functions. Gated clocks follow the gate's
@@ -91,63 +94,67 @@ annotated output pin. The script checks that read_vcd annotated as many pins
 as the renaming wrote and stops otherwise, so a dump whose names miss the
 netlist can never fall back on default activity.
 
-Standard-cell power is the total less the banks. Two corrections apply
-before the clock tree is built:
-
-* An ideal clock net gets no wire estimate, so the clocks are propagated
-  while the wires are estimated and are ideal again for the power. Without a
-  tree the propagated slews at the flip-flops would be far too slow, and the
-  flip-flops' internal power with them.
-* The nets of ``core_clk`` and ``fabric_clk`` are driven by ports, which the
-  analysis charges to no cell. They are added to the standard cells as
-  C V\ :sup:`2` f (6.29 pF and 0.40 pF on the current layout, 1.16 mW
-  together), because the clock tree will drive them from inside the block.
+Standard-cell power is the total less the banks. The nets of ``core_clk``
+and ``fabric_clk`` are driven by ports, which the analysis charges to no cell,
+so they are added to the standard cells as C V\ :sup:`2` f. On the routed
+design they reach only the roots of the trees (0.009 pF and 0.003 pF, 2 uW).
+On the placed design, measured with ``POWER_STAGE=3_grt``, two corrections
+apply before the tree is built. The clocks are propagated while the wires are
+estimated and are ideal again for the power, and the port nets, which then
+reach every sink (6.29 pF and 0.40 pF), stand in for the tree.
 
 The estimator's share needs the estimator's cells, but synthesis names only
 its registers, gates and banks (``u_estimator.*``). ``scripts/unit_cells.py``
 claims the unnamed logic for the unit of the nearest named cell that it
-feeds, which gives the estimator 20,739 cells, 16,937 of them unnamed.
-Its named cells alone would give 4.60 mW at full load instead of 8.50 mW.
+feeds, which gives the estimator 21,443 cells of the routed netlist, 17,641
+of them unnamed.
 
 Results
 -------
 
-These figures come from the layout of the current synthesized netlist
-(73,243 cells) and ``make power`` on it.
+These figures come from ``make power`` on the routed database of run 9 in
+``runs/`` (commit ``72f45c2``, 88,571 cells), with extracted wires and the
+built clock trees. The placed estimates of run 5 are kept beside them.
 
-.. table:: Power at the typical corner (mW)
+.. table:: Power at the typical corner, routed (mW)
 
    ======  ==========  =============  =====  ===========  ==========  =====  ======  ==========  ==========  ============
    load    sequential  combinational  clock  clock ports  std. cells  banks  total   cells/full  total/full  estimator
    ======  ==========  =============  =====  ===========  ==========  =====  ======  ==========  ==========  ============
-   full    31.85       48.08          3.36   1.16         84.45       35.92  120.37  100%        100%        8.50 (10.1%)
-   half    17.07       25.25          2.19   1.16         45.67       18.75  64.42   54.1%       53.5%       8.29 (18.1%)
-   idle    2.79        1.06           0.39   1.16         5.41        0.44   5.84    6.4%        4.9%        1.51 (27.9%)
+   full    31.61       38.69          10.72  0.00         81.02       35.83  116.85  100%        100%        8.74 (10.8%)
+   half    16.13       20.13          7.61   0.00         43.88       18.66  62.54   54.2%       53.5%       8.74 (19.9%)
+   idle    2.75        0.67           3.80   0.00         7.23        0.44   7.66    8.9%        6.6%        2.39 (33.0%)
    ======  ==========  =============  =====  ===========  ==========  =====  ======  ==========  ==========  ============
 
-The clock group holds the clock gates. Flip-flops, their clock pins included,
-are in the sequential group. The estimator's share is taken of the
-standard-cell power of the same load.
+The clock group holds the clock gates and, on the routed design, the clock
+tree's buffers. Flip-flops, their clock pins included, are in the sequential
+group. The estimator's share is taken of the standard-cell power of the same
+load.
 
 .. table:: Verdicts
 
-   ===========================================  ========  ====================  =======
-   figure                                       measured  limit                 verdict
-   ===========================================  ========  ====================  =======
-   idle standard cells against full load        6.4%      15% (design 8%)       pass
-   half-width standard cells against full load  54.1%     65%                   pass
-   half-width total against full load           53.5%     65%                   pass
-   estimator share of full-load cells           10.1%     design budget 12%     pass
-   flip-flops behind clock gates                95.4%     at least 90%          pass
-   ===========================================  ========  ====================  =======
+   ===========================================  ========  ========  ====================  =========
+   figure                                       placed    routed    limit                 verdict
+   ===========================================  ========  ========  ====================  =========
+   idle standard cells against full load        6.4%      8.9%      15% (design 8%)       pass, over
+                                                                                          the design
+                                                                                          budget
+   half-width standard cells against full load  54.1%     54.2%     65%                   pass
+   half-width total against full load           53.5%     53.5%     65%                   pass
+   estimator share of full-load cells           10.1%     10.8%     design budget 12%     pass
+   flip-flops behind clock gates                95.4%     95.4%     at least 90%          pass
+   ===========================================  ========  ========  ====================  =========
 
-The idle figure is mostly clock. The sequential group, the clock gates and
-the clock ports' nets take 4.3 of its 5.4 mW, and with no data moving the
-sequential power is that of clock edges. The estimator's share grows at partial load because its work is set by the line
+The idle figure is mostly clock. The clock trees take 3.8 of its 7.2 mW and
+the flip-flops' clock pins most of the 2.75 mW of the sequential group. The
+trees run ungated from the roots down to the clock gates, so they toggle at
+full rate with no data moving, which the placed estimate left out. That puts
+idle over the design budget of 8%, though well inside the limit of 15%. The
+estimator's share grows at partial load because its work is set by the line
 rate, not the line width.
 
-These figures are estimates. They rest on wires estimated from placement, not
-extracted, and on the kit's typical Liberty models of the banks.
+These figures rest on the extraction rules' one nominal corner and on the
+kit's typical Liberty models of the banks.
 
 Clock gating
 ------------
@@ -157,9 +164,9 @@ edge-triggered flip-flop (the lockup latches and the banks are not
 flip-flops), and follows the net at its clock pin back through buffers and
 inverters. A flip-flop counts as gated when that path ends at the output of
 an ``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``. It runs on the synthesized netlist
-(``build/synth/wainscot_trs.v``) and on the netlist after global route
-(``build/pnr/3_grt.v``), prints where every ungated clock comes
-from and fails under 90%.
+(``build/synth/wainscot_trs.v``) and on the routed netlist
+(``build/pnr/final.v``), prints where every ungated clock comes from and
+fails under 90%.
 
 .. table:: Flip-flops behind clock gates
 
@@ -167,7 +174,7 @@ from and fails under 90%.
    netlist               flip-flops  gated   share  ungated, clocked from
    ====================  ==========  ======  =====  ======================================
    after synthesis       11,438      10,916  95.4%  ``core_clk`` 503, ``fabric_clk`` 19
-   after global route    11,438      10,916  95.4%  ``core_clk`` 503, ``fabric_clk`` 19
+   routed                11,438      10,916  95.4%  ``core_clk`` 503, ``fabric_clk`` 19
    ====================  ==========  ======  =====  ======================================
 
 Checks that fail
@@ -190,9 +197,6 @@ input. Each of these was made to fail once on a bad input:
 What is not checked
 -------------------
 
-* The clock tree is not built yet. Its buffers are missing from every load,
-  and the flip-flops' clock pins see an ideal clock edge. The ungated part
-  of the tree will add to the idle figure.
 * Only the typical corner is measured. Leakage is below 0.1 mW at 25 C, and
   at the hot corner it would raise the idle figure most.
 * Activity is zero-delay RTL switching with one seed per run, so glitches in

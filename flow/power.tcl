@@ -13,19 +13,27 @@ foreach bank [list $bank_512 $bank_256] {
   read_liberty $kit_views/sg13g2_sram/lib/${bank}_typ_1p20V_25C.lib
 }
 
-# Read the placed design and its clocks
+# Read the design and its clocks
 read_def $::env(DEF_FILE)
-read_sdc $::env(SDC_FILE)
-
-# Estimate parasitics from the placement
-# An ideal clock net gets no wire estimate, so the clocks are propagated
-# while the wires are estimated. They are ideal again for the power, because
-# without a clock tree the propagated slews at the flip-flops would be those
-# of nets with hundreds of loads.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-unset_propagated_clock [all_clocks]
+if {$::env(POWER_WIRES) eq "extracted"} {
+
+  # Extract the routed wires and propagate the built trees
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+
+  # Estimate parasitics from the placement
+  # An ideal clock net gets no wire estimate, so the clocks are propagated
+  # while the wires are estimated. They are ideal again for the power,
+  # because without a clock tree the propagated slews at the flip-flops
+  # would be those of nets with hundreds of loads.
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  unset_propagated_clock [all_clocks]
+}
 
 # Sum the power of a group of instances
 proc instances_power {instances scene} {
@@ -38,8 +46,8 @@ proc instances_power {instances scene} {
 
 # Charge the clock ports' nets to the block
 # A net driven by a port has no driving cell, so its switching power is in no
-# group. The clock tree will drive these nets from inside the block, and
-# they toggle at every load, so their power is added to the cells.
+# group. Before the tree the port nets reach every sink, and after it only
+# the root buffers. Either way their power is added to the cells.
 set supply_voltage 1.20
 set scene [sta::cmd_scene]
 set clock_port_power 0.0

@@ -12,7 +12,12 @@ POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LIBERTY = $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
   $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-GATED_SHARE_NETLISTS ?= build/synth/wainscot_trs.v $(PNR_DIR)/3_grt.v
+GATED_SHARE_NETLISTS ?= build/synth/wainscot_trs.v $(PNR_DIR)/final.v
+
+# Power is measured on the routed design with its extracted wires, or with
+# POWER_STAGE=3_grt on the placement's wire estimate
+POWER_STAGE ?= final
+POWER_WIRES = $(if $(filter final,$(POWER_STAGE)),extracted,placement)
 POWER_ENV = env PLATFORM_DIR=$(PNR_PLATFORM) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(POWER_THREADS)
 
 # Unpacked arrays and wide words are traced whole, so that every register
@@ -49,9 +54,9 @@ $(POWER_VCDS): $(POWER_DIR)/%.vcd: $(POWER_BIN)
 	    || { tail -n 20 $(POWER_DIR)/$*_dump.log; rm -f $@.part; exit 1; }; \
 	  mv $@.part $@; echo "activity: $* dumped in $$(( $$(date +%s) - start )) s"
 
-# Rename the dump to the pins of the netlist after global route
-$(POWER_FLAT): $(POWER_DIR)/%.flat.vcd: $(POWER_DIR)/%.vcd $(PNR_DIR)/3_grt.odb scripts/flatten_vcd.py
-	@python3 scripts/flatten_vcd.py $< --netlist $(PNR_DIR)/3_grt.v --scope $(POWER_SCOPE) \
+# Rename the dump to the pins of the measured netlist
+$(POWER_FLAT): $(POWER_DIR)/%.flat.vcd: $(POWER_DIR)/%.vcd $(PNR_DIR)/$(POWER_STAGE).odb scripts/flatten_vcd.py
+	@python3 scripts/flatten_vcd.py $< --netlist $(PNR_DIR)/$(POWER_STAGE).v --scope $(POWER_SCOPE) \
 	  $(addprefix --liberty ,$(POWER_LIBERTY)) --output $@ || { rm -f $@ $@.pins; exit 1; }
 
 # Check the share of flip-flops behind clock gates in each netlist
@@ -63,17 +68,18 @@ gated_share_check = failed=0; for netlist in $(GATED_SHARE_NETLISTS); do \
   done; test $$failed -eq 0
 
 # List the estimator's cells, with the unnamed logic that feeds them
-$(POWER_DIR)/estimator_cells.txt: $(PNR_DIR)/3_grt.odb scripts/unit_cells.py scripts/flatten_vcd.py
+$(POWER_DIR)/estimator_cells.txt: $(PNR_DIR)/$(POWER_STAGE).odb scripts/unit_cells.py scripts/flatten_vcd.py
 	@mkdir -p $(POWER_DIR)
-	@python3 scripts/unit_cells.py --netlist $(PNR_DIR)/3_grt.v --unit u_estimator \
+	@python3 scripts/unit_cells.py --netlist $(PNR_DIR)/$(POWER_STAGE).v --unit u_estimator \
 	  $(addprefix --liberty ,$(POWER_LIBERTY)) --output $@ || { rm -f $@; exit 1; }
 
 # The table is measured on every call, because a missed limit must fail again
-power: $(POWER_FLAT) $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/3_grt.odb flow/power.tcl \
+power: $(POWER_FLAT) $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/$(POWER_STAGE).odb flow/power.tcl \
     flow/gated_share.tcl
-	@echo "power: $(PNR_DIR)/3_grt.def, log in $(POWER_DIR)/power.log"
+	@echo "power: $(PNR_DIR)/$(POWER_STAGE).def, $(POWER_WIRES) wires, log in $(POWER_DIR)/power.log"
 	@start=$$(date +%s); \
-	  $(POWER_ENV) DEF_FILE=$(PNR_DIR)/3_grt.def SDC_FILE=$(PNR_REPORT_SDC) ACTIVITY_DIR=$(POWER_DIR) \
+	  $(POWER_ENV) DEF_FILE=$(PNR_DIR)/$(POWER_STAGE).def POWER_WIRES=$(POWER_WIRES) \
+	    SDC_FILE=$(PNR_REPORT_SDC) ACTIVITY_DIR=$(POWER_DIR) \
 	    ESTIMATOR_CELLS=$(POWER_DIR)/estimator_cells.txt \
 	    POWER_REPORT=$(POWER_DIR)/power.rpt \
 	    $(POWER_TOOL) -threads $(POWER_THREADS) -exit -no_init flow/power.tcl > $(POWER_DIR)/power.log 2>&1; \
