@@ -5,11 +5,13 @@ WAINSCOT-TRS floorplan
 three rows in the north-east of the die and the logic in a west column and a
 south band around them. This page gives the outline, the place of every bank,
 channel and pin, the power grid and the scan chains, and what the layout flow
-measured on them. You build the layout up to global route with:
+measured on them. You build the layout up to global route, check it, and go
+on to the clock trees, the routed design and the GDS with:
 
 .. code-block:: sh
 
    make floorplan place grt pictures check-floorplan
+   make cts route finish gds check-routed skew
 
 The tools and the make rules behind these targets are described in
 ``tools/README.rst``. Coordinates on this page are in micrometres from the
@@ -19,10 +21,12 @@ unless they are called die coordinates.
 Outline
 -------
 
-The die is 2965 x 1853 um, 1.6:1 with the long edge south, and the core is
-inset by 20 um on every side, which gives a core of 2925 x 1813 um
-(5.30 mm2). The outline was sized for 62% utilization with 1.9 mm2 of
-standard cells and 1.39 mm2 of SRAM:
+The die is 2776 x 1735 um, 1.6:1 with the long edge south, and the core is
+inset by 20 um on every side, which gives a core of 2736 x 1695 um
+(4.64 mm2). The outline was recomputed at RTL freeze from the routed cell
+area of the first full pass, as the specification derives (section "RTL
+freeze and outline"). The first floorplan, sized for the plan's 1.9 mm2 of
+cells, had a die of 2965 x 1853 um and placed at 52.6%.
 
 .. table:: Outline
 
@@ -31,47 +35,54 @@ standard cells and 1.39 mm2 of SRAM:
    ==============================  ==================================
    line-buffer banks (8)           8 x 784.48 x 191.34 = 1.201 mm2
    trajectory-store banks (2)      2 x 784.48 x 118.78 = 0.186 mm2
-   cells of the plan               1.90 mm2
-   core at 62%                     (1.90 + 1.39) / 0.62 = 5.31 mm2
-   core, 1.6:1 die less 2 x 20 um  2925 x 1813 um = 5.30 mm2
+   cells at routing                1.486 mm2
+   core at 62%                     (1.486 + 1.387) / 0.62 = 4.634 mm2
+   core, 1.6:1 die less 2 x 20 um  2736 x 1695 um = 4.638 mm2
    ==============================  ==================================
 
-The outline is computed again from the measured cell area at RTL freeze. Until
-then the cells come to about 1.39 mm2 against the plan's 1.9, so utilization
-reads near 52% rather than 62%, and the floorplan check holds it only to the
-plan's window of 10 points either way.
-
-The rows have a height of 3.78 um, so the top of the rows lies 3.48 um under
-the nominal core edge. Row A stands against the top of the rows, and every
-bank row therefore sits 3.48 um lower than the plan's figures. The check
-allows for this.
+The rows have a height of 3.78 um, so the top of the rows lies 2.66 um under
+the nominal core edge, and the rows end 0.32 um short of its east edge. Row A
+stands against the top of the rows, and every bank row therefore sits 2.66 um
+lower than the plan's figures. The check allows up to 4 um.
 
 Banks, stripes and channels
 ---------------------------
 
-The banks stand in three columns of 784.48 um with 40 um gaps, starting at
-x = 491. Their pins lie along one long edge on Metal2, about one every
-2.25 um, so each row faces its pins into a stripe of logic.
+The banks stand in three columns of 784.48 um with 40 um gaps, against the
+east end of the rows, so that the west column takes the rest of the width
+(301.92 um, a whole number of 0.48 um sites). Their pins lie along one long
+edge on Metal2, about one every 2.25 um, so each row faces its pins into a
+stripe of logic.
 
 .. table:: Regions (placed coordinates)
 
    ==================================  ===================  =====================  ==================================
    region                              x                    y                      contents
    ==================================  ===================  =====================  ==================================
-   row A, banks 0 1 2, R0, pins south  491 to 2924.44       1618.18 to 1809.52     line buffer
-   stripe AB                           491 to 2924.44       1418.18 to 1618.18     capture and address registers of
+   row A, banks 0 1 2, R0, pins south  301.92 to 2735.36    1501.00 to 1692.34     line buffer
+   stripe AB                           301.92 to 2735.36    1301.00 to 1501.00     capture and address registers of
                                                                                    rows A and B, first crossbar stage
-   row B, banks 3 4 5, MX, pins north  491 to 2924.44       1226.84 to 1418.18     line buffer
-   channel from row B to row C         1315.48 to 2924.44   1186.84 to 1226.84     crossing, soft placement blockage
-   row C, banks 6 7, R0, pins south    1315.48 to 2924.44   995.50 to 1186.84      line buffer
-   store bank 0, R0, pins south        491 to 1275.48       1068.06 to 1186.84     trajectory store, low half
-   store stripe                        491 to 1275.48       1008.06 to 1068.06     store registers
-   store bank 1, MX, pins north        491 to 1275.48       889.28 to 1008.06      trajectory store, high half
-   west column                         0 to 491             0 to 1813              estimator, AHB registers,
+   row B, banks 3 4 5, MX, pins north  301.92 to 2735.36    1109.66 to 1301.00     line buffer
+   channel from row B to row C         1126.40 to 2735.36   1069.66 to 1109.66     crossing, soft placement blockage
+   row C, banks 6 7, R0, pins south    1126.40 to 2735.36   878.32 to 1069.66      line buffer
+   store bank 0, R0, pins south        301.92 to 1086.40    950.88 to 1069.66      trajectory store, low half
+   store stripe                        301.92 to 1086.40    890.88 to 950.88       store registers
+   store bank 1, MX, pins north        301.92 to 1086.40    772.10 to 890.88       trajectory store, high half
+   west column                         0 to 301.92          0 to 1695              estimator, AHB registers,
                                                                                    measurement inputs
-   south band                          491 to 2925          0 to 985.50 (879.28    pixel input and output, both
+   south band                          301.92 to 2736       0 to 868.32 (762.10    pixel input and output, both
                                                             under the store)       resamplers, row C's registers
    ==================================  ===================  =====================  ==================================
+
+Each line-buffer bank's 64 capture registers are held in an inclusive
+placement region 40 um deep in front of its pins, beyond the halo (y 1451 to
+1491 under row A, 1311 to 1351 over row B and 828.32 to 868.32 under row C).
+Other cells may use the regions too. The banks give read data 6.4 to 6.6 ns
+after the clock, and without the regions the placer drew a sixth of row C's
+capture registers across row B into stripe AB, where the paths from the
+bank missed after routing (run 7 in ``runs/``). The store banks get no
+region, because one region for both crowded the store stripe and global
+route overflowed by 72 tracks (run 8).
 
 Each bank keeps a halo of 10 um above and below and 20 um beside it, in which
 no row is made. The 40 um gaps between the columns are routing channels for
@@ -87,9 +98,11 @@ the crossing of rows B and C, so they hold no rows at all:
   whole height of stripe AB and 30 um down into the south band, so that the
   crossing keeps the gap's full width until it turns.
 
-The trajectory store takes the slot that R7 of the design review gives it
-(x 491 to 1276, y 893 to 1190 in the plan), with the 60 um store stripe
-between its two banks. The south band's top drops to y 879.28 under it.
+The trajectory store takes the slot that R7 of the design review gives it,
+under row B in the west bank column (x 491 to 1276, y 893 to 1190 in the
+plan, x 301.92 to 1086.40 and y 772.10 to 1069.66 on the rebuilt outline),
+with the 60 um store stripe between its two banks. The south band's top drops
+to y 762.10 under it.
 
 Pins
 ----
@@ -102,17 +115,18 @@ none.
    =====  ======  =====  ========  ===================  ========================================
    edge   layer   count  pitch um  span                 order
    =====  ======  =====  ========  ===================  ========================================
-   south  Metal2  136    17.76     x 529.20 to 2926.80  lanes 0 to 3 from west to east, each
+   south  Metal2  136    17.76     x 340.32 to 2737.92  lanes 0 to 3 from west to east, each
                                                         lane's 16 input bits, then its 16 output
                                                         bits, with the valid, marker and ready
                                                         pins between lanes 1 and 2
-   west   Metal3  184    8.40      y 124.32 to 1728.72  from south to north the interferometer,
+   west   Metal3  184    8.40      y 65.10 to 1669.50   from south to north the interferometer,
                                                         correlation, test, clock and reset, and
                                                         AHB groups, 25.2 um between groups
    =====  ======  =====  ========  ===================  ========================================
 
 Every port but the two clocks has a buffer of its own next to it in the
-placed design. The check leaves out the eight AHB inputs that the design
+placed design, which hold repair may later turn into a delay cell. The check
+leaves out the eight AHB inputs that the design
 never reads (``ahb_hburst[2:0]``, ``ahb_hprot[3:0]`` and ``ahb_htrans[0]``),
 since they drive nothing.
 
@@ -144,7 +158,7 @@ below 450:
 
 .. code-block:: text
 
-   grid: 620 of 742 TopMetal1 tracks over the bank columns are free
+   grid: 618 of 742 TopMetal1 tracks over the bank columns are free
 
 Nothing is routed above TopMetal1.
 
@@ -207,8 +221,9 @@ routed wires with 20% of each limit in hand. Setup is repaired if the routes
 took it, on the cells of failing paths alone and without rebuilding logic,
 and the touched nets are routed again.
 
-The most crowded part of the west column is a band about 75 um tall at die
-y 800 to 875, under the trajectory store's lower bank and west of it. The
+On the first outline, the most crowded part of the west column was a band
+about 75 um tall at die y 800 to 875, under the trajectory store's lower bank
+and west of it. The
 estimator's register file holds its words above the band, and the leaves of
 its three read multiplexers sit along its lower edge, next to the MAC and the
 divider that take the read data. Every word bit runs down to three such
@@ -217,7 +232,7 @@ column above and below it, on Metal2, Metal4 and TopMetal1. Most of the nets
 that cross it are the register file's words and read-multiplexer nets. The narrow rail via stacks give the band its room. Measures that
 spread the band's cells did not help, as the table below shows.
 
-.. table:: Tries on the west column's band (new netlist, overflow of the first and final route)
+.. table:: Tries on the west column's band, first outline (overflow of the first and final route)
 
    ======================================================  ==================
    change                                                  seeds 1, 2, 3
@@ -239,43 +254,47 @@ not depend on the seed, give each seed a folder of its own:
 
    make floorplan place grt PNR_SEED=2 PNR_DIR=build/pnr_seed2
 
+On the rebuilt outline the west column is 302 um wide, and the estimator's
+register file spreads east into the south band. The one gcell edge that
+global route leaves over its adjusted capacity lies there, at die
+(518, 619), on the register file's word nets.
+
 The in-scan lanes were not placed above their own pins. Fencing each lane's
 registers over its pins and the cross-scan resampler in the middle of the
 south band cost 1.46 ns of setup at placement, because both resamplers share
-their weight registers across the four lanes. Fencing the banks' capture
-registers into the stripes before their pins overflowed the store stripe,
-which is open only at its two ends.
+their weight registers across the four lanes.
 
 Measured figures
 ----------------
 
-The figures below come from the run of
-``make floorplan place grt pictures check-floorplan`` on the netlist of
-73,243 cells, with ideal clocks at the slow corner and 5% derates. The whole
-run took about 45 s on 8 threads.
+The figures below come from run 9 in ``runs/`` (commit ``72f45c2``), the whole
+flow on the rebuilt outline, with 5% derates at the slow corner. Placement and
+global route are timed with ideal clocks and the routed design with its
+extracted wires. The flow took about 4 minutes on 8 threads, synthesis
+included.
 
 .. table:: Layout figures
 
-   =========================================  =========  ============
-   figure                                     placement  global route
-   =========================================  =========  ============
-   worst setup slack, ns                      +0.20      +0.21
-   slew, load and fanout limits broken        0          0
-   overflow of the first and final route                 0 and 0
-   utilization of cells and banks             52.6%      52.7%
-   run time of the stage, s                   23         12
-   =========================================  =========  ============
+   =========================================  =========  ============  ========
+   figure                                     placement  global route  routed
+   =========================================  =========  ============  ========
+   worst setup slack, ns                      +0.26      +0.10         +0.273
+   worst hold slack, slow and fast, ns                                 +0.267,
+                                                                       +0.080
+   slew, load and fanout limits broken        0          0             0
+   overflow of the first and final route                 0 and 1
+   router, antenna and wiring faults                                   0, 0, 0
+   utilization of cells and banks             60.0%      60.1%         61.8%
+   run time of the stage, s                   32         9             171
+   =========================================  =========  ============  ========
 
-The floorplan check passes on every key. Its utilization of 52.6% lies
-at the lower edge of the plan's window, and the outline is left as planned
-until RTL freeze. The layout picture is ``build/pnr/layout.png``, and the
-congestion map, with overflowing gcells in magenta, is
-``build/pnr/congestion.png``.
+The floorplan check passes on every key, on the placed and on the routed
+design. The layout picture is ``build/pnr/routed.png``, and the congestion
+map, with overflowing gcells in magenta, is ``build/pnr/congestion.png``.
+The layout figures of the first outline, run on the same netlist of 73,243
+cells, are kept below, since the west column's margin was measured there.
 
-The overflow depends on the placer's seed, so it is measured on several.
-The netlist of 73,093 cells comes from an earlier revision of the RTL.
-
-.. table:: Overflow of the first and final route by seed
+.. table:: Overflow of the first and final route by seed, first outline
 
    ======================  ============================  ============================
    netlist, seed           via stacks 12 cuts wide       via stacks 2 cuts wide
@@ -289,9 +308,8 @@ The netlist of 73,093 cells comes from an earlier revision of the RTL.
    73,093 cells, seed 2                                  0 and 0
    ======================  ============================  ============================
 
-The margin is still thin. Routed again with one Metal4 track less in every
-gcell of the west column, the placement of seed 1 overflows by 2 tracks
-(by 9 with the wide stacks), and two of five seeds leave 2 tracks after
-repair. On the earlier netlist with seed 2 one bank input
-(``u_traj_store.bank[0]``, ``A_DIN[36]``) ends 0.03 ns over its slew
-limit of 0.60 ns after global route.
+The margin is thin on both outlines. On the first, routed again with one
+Metal4 track less in every gcell of the west column, the placement of seed 1
+overflows by 2 tracks (by 9 with the wide stacks), and two of five seeds leave
+2 tracks after repair. On the rebuilt outline the final route leaves 1 track
+at the register file, which detailed routing clears.
