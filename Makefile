@@ -10,11 +10,14 @@ SIGNOFF_OUT := build/signoff
 include tools/synth.mk
 include tools/pnr.mk
 include tools/route.mk
+include tools/reset_sim.mk
+include tools/views.mk
 include tools/sim.mk
 include sim/sim.mk
 include sim/power.mk
 
-.PHONY: help signoff-function early check-layout power ci
+.PHONY: help signoff-function early check-layout check-routed check-pending-negative power ci \
+  signoff own-checks
 
 help:
 	@echo "make bench TEST=workload   one testbench run"
@@ -26,12 +29,18 @@ help:
 	@echo "make check-layout          floorplan, scan and slack against signoff/pending"
 	@echo "make equivalence           last netlist against the RTL (NETLIST=...)"
 	@echo "make early                 constraints and taps on the placed design"
-	@echo "make signoff-function      sign-off checks lock, design, bench and mutants"
+	@echo "make signoff-function      sign-off checks lock, design, bench, mutants and coverage"
+	@echo "make cts route finish gds  clock trees, routing, fill and the GDS"
+	@echo "make check-routed skew     routed design against signoff/pending, clock skew"
+	@echo "make power                 power at full, half-width and idle load"
+	@echo "make reset-sim             four-state reset simulation of the routed netlist"
+	@echo "make views                 hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make signoff               the whole sign-off run and the project's own checks"
 	@echo "make ci                    what CI runs"
 
 # Sign-off of the function alone
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Constraints on the placed design
 early: $(PNR_DIR)/2_place.odb
@@ -41,15 +50,34 @@ early: $(PNR_DIR)/2_place.odb
 check-layout: $(PNR_DIR)/3_grt.odb
 	-@$(MAKE) --no-print-directory check-floorplan
 	python3 scripts/check_pending.py --floorplan $(PNR_DIR)/check_floorplan.log \
-	  --slack place_setup $(PNR_DIR)/2_place.log --slack grt_setup $(PNR_DIR)/3_grt.log
+	  --slack place_setup $(PNR_DIR)/2_place.log --slack grt_setup $(PNR_DIR)/3_grt.log \
+	  --overflow grt_overflow $(PNR_DIR)/3_grt.log
+
+# Router, antenna and wiring faults and negative slack after routing must stand in signoff/pending
+check-routed: $(PNR_DIR)/final.odb
+	@echo "check-routed: $(PNR_DIR)/final.def, log in $(PNR_DIR)/check_final.log"
+	-@$(PNR_ENV) DEF_FILE=$(PNR_DIR)/final.def UTILIZATION_WINDOW=0.01 $(PNR_VIEWER) -threads $(PNR_THREADS) \
+	  -exit -no_init $(PNR_FLOW)/check_floorplan.tcl > $(PNR_DIR)/check_final.log 2>&1
+	@grep -E '^(FAIL|check):' $(PNR_DIR)/check_final.log || true
+	python3 scripts/check_pending.py --floorplan $(PNR_DIR)/check_final.log \
+	  --corners final $(PNR_DIR)/6_finish.log --route route $(PNR_DIR)/6_finish.log
+
+# The pending check must fail on logs with faults that no row lists
+check-pending-negative:
+	@if python3 scripts/check_pending.py --pending tests/cases/pending/empty_pending \
+	    --overflow grt_overflow tests/cases/pending/grt_bad.log \
+	    --corners final tests/cases/pending/finish_bad.log --route route tests/cases/pending/finish_bad.log; then \
+	  echo "check-pending-negative: FAILED, the unlisted faults passed"; exit 1; \
+	else echo "check-pending-negative: the unlisted faults failed, as they must"; fi
 
 # Every CI step runs, and the summary line counts them
-CI_STEPS := model-check signoff-function synth floorplan place grt check-layout early equivalence
+CI_STEPS := model-check signoff-function synth floorplan place grt check-layout early \
+  cts route finish check-routed check-pending-negative skew equivalence reset-sim reset-sim-negative
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \
 	    echo "ci: $$step"; start=$$(date +%s); \
-	    arguments=""; test $$step = equivalence && arguments="NETLIST=$(PNR_DIR)/3_grt.v"; \
+	    arguments=""; test $$step = equivalence && arguments="NETLIST=$(PNR_DIR)/final.v"; \
 	    if $(MAKE) --no-print-directory $$step $$arguments; then \
 	      passed=$$((passed + 1)); verdict=passed; \
 	    else failed=$$((failed + 1)); verdict=FAILED; failures="$$failures $$step"; fi; \
@@ -57,4 +85,25 @@ ci:
 	  done; \
 	  test -z "$$failures" || echo "ci: failed steps:$$failures"; \
 	  echo "$$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
+
+# The whole sign-off run on the routed layout, then the project's own checks
+# The run's verdict is its own. Each own check runs even after one fails,
+# and the summary counts them.
+OWN_CHECKS := check-layout check-routed skew power reset-sim equivalence views
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
+	@mkdir -p $(SIGNOFF_OUT)
+	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
+	@$(MAKE) --no-print-directory own-checks
+	@test "$$(cat $(SIGNOFF_OUT)/full.status)" = 0
+
+own-checks:
+	@passed=0; failed=0; failures=""; \
+	  for step in $(OWN_CHECKS); do \
+	    arguments=""; test $$step = equivalence && arguments="NETLIST=$(PNR_DIR)/final.v"; \
+	    if $(MAKE) --no-print-directory $$step $$arguments; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  done; \
+	  test -z "$$failures" || echo "own-checks: failed:$$failures"; \
+	  echo "own-checks: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0

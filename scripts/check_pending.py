@@ -83,6 +83,20 @@ def route_misses(path, key):
     return misses
 
 
+def overflow_misses(path, key):
+    """Tracks over capacity after the stage's final global route."""
+    overflow = None
+    with open(path) as log:
+        for line in log:
+            found = re.match(r"grt: final route, overflow (\d+) tracks", line)
+            if found:
+                overflow = int(found.group(1))
+    if overflow is None:
+        raise SystemExit(f"check_pending: no 'grt: final route, overflow' line in {path}")
+    print(f"check_pending: {key} {overflow} tracks over capacity after the final global route")
+    return [(key, f"{overflow} tracks over capacity")] if overflow else []
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
@@ -91,6 +105,8 @@ def main():
                         help="a stage log whose worst setup slack must not be negative")
     parser.add_argument("--corners", nargs=2, action="append", default=[], metavar=("KEY", "LOG"),
                         help="a stage log whose setup and hold at every scene must not be negative")
+    parser.add_argument("--overflow", nargs=2, metavar=("KEY", "LOG"),
+                        help="the global-route stage's log, whose final overflow must be zero")
     parser.add_argument("--route", nargs=2, metavar=("KEY", "LOG"),
                         help="the finishing stage's log, whose router, antenna and wiring counts must be zero")
     options = parser.parse_args()
@@ -103,6 +119,8 @@ def main():
         misses += slack_misses(log, key)
     for key, log in options.corners:
         misses += corner_misses(log, key)
+    if options.overflow:
+        misses += overflow_misses(options.overflow[1], options.overflow[0])
     if options.route:
         misses += route_misses(options.route[1], options.route[0])
 
