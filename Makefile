@@ -16,7 +16,7 @@ include tools/sim.mk
 include sim/sim.mk
 include sim/power.mk
 
-.PHONY: help signoff-function early check-layout check-routed check-pending-negative power ci \
+.PHONY: help signoff-function early check-layout check-routed check-feed-points check-pending-negative power ci \
   signoff own-checks
 
 help:
@@ -62,6 +62,13 @@ check-routed: $(PNR_DIR)/final.odb
 	python3 scripts/check_pending.py --floorplan $(PNR_DIR)/check_final.log \
 	  --corners final $(PNR_DIR)/6_finish.log --route route $(PNR_DIR)/6_finish.log
 
+# The committed feed points must be those of the routed layout's straps
+check-feed-points: $(PNR_DIR)/final.odb scripts/feed_points.py
+	@python3 scripts/feed_points.py $(PNR_DIR)/final.def --output $(PNR_DIR)/feed_points.toml
+	@diff -q $(PNR_DIR)/feed_points.toml signoff/feed_points.toml \
+	  && echo "check-feed-points: signoff/feed_points.toml matches the layout" \
+	  || { echo "check-feed-points: FAILED, run scripts/feed_points.py $(PNR_DIR)/final.def --output signoff/feed_points.toml"; exit 1; }
+
 # The pending check must fail on logs with faults that no row lists
 check-pending-negative:
 	@if python3 scripts/check_pending.py --pending tests/cases/pending/empty_pending \
@@ -72,7 +79,7 @@ check-pending-negative:
 
 # Every CI step runs, and the summary line counts them
 CI_STEPS := model-check signoff-function synth floorplan place grt check-layout early \
-  cts route finish check-routed check-pending-negative skew equivalence reset-sim reset-sim-negative
+  cts route finish check-routed check-feed-points check-pending-negative skew equivalence reset-sim reset-sim-negative
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \
@@ -90,7 +97,7 @@ ci:
 # The whole sign-off run on the routed layout, then the project's own checks
 # The run's verdict is its own. Each own check runs even after one fails,
 # and the summary counts them.
-OWN_CHECKS := check-layout check-routed skew power reset-sim equivalence views
+OWN_CHECKS := check-layout check-routed check-feed-points skew power reset-sim equivalence views
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status

@@ -162,6 +162,15 @@ below 450:
 
 Nothing is routed above TopMetal1.
 
+The chip feeds the block from its TopMetal2 grid, which is taken to run east
+and west above the block with a VDD strap every 200 um from die y = 120 um and
+a VSS strap half a pitch above each. The static drop is judged with each net
+fed only where those straps cross its own TopMetal1 straps, 280 points for
+each net on the rebuilt outline. ``scripts/feed_points.py`` writes the points
+from the routed DEF into ``signoff/feed_points.toml``, which the sign-off
+configuration includes, and ``make check-feed-points`` fails when the
+committed points no longer match the layout's straps.
+
 Each Metal1 rail meets each TopMetal1 strap in a via stack from Via1 to
 TopVia1 that is two cuts wide. A stack that fills the strap's width holds 12
 cuts per layer, and its Metal2 and Metal4 pads block 11 vertical tracks of

@@ -1,6 +1,6 @@
 # WAINSCOT-TRS sign-off configuration
 
-include = "signoff/wainscot_trs.limits.toml"
+include = ["signoff/wainscot_trs.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 3
 
