@@ -239,7 +239,8 @@ Records
 -------
 
 The trajectory store holds one 128-bit record per line at entry ``n mod 256``,
-for the last 256 lines. Bank 0 holds bits 63:0 and bank 1 bits 127:64.
+for the last 256 lines. Bank 0 holds bits 63:0 and bank 1 bits 127:64. A store
+bank is enabled only in a cycle that reads or writes it.
 
 .. table:: Record
 
@@ -337,7 +338,10 @@ Resets
 ------
 
 ``core_rst_n`` is asserted asynchronously and released through a synchronizer
-in the core domain. A core reset alone clears the pixel path, the estimator and
+in the core domain. The synchronized reset is released at the second rising
+edge of ``core_clk`` after the port's release, and the core's registers first
+load at the third. A release that is asserted again before that third edge
+leaves the core in reset, and ``XFER`` bit 1 stays clear. A core reset alone clears the pixel path, the estimator and
 the line count, and stops the core: pixel and measurement inputs show ready
 low, the output shows valid low, and the core asks the fabric domain for the
 configuration. The core runs again only when a configuration transfer carrying

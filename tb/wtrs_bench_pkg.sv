@@ -12,6 +12,18 @@ package wtrs_bench_pkg;
   localparam int ERROR_LIMIT = 20;
   localparam int SKID_GROUPS = 3;
 
+  // Bank selects, counted at the bank macros by wtrs_bank_watch
+  longint line_bank_selects = 0;
+  longint store_bank_selects = 0;
+
+  function automatic void count_bank_select(bit store);
+    if (store) begin
+      store_bank_selects++;
+    end else begin
+      line_bank_selects++;
+    end
+  endfunction
+
   // Stimulus items
   typedef struct {
     logic [63:0] data;
@@ -117,6 +129,7 @@ package wtrs_bench_pkg;
     bit sink_ready = 1'b0;
     bit ahb_data_phase = 1'b0;
     bit ahb_error_first = 1'b0;
+    realtime last_fabric_edge = 0.0;
     int reset_edges = 0;
 
     // Debug output and the error limit, from plusargs
@@ -490,6 +503,7 @@ package wtrs_bench_pkg;
     task automatic fabric_loop();
       forever begin
         @(posedge vif.fabric_clk);
+        last_fabric_edge = $realtime;
         if (!vif.fabric_rst_n) begin
           ahb_data_phase = 1'b0;
           ahb_error_first = 1'b0;
@@ -729,6 +743,74 @@ package wtrs_bench_pkg;
       #(core_period * 0.3);
       vif.core_rst_n = 1'b1;
       $display("[%0t] core reset released", $realtime);
+    endtask
+
+    // Read XFER in every fabric cycle with back-to-back transfers, and report whether bit 1 was seen set
+    task automatic watch_core_seen(int cycles, output bit seen);
+      seen = 1'b0;
+      while (ahb_busy) begin
+        @(posedge vif.fabric_clk);
+      end
+      ahb_busy = 1'b1;
+      @(posedge vif.fabric_clk);
+      vif.ahb_hsel <= 1'b1;
+      vif.ahb_htrans <= 2'b10;
+      vif.ahb_haddr <= REG_XFER;
+      vif.ahb_hwrite <= 1'b0;
+      vif.ahb_hsize <= 3'd2;
+
+      // Sample between edges, where each data phase holds its value for a whole cycle
+      @(negedge vif.fabric_clk);
+      repeat (cycles) begin
+        @(negedge vif.fabric_clk);
+        if (!vif.ahb_hreadyout || vif.ahb_hresp) begin
+          fail($sformatf("XFER read in a back-to-back run answered HREADYOUT %0b HRESP %0b", vif.ahb_hreadyout,
+                         vif.ahb_hresp));
+        end
+        seen |= vif.ahb_hrdata[1];
+      end
+      @(posedge vif.fabric_clk);
+      vif.ahb_hsel <= 1'b0;
+      vif.ahb_htrans <= 2'b00;
+      repeat (2) @(posedge vif.fabric_clk);
+      ahb_busy = 1'b0;
+    endtask
+
+    // Release the core reset across two core edges only, ending just after a fabric edge.
+    // The synchronizer lets the core out of reset at the second edge at the earliest, so no
+    // core register may act before the reset returns. The module process passes the return
+    // to the block at the next edge of either clock, so the fabric edge must fall in the
+    // first half of the core cycle, before the core's falling edge.
+    task automatic short_core_release(output bit done);
+      realtime second_edge;
+      realtime fabric_edge;
+      int tries;
+      done = 1'b0;
+      tries = 0;
+      forever begin
+        @(posedge vif.core_clk);
+        second_edge = $realtime + 2.0 * core_period;
+        fabric_edge = last_fabric_edge;
+        while (fabric_edge <= second_edge) begin
+          fabric_edge += FABRIC_PERIOD;
+        end
+        if (fabric_edge - second_edge >= 0.5 && fabric_edge - second_edge <= core_period / 2.0 - 1.0) begin
+          break;
+        end
+        tries++;
+        if (tries > 200) begin
+          $display("[%0t] no fabric edge falls early enough in a core cycle at a core period of %0.2f ns, short release skipped",
+                   $realtime, core_period);
+          return;
+        end
+      end
+      #(core_period * 0.3);
+      vif.core_rst_n = 1'b1;
+      #(fabric_edge - $realtime + 0.5);
+      vif.core_rst_n = 1'b0;
+      done = 1'b1;
+      $display("[%0t] core reset released across two core edges, a fabric edge %0.1f ns after the second",
+               $realtime, fabric_edge - second_edge);
     endtask
 
     // Fabric reset alone: the registers return to their reset values
@@ -1134,6 +1216,8 @@ package wtrs_bench_pkg;
     // Started and configured, with nothing in flight
     task automatic run_idle();
       logic [31:0] status;
+      longint line_selects;
+      longint store_selects;
       bring_up(base_config());
       outputs_forbidden = 1'b1;
       ahb_read(REG_STATUS, status);
@@ -1141,15 +1225,32 @@ package wtrs_bench_pkg;
         fail($sformatf("STATUS %02h after START, expected running with no flags", status[4:0]));
       end
       mark_power("start");
+      line_selects = line_bank_selects;
+      store_selects = store_bank_selects;
       for (int step = 0; step < 6; step++) begin
         repeat (1000) @(posedge vif.core_clk);
         $display("[%0t] idle, %0d core cycles", $realtime, cycle);
       end
       mark_power("end");
+
+      // With no line, record or TRAJ read in flight, no bank may be selected
+      if (line_bank_selects != line_selects || store_bank_selects != store_selects) begin
+        fail($sformatf("banks selected while idle: %0d line-buffer and %0d trajectory-store selects",
+                       line_bank_selects - line_selects, store_bank_selects - store_selects));
+      end
       check_status("idle");
       if (pixel_offers > 0 || out_groups > 0) begin
         fail("traffic in the idle run");
       end
+
+      // A TRAJ read must reach the store, or the bank count above proves nothing
+      store_selects = store_bank_selects;
+      ahb_read(REG_TRAJ, status);
+      if (store_bank_selects == store_selects) begin
+        fail("a TRAJ read selected no trajectory-store bank, so the bank watch is not attached");
+      end
+      $display("[%0t] idle: no bank selected in 6000 cycles, %0d store selects for one TRAJ read", $realtime,
+               store_bank_selects - store_selects);
     endtask
 
     // Back-to-back swaths under back-pressure, the first lines of each with their messages held back
@@ -1187,6 +1288,8 @@ package wtrs_bench_pkg;
       int waits;
       bit read_done;
       bit read_error;
+      bit seen;
+      bit released;
       longint start;
       configuration = base_config();
       configuration.q[0] = 32'h0000_0200;
@@ -1286,6 +1389,29 @@ package wtrs_bench_pkg;
       check_status("restart after a core reset during a TRAJ read");
       trust_rewritten(0, next_line - 1);
       check_records(0, next_line - 1, "restart after a core reset during a TRAJ read");
+
+      // A release too short for the synchronizer leaves the core in reset, unseen by the fabric domain
+      core_reset_assert();
+      repeat (8) @(posedge vif.fabric_clk);
+      fork
+        watch_core_seen(16, seen);
+        begin
+          repeat (2) @(posedge vif.fabric_clk);
+          short_core_release(released);
+        end
+      join
+      if (released && seen) begin
+        fail("XFER bit 1 rose after a core reset release of two core edges, too short for the synchronizer");
+      end
+
+      // A full release is seen, so the watch above can see one
+      fork
+        watch_core_seen(16, seen);
+        core_reset_release();
+      join
+      if (!seen) begin
+        fail("XFER bit 1 stayed clear for 16 fabric cycles after the core reset ended");
+      end
     endtask
 
     // Fabric reset cuts a configuration transfer while a swath starts
