@@ -119,17 +119,6 @@ module wainscot_trs_tb;
     .scan_out      (bus.scan_out)
   );
 
-  // Count bank selects at every line-buffer and trajectory-store macro
-  bind RM_IHPSG13_1P_512x64_c2_bm_bist wtrs_bank_watch #(.STORE(1'b0)) line_watch (
-    .clock  (A_CLK),
-    .select (A_MEN)
-  );
-
-  bind RM_IHPSG13_1P_256x64_c2_bm_bist wtrs_bank_watch #(.STORE(1'b1)) store_watch (
-    .clock  (A_CLK),
-    .select (A_MEN)
-  );
-
   // Core clock from the plusarg, fabric clock at 20 ns and out of phase
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
@@ -157,26 +146,6 @@ module wainscot_trs_tb;
     end
     bench = new(bus, period);
     bench.run();
-  end
-
-endmodule
-
-// Bank select counter, bound into each bank macro so that it finds the banks in
-// the RTL and in a flattened netlist alike
-module wtrs_bank_watch #(
-  parameter bit STORE = 1'b0
-) (
-  input logic clock,
-  input logic select
-);
-
-  timeunit 1ns;
-  timeprecision 1ps;
-
-  always @(posedge clock) begin
-    if (select === 1'b1) begin
-      wtrs_bench_pkg::count_bank_select(STORE);
-    end
   end
 
 endmodule

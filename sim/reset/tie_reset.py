@@ -30,7 +30,8 @@ def main():
             if pin in OUTPUT_PINS:
                 drivers[net] = (cell, name, pins, match)
 
-    # Walk back from the port through buffers and inverters to a flip-flop
+    # Walk back from the port through buffers, delay cells and inverters to a flip-flop
+    # Hold repair may have made the port's buffer a delay cell.
     net = arguments.port
     path = [net]
     while True:
@@ -39,7 +40,7 @@ def main():
         cell, name, pins, match = drivers[net]
         if "RESET_B" in pins:
             break
-        if not re.match(r"sg13g2_(buf|inv)_\d+$", cell) or "A" not in pins:
+        if not re.match(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$", cell) or "A" not in pins:
             sys.exit(f"tie_reset: {arguments.port} is driven by {cell} {name}, not by a flip-flop")
         net = pins["A"]
         path.append(net)
