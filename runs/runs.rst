@@ -2,22 +2,124 @@ Runs
 ====
 
 Every run that decided something has a record beside this table, named in
-the last column by its title. Slack is
-setup slack at the slow corner with 5% derates and ideal clocks, from the
-stage's own report. Hold is not judged before the clock tree. No run has
-reached detailed routing yet, so there is no DRC count. Area is the
-design area that the stage reports, banks included.
+the last column by its title. WNS and TNS are setup figures at the slow
+corner with 5% derates, from the stage's own report: with ideal clocks up to
+global route, and on the extracted wires once routed. Hold is the worst hold
+slack of the slow and the fast corner, judged only once the trees are built.
+Overflow is that of the final global route, and DRC counts the router's
+violations after detailed routing. Area is the design area that the stage
+reports, banks included.
 
-.. table:: Runs
+.. list-table:: Runs
+   :header-rows: 1
 
-   ===  =======================  =========  ==============  =======  ========  =====  ==========  ===  ============  =========================
-   no.  run                      commit     stage reached   WNS ns   TNS ns    hold   overflow    DRC  area um2      record
-   ===  =======================  =========  ==============  =======  ========  =====  ==========  ===  ============  =========================
-   1    first synthesis          a0f649b    synthesis       0.00     0.00      --     --          --   2,535,783     first synthesis          
-   2    first placement          63920a4    global route    0.00     0.00      --     184         --   2,713,104     *First placement and global route*
-   3    crossing without         a0a1371    global route    0.00     0.00      --     0           --   2,783,561     *Crossing without overflow*
-        overflow
-   4    swath copy fix, new      2957ad4    global route    0.00     0.00      --     3           --   2,783,862     west column              
-        netlist
-   5    narrow rail via stacks   1c3665f    global route    0.00     0.00      --     0           --   2,783,829     west column              
-   ===  =======================  =========  ==============  =======  ========  =====  ==========  ===  ============  =========================
+   * - no.
+     - run
+     - commit
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - 1
+     - first synthesis
+     - a0f649b
+     - synthesis
+     - 0.00
+     - 0.00
+     - --
+     - --
+     - --
+     - 2,535,783
+     - *First synthesis*
+   * - 2
+     - first placement
+     - 63920a4
+     - global route
+     - 0.00
+     - 0.00
+     - --
+     - 184
+     - --
+     - 2,713,104
+     - *First placement and global route*
+   * - 3
+     - crossing without overflow
+     - a0a1371
+     - global route
+     - 0.00
+     - 0.00
+     - --
+     - 0
+     - --
+     - 2,783,561
+     - *Crossing without overflow*
+   * - 4
+     - swath copy fix, new netlist
+     - 2957ad4
+     - global route
+     - 0.00
+     - 0.00
+     - --
+     - 3
+     - --
+     - 2,783,862
+     - *Overflow in the west column*
+   * - 5
+     - narrow rail via stacks
+     - 1c3665f
+     - global route
+     - 0.00
+     - 0.00
+     - --
+     - 0
+     - --
+     - 2,783,829
+     - *Overflow in the west column*
+   * - 6
+     - first full pass, first outline
+     - 66ac294
+     - GDS, whole sign-off run
+     - 0.00
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 2,873,156
+     - *First full pass*
+   * - 7
+     - outline at RTL freeze
+     - d575610
+     - GDS
+     - -0.009
+     - not kept
+     - +0.055
+     - 2
+     - 0
+     - 2,860,413
+     - *Outline at RTL freeze*
+   * - 8
+     - capture regions at every bank
+     - d575610 and a region script
+     - clock tree, stopped
+     - --
+     - --
+     - --
+     - 72
+     - --
+     - --
+     - *Outline at RTL freeze*
+   * - 9
+     - capture regions at the line buffer
+     - 72f45c2
+     - GDS, whole sign-off run
+     - 0.00
+     - 0.00
+     - +0.039
+     - 1
+     - 0
+     - 2,858,376
+     - *Outline at RTL freeze*
