@@ -45,17 +45,17 @@ named.
         - With the estimator busy every line, the half-width load came to 0.67 of full load.
         - serious
         - Design budgets of 8% idle and 12% estimator share, operands held unless an operation issues, and a correlation message every line in each power run.
-        - ``make power`` on the placed database
+        - ``make power`` on the routed database (run 9): half width 54.2% of full load, cells
       * - R7
         - The trajectory store, 297.56 um tall, did not fit row C (191.34 um).
         - serious
-        - The store sits at x 491 to 1276, y 893 to 1190, and the south band drops to y 890 under it.
-        - ``make floorplan``, ``make check-floorplan``
+        - The store sits under row B in the west bank column (x 491 to 1276, y 893 to 1190 on the first outline, x 302 to 1086, y 772 to 1070 on the outline of RTL freeze), and the south band drops under it.
+        - ``make floorplan``, ``make check-floorplan``, ``make check-routed``
       * - R8
         - About 336 north-south nets were planned on Metal5, which is horizontal in the kit.
         - serious
         - The crossing runs on TopMetal1 and the gaps. TopMetal1 straps leave at least 450 tracks free over the banks.
-        - ``make grt``, overflow 0 on the default placement
+        - ``make grt``: no overflow on the crossing on both outlines (run 9 leaves 1 track at the estimator's register file, listed), detailed route with no violation
       * - R9
         - Rounding after the accumulate gave 0 where per-product rounding gives -1 LSB.
         - serious
@@ -65,7 +65,7 @@ named.
         - Bank setup (0.97 ns) and hold (1.38 ns) were understated.
         - minor
         - The plan uses these figures.
-        - placed timing, hold after the clock tree
+        - placed timing, hold after the clock tree and after routing (bank input hold repaired with a 0.1 ns margin), whole sign-off runs 6 and 9
       * - R11
         - Three lanes gave 405.3 cycles a line.
         - minor
