@@ -11,6 +11,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/route.mk
 include tools/reset_sim.mk
+include tools/scan_sim.mk
 include tools/views.mk
 include tools/sim.mk
 include sim/sim.mk
@@ -34,6 +35,7 @@ help:
 	@echo "make check-routed skew     routed design against signoff/pending, clock skew"
 	@echo "make power                 power at full, half-width and idle load"
 	@echo "make reset-sim             four-state reset simulation of the routed netlist"
+	@echo "make scan-shift            scan shift simulation through every chain"
 	@echo "make views                 hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make signoff               the whole sign-off run and the project's own checks"
 	@echo "make ci                    what CI runs"
@@ -79,7 +81,7 @@ check-pending-negative:
 
 # Every CI step runs, and the summary line counts them
 CI_STEPS := model-check signoff-function synth floorplan place grt check-layout early \
-  cts route finish check-routed check-feed-points check-pending-negative skew equivalence reset-sim reset-sim-negative
+  cts route finish check-routed check-feed-points check-pending-negative skew equivalence reset-sim reset-sim-negative scan-shift scan-shift-negative
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \
@@ -97,7 +99,7 @@ ci:
 # The whole sign-off run on the routed layout, then the project's own checks
 # The run's verdict is its own. Each own check runs even after one fails,
 # and the summary counts them.
-OWN_CHECKS := check-layout check-routed check-feed-points skew power reset-sim equivalence views
+OWN_CHECKS := check-layout check-routed check-feed-points skew power reset-sim scan-shift equivalence views
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
