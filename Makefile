@@ -16,6 +16,7 @@ include tools/views.mk
 include tools/sim.mk
 include sim/sim.mk
 include sim/power.mk
+include tools/power_sim.mk
 
 .PHONY: help signoff-function early check-layout check-routed check-feed-points check-pending-negative power ci \
   signoff own-checks

@@ -6,9 +6,10 @@ register group sits behind a ``wtrs_clock_gate`` that opens on its valid or
 write strobe, so a flip-flop only sees clock edges while it loads, and the
 operands of the multipliers, the divider and the banks hold their values
 unless an operation issues. The power at full, half-width and idle load is
-measured from testbench activity on the routed database, with its extracted
-wires and built clock trees, and held to the
-specification's table of power budgets (section "Clock gating and power").
+measured on the routed database, with its extracted wires and built clock
+trees, from the switching of the routed netlist in the testbench. It is held
+to the specification's table of power budgets (section "Clock gating and
+power").
 
 You measure everything from the project root:
 
@@ -17,11 +18,12 @@ You measure everything from the project root:
    make power
 
 This builds the layout to the routed database if it is out of date, runs the
-testbench for activity, measures the three loads and counts the flip-flops
-behind clock gates. It prints one table with a verdict for every limit, and it
-fails when a limit is missed or any step cannot run. All products go
-to ``build/power/``, and every tool runs on four threads
-(``POWER_THREADS``). ``make activity`` stops after the activity dumps, and
+testbench on the routed netlist for activity, measures the three loads and
+counts the flip-flops behind clock gates. It prints one table with a verdict
+for every limit, and it fails when a limit is missed or any step cannot run.
+All products go to ``build/power/``, and no step takes more than four threads
+(``POWER_THREADS``). From a clean ``build/power/`` the whole target takes
+about five minutes. ``make activity`` stops after the activity files, and
 ``make gated-share`` only counts the flip-flops.
 
 Loads
@@ -52,56 +54,66 @@ out.
 How the figures are made
 ------------------------
 
-The testbench itself writes no files, so activity is dumped by a separate
-top, ``wtrs_activity_trace`` (``sim/activity_trace.sv``), which instantiates
-the testbench. The testbench is built with tracing, and each run is made
-twice: a plain run finds the window, and a second run dumps the design's
-switching over exactly that window into ``build/power/RUN.vcd``. Unpacked
-arrays are traced whole, so register files reach the dump.
+The testbench runs on the routed netlist ``build/pnr/final.v`` in place of
+the RTL. The cell models are written from the typical Liberty into
+``build/power/cells.v`` on every clean build, so no kit file is copied into
+the project. The clock gate, which the Liberty gives no function, takes the
+project's model ``sim/models/sg13g2_slgcp_1.sv``, and the banks take the
+kit's models with ``FUNCTIONAL`` defined. The run has no cell delays, and
+registers and bank words start at 0. The top ``wtrs_netlist_activity``
+(``sim/netlist_activity.sv``) instantiates the testbench and ends the run
+when the window closes.
 
-The dump holds RTL names, while the power analysis needs pins of the routed
-netlist (``build/pnr/final.v`` with ``final.def``). ``POWER_STAGE=3_grt``
-measures the netlist after global route instead, on the placement's wire
-estimate, as before the clock tree was built.
-``scripts/flatten_vcd.py`` joins the two. Synthesis keeps the RTL names of
-registers, clock gates and banks and flattens them with dots, so a register
-bit such as ``u_pix_in.pin_data[3]`` is a net of that name, driven by the
-flip-flop's Q pin. The script writes a new dump in which every matching
-bit is renamed to the pin that drives the net, and adds the pins of every
-clock gate and bank whose scope appears in the dump. Its counts on the
-current layout are:
+Each load is run twice. A plain run must pass and gives the window, and a
+second run writes the activity of every net over exactly that window into
+``build/power/RUN.saif``, with the window in ``RUN.window``. The three loads
+run side by side on one thread each. The simulator's rules are in
+``tools/power_sim.mk``.
 
-.. table:: Activity annotation
+``scripts/saif_pins.py`` then reads the nets of the design's scope, checks
+that the file's duration is the window and that every net of the netlist has
+activity, and writes each net's activity onto every pin that the net
+connects (``RUN.pins.saif``, with the pin count in ``RUN.pins.saif.pins``).
+It stops when more than 1% of the netlist's nets are missing, which is how a
+file of another netlist shows.
 
-   =========================================  ===============
-   figure                                     count
-   =========================================  ===============
-   pins annotated from the dump               16,094
-   of them by net name                        11,611
-   of them on clock gate and bank pins        4,348
-   of them by register instance name          135
-   flip-flop outputs annotated                11,426 of 11,438
-   =========================================  ===============
-
-``flow/power.tcl`` then reads the platform's LEF views, the routed DEF, the
-typical corner of the cells and of both banks (1.20 V, 25 C) and
+``flow/power.tcl`` reads the platform's LEF views, the routed DEF, the typical
+corner of the cells and of both banks (1.20 V, 25 C) and
 ``constraints/func.sdc`` with the clocks propagated. It extracts the routed
-wires with the platform's extraction rules, reads each renamed dump and
-reports power by group. The power analysis takes the activity of every
-annotated pin as it is, and propagates activity from those pins through the
-combinational logic by the cells' functions. Gated clocks follow the gate's
-annotated output pin. The script checks that read_vcd annotated as many pins
-as the renaming wrote and stops otherwise, so a dump whose names miss the
-netlist can never fall back on default activity.
+wires with the platform's extraction rules, writes them to
+``build/power/final.spef`` and reads that back, because the extraction alone
+leaves the analysis without wire capacitance. It then reads each load's file
+with read_saif and reports power by group. It stops when the nets carry no
+wire capacitance, when read_saif annotates fewer pins than the conversion
+wrote, and when fewer than 95% of the design's pins are annotated.
+
+.. table:: Activity annotation, every load
+
+   ============================================  ==================
+   figure                                        count
+   ============================================  ==================
+   nets of the netlist with activity             89,402 of 89,402
+   pins in the design (cell pins and port bits)  316,588
+   pins annotated                                316,588 (100%)
+   register clock pins annotated                 11,449 of 11,449
+   of them taking the file's activity            10,917
+   of them taking the clock's own rate           532
+   wire capacitance seen by the analysis         947.6 pF
+   ============================================  ==================
+
+The 532 register clock pins are those of the 522 ungated flip-flops and the
+ten banks. They sit on ungated clock nets, where the analysis takes the
+clock's rate over the file's. Both give the same figure here (``core_clk``
+toggles 11,998 times in the 47,995 ns of the idle window).
 
 Standard-cell power is the total less the banks. The nets of ``core_clk``
 and ``fabric_clk`` are driven by ports, which the analysis charges to no cell,
 so they are added to the standard cells as C V\ :sup:`2` f. On the routed
-design they reach only the roots of the trees (0.009 pF and 0.003 pF, 2 uW).
-On the placed design, measured with ``POWER_STAGE=3_grt``, two corrections
-apply before the tree is built. The clocks are propagated while the wires are
-estimated and are ideal again for the power, and the port nets, which then
-reach every sink (6.29 pF and 0.40 pF), stand in for the tree.
+design they reach only the roots of the trees (0.012 pF and 0.007 pF, 3 uW).
+``POWER_STAGE=3_grt`` measures the netlist after global route instead, on the
+placement's wire estimate. Before the tree is built the clocks are propagated
+while the wires are estimated and are ideal again for the power, and the port
+nets, which then reach every sink, stand in for the tree.
 
 The estimator's share needs the estimator's cells, but synthesis names only
 its registers, gates and banks (``u_estimator.*``). ``scripts/unit_cells.py``
@@ -109,49 +121,78 @@ claims the unnamed logic for the unit of the nearest named cell that it
 feeds, which gives the estimator 21,443 cells of the routed netlist, 17,641
 of them unnamed.
 
+The former method is kept as ``make power POWER_ACTIVITY=rtl``. It dumps the
+RTL run, renames the registers, clock gates and banks to their pins in the
+netlist with ``scripts/flatten_vcd.py`` (16,094 pins) and lets the analysis
+propagate activity through the logic by the cells' functions. It takes about
+four minutes, and its figures stand in the comparison below.
+
 Results
 -------
 
 These figures come from ``make power`` on the routed database of run 9 in
 ``runs/`` (commit ``72f45c2``, 88,571 cells), with extracted wires and the
-built clock trees. The placed estimates of run 5 are kept beside them.
+built clock trees.
 
 .. table:: Power at the typical corner, routed (mW)
 
    ======  ==========  =============  =====  ===========  ==========  =====  ======  ==========  ==========  ============
    load    sequential  combinational  clock  clock ports  std. cells  banks  total   cells/full  total/full  estimator
    ======  ==========  =============  =====  ===========  ==========  =====  ======  ==========  ==========  ============
-   full    31.61       38.69          10.72  0.00         81.02       35.83  116.85  100%        100%        8.74 (10.8%)
-   half    16.13       20.13          7.61   0.00         43.88       18.66  62.54   54.2%       53.5%       8.74 (19.9%)
-   idle    2.75        0.67           3.80   0.00         7.23        0.44   7.66    8.9%        6.6%        2.39 (33.0%)
+   full    25.92       15.19          14.04  0.00         55.15       35.83  90.99   100%        100%        7.24 (13.1%)
+   half    15.73       8.25           10.11  0.00         34.09       18.66  52.75   61.8%       58.0%       7.22 (21.2%)
+   idle    2.75        0.01           5.18   0.00         7.94        0.44   8.38    14.4%       9.2%        2.54 (32.0%)
    ======  ==========  =============  =====  ===========  ==========  =====  ======  ==========  ==========  ============
 
-The clock group holds the clock gates and, on the routed design, the clock
-tree's buffers. Flip-flops, their clock pins included, are in the sequential
-group. The estimator's share is taken of the standard-cell power of the same
-load.
+The clock group holds the clock gates and the clock trees' buffers.
+Flip-flops, their clock pins included, are in the sequential group. The
+estimator's share is taken of the standard-cell power of the same load.
 
 .. table:: Verdicts
 
-   ===========================================  ========  ========  ====================  =========
+   ===========================================  ========  ========  ====================  =====================
    figure                                       placed    routed    limit                 verdict
-   ===========================================  ========  ========  ====================  =========
-   idle standard cells against full load        6.4%      8.9%      15% (design 8%)       pass, over
-                                                                                          the design
+   ===========================================  ========  ========  ====================  =====================
+   idle standard cells against full load        9.7%      14.4%     15% (design 8%)       pass, over the design
                                                                                           budget
-   half-width standard cells against full load  54.1%     54.2%     65%                   pass
-   half-width total against full load           53.5%     53.5%     65%                   pass
-   estimator share of full-load cells           10.1%     10.8%     design budget 12%     pass
+   half-width standard cells against full load  61.9%     61.8%     65%                   pass
+   half-width total against full load           57.5%     58.0%     65%                   pass
+   estimator share of full-load cells           12.2%     13.1%     design budget 12%     over the design
+                                                                                          budget
    flip-flops behind clock gates                95.4%     95.4%     at least 90%          pass
-   ===========================================  ========  ========  ====================  =========
+   ===========================================  ========  ========  ====================  =====================
 
-The idle figure is mostly clock. The clock trees take 3.8 of its 7.2 mW and
-the flip-flops' clock pins most of the 2.75 mW of the sequential group. The
-trees run ungated from the roots down to the clock gates, so they toggle at
-full rate with no data moving, which the placed estimate left out. That puts
-idle over the design budget of 8%, though well inside the limit of 15%. The
-estimator's share grows at partial load because its work is set by the line
-rate, not the line width.
+The placed figures come from the same run's global-route database
+(``POWER_STAGE=3_grt``), with the activity of its own netlist, the
+placement's wire estimate and no clock trees. The verdicts are those of the
+routed design.
+
+The idle figure is mostly clock. The trees run ungated from the roots down
+to the clock gates, so they toggle at full rate with no data moving, and
+they take 5.18 of the 7.94 mW, which the placed estimate leaves out. The
+flip-flops' clock pins take most of the 2.75 mW of the sequential group.
+Idle is 0.6 points inside the limit of 15% and far over the design budget
+of 8%. The estimator's power is set by the line rate, not the line width, so
+its share grows at partial load.
+
+.. table:: Methods compared at full load, routed (mW)
+
+   ================================================  =============  ==========  ======  ===============
+   method                                            combinational  std. cells  total   idle cells/full
+   ================================================  =============  ==========  ======  ===============
+   RTL activity, no wire capacitance (former table)  38.69          81.02       116.85  8.9%
+   RTL activity, extracted wires                     50.98          99.13       134.96  9.1%
+   netlist activity, extracted wires                 15.19          55.15       90.99   14.4%
+   ================================================  =============  ==========  ======  ===============
+
+The activity propagated from the RTL's registers overstated the
+combinational power more than threefold, and the former table also lacked
+every wire's capacitance, which hid part of that. The estimator's share rose
+from 10.7% to 13.1% with the netlist's activity, because the rest of the
+block fell further (88.5 mW to 47.9 mW) than the estimator (10.6 mW to
+7.2 mW). The sign-off command's power check, which simulates the same
+netlist on the workload in its own run, gives 90.5 mW against the 91.0 mW
+here (14.6 mW combinational against 15.2 mW).
 
 These figures rest on the extraction rules' one nominal corner and on the
 kit's typical Liberty models of the banks.
@@ -183,14 +224,24 @@ Checks that fail
 Every step stops with a non-zero exit rather than give a figure from missing
 input. Each of these was made to fail once on a bad input:
 
-* A run that does not pass, or prints no power window (``+test=ahb``), stops
-  ``make activity``.
-* ``flatten_vcd.py`` fails on a dump in which no name matches the netlist, on
-  a scope with no variables, and on a missing netlist.
-* ``power.tcl`` fails when read_vcd annotates fewer pins than the renaming
-  wrote (a dump with renamed variables annotated none), when a dump or its
-  pin count is missing, and when a limit is missed (the idle dump replaced by
-  the full-load one gave 100% against 15%).
+* A run that does not pass on the netlist (``+test=nosuch``), or prints no
+  power window (``+test=ahb``), stops ``make activity``.
+* ``saif_pins.py`` fails on a file whose duration is not the window, on a
+  file of another netlist (the routed activity read against
+  ``build/pnr/3_grt.v``), on a file without the design's scope, and on a
+  missing file.
+* ``power.tcl`` fails when an activity file or its pin count is missing, when
+  read_saif annotates fewer pins than the conversion wrote (the simulator's
+  own file with its scope renamed, whose escaped instance names read_saif
+  does not match, annotated 76.3%), when fewer than 95% of the design's pins
+  are annotated (a file without the estimator's pins gave 74.3%), when the
+  nets carry no wire capacitance (the script without the SPEF read-back),
+  when the extraction finds no wire (the placed DEF read as routed), and when
+  a limit is missed (the idle file replaced by the full-load one gave 100%
+  against 15%).
+* With ``POWER_ACTIVITY=rtl``, ``flatten_vcd.py`` fails on a dump in which no
+  name matches the netlist, on a scope with no variables, and on a missing
+  netlist.
 * ``gated_share.tcl`` fails on a netlist in which every clock gate is replaced
   by a buffer (0.0% against 90%), and on a missing netlist.
 
@@ -199,10 +250,11 @@ What is not checked
 
 * Only the typical corner is measured. Leakage is below 0.1 mW at 25 C, and
   at the hot corner it would raise the idle figure most.
-* Activity is zero-delay RTL switching with one seed per run, so glitches in
-  the combinational logic are not counted.
-* Twelve flip-flops whose names did not reach the dump, and all unnamed
-  logic, take propagated activity.
+* The run has no cell delays, so glitches in the combinational logic are not
+  counted, and registers and bank words start at 0 rather than at random.
+* Each load is one run with one seed. The testbench's random draws differ
+  between simulators, so the sign-off command's run does not switch exactly
+  the same nets.
 * The estimator's share depends on how the unnamed logic is claimed. Logic
   shared by two units goes to the one it reaches in fewer cells.
 * Scan shift is not measured.

@@ -19,9 +19,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(POWER_WIRES) eq "extracted"} {
 
   # Extract the routed wires and propagate the built trees
+  # The extraction alone leaves the timing graph without wire capacitance,
+  # so the wires are written to SPEF and read back before any power is taken.
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(POWER_SPEF)
+  read_spef $::env(POWER_SPEF)
 } else {
 
   # Estimate parasitics from the placement
@@ -33,6 +37,19 @@ if {$::env(POWER_WIRES) eq "extracted"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   unset_propagated_clock [all_clocks]
+}
+
+# Check that the analysis sees the wires
+set scene [sta::cmd_scene]
+set wire_capacitance 0.0
+foreach net [get_nets *] {
+  set wire_capacitance [expr {$wire_capacitance + [$net wire_capacitance $scene max]}]
+}
+puts [format "power: %.1f pF of wire capacitance on %d nets" [expr {1e12 * $wire_capacitance}] \
+  [llength [get_nets *]]]
+if {!($wire_capacitance > 0.0)} {
+  puts "power: FAIL: the nets carry no wire capacitance"
+  exit 1
 }
 
 # Sum the power of a group of instances
@@ -49,7 +66,6 @@ proc instances_power {instances scene} {
 # group. Before the tree the port nets reach every sink, and after it only
 # the root buffers. Either way their power is added to the cells.
 set supply_voltage 1.20
-set scene [sta::cmd_scene]
 set clock_port_power 0.0
 foreach clock [all_clocks] {
   set period [expr {1e-9 * [get_property $clock period]}]
@@ -89,15 +105,21 @@ set estimator_named [get_cells u_estimator*]
 puts "power: estimator, [llength $estimator_cells] cells, [llength $estimator_named] of them named"
 
 # Measure each load from its own activity
-# Every flattened activity file annotates the same pins, so each read_vcd
-# overwrites all of the previous one. The count that the flattening wrote
-# beside each file is checked, so that a file whose names miss the netlist
-# stops here instead of falling back on default activity.
+# Every activity file annotates the same pins, so each read overwrites all
+# of the previous one. The count that the conversion wrote beside each file
+# is checked, so that a file whose names miss the netlist stops here instead
+# of falling back on propagated activity.
 set activity_dir $::env(ACTIVITY_DIR)
+set activity_format $::env(ACTIVITY_FORMAT)
+if {$activity_format eq "saif"} {
+  set suffix pins.saif
+} else {
+  set suffix flat.vcd
+}
 set loads {full workload half half_width idle idle}
 set failures 0
 foreach {load run} $loads {
-  set activity $activity_dir/$run.flat.vcd
+  set activity $activity_dir/$run.$suffix
   if {![file exists $activity] || ![file exists $activity.pins]} {
     puts "power: FAIL: $activity or its pin count is missing"
     exit 1
@@ -114,17 +136,44 @@ foreach {load run} $loads {
 
   puts "power: $load load from $activity"
   sta::redirect_string_begin
-  read_vcd -scope design $activity
+  if {$activity_format eq "saif"} {
+    read_saif -scope design $activity
+  } else {
+    read_vcd -scope design $activity
+  }
   report_activity_annotation
   set annotation [sta::redirect_string_end]
   puts -nonewline $annotation
-  if {![regexp {vcd\s+(\d+)} $annotation -> annotated]} {
+  if {![regexp "$activity_format\\s+(\\d+)" $annotation -> annotated]} {
     set annotated 0
   }
-  puts "power: $load load, $annotated of $expected pins annotated"
+  if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
+    set unannotated 0
+  }
+  set pin_count [expr {$annotated + $unannotated}]
+  puts "power: $load load, $annotated of $expected pins annotated, $pin_count pins in the design"
   if {$annotated == 0 || $annotated < 0.99 * $expected} {
     puts "power: FAIL: the activity of $run does not match the netlist"
     exit 1
+  }
+
+  # Gate-level activity must cover the netlist, clock pins included
+  if {$activity_format eq "saif"} {
+    set share [expr {double($annotated) / $pin_count}]
+    puts [format "power: %s load, %.2f%% of the design's pins annotated" $load [expr {100.0 * $share}]]
+    if {$share < 0.95} {
+      puts "power: FAIL: $run annotates under 95% of the design's pins"
+      exit 1
+    }
+
+    # Count where the registers' clock pins take their activity from
+    # A pin on an ungated clock net takes the clock's own rate, which is the
+    # rate that the simulation shows there.
+    set origins {}
+    foreach pin [all_registers -clock_pins] {
+      dict incr origins [lindex [get_property $pin activity] 2]
+    }
+    puts "power: $load load, register clock pins by origin of their activity: $origins"
   }
 
   report_power

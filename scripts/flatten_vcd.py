@@ -63,6 +63,7 @@ class Netlist:
     def __init__(self, path):
         self.ranges = {}
         self.inputs = set()
+        self.ports = []
         self.cells = {}
         self.connections = {}
         self.assigns = 0
@@ -130,6 +131,8 @@ class Netlist:
                 self.ranges[name] = bounds
             if kind == "input":
                 self.inputs.add(name)
+            if kind != "wire":
+                self.ports.append(name)
 
     def expand(self, name):
         bounds = self.ranges.get(name)

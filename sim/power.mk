@@ -4,10 +4,14 @@ POWER_DIR ?= build/power
 POWER_THREADS ?= 4
 POWER_TOOL ?= openroad
 POWER_RUNS := workload half_width idle
-POWER_SCOPE := wtrs_activity_trace.bench.dut
-POWER_BIN := $(POWER_DIR)/obj/Vwtrs_activity_trace
-POWER_VCDS := $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
-POWER_FLAT := $(POWER_RUNS:%=$(POWER_DIR)/%.flat.vcd)
+YOSYS ?= yosys
+
+# Activity comes from the routed netlist, or with POWER_ACTIVITY=rtl from the
+# RTL's registers, clock gates and banks, propagated through the logic
+POWER_ACTIVITY ?= gate
+ifeq ($(filter gate rtl,$(POWER_ACTIVITY)),)
+$(error POWER_ACTIVITY must be gate or rtl, not $(POWER_ACTIVITY))
+endif
 POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LIBERTY = $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
@@ -18,16 +22,52 @@ GATED_SHARE_NETLISTS ?= build/synth/wainscot_trs.v $(PNR_DIR)/final.v
 # POWER_STAGE=3_grt on the placement's wire estimate
 POWER_STAGE ?= final
 POWER_WIRES = $(if $(filter final,$(POWER_STAGE)),extracted,placement)
+POWER_NETLIST = $(PNR_DIR)/$(POWER_STAGE).v
 POWER_ENV = env PLATFORM_DIR=$(PNR_PLATFORM) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(POWER_THREADS)
+
+.PHONY: activity power gated-share
+
+# Gate-level activity
+POWER_NETLIST_TOP := wtrs_netlist_activity
+POWER_SAIFS := $(POWER_RUNS:%=$(POWER_DIR)/%.saif)
+POWER_PIN_SAIFS := $(POWER_RUNS:%=$(POWER_DIR)/%.pins.saif)
+POWER_CELL_LIBERTY = $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Cell models from the Liberty file
+# The build folder holds them, as no kit file is copied into the project.
+# Liberty gives the clock gates no function, so they are skipped here and
+# come from the project's model.
+$(POWER_DIR)/cells.v: $(POWER_CELL_LIBERTY)
+	@mkdir -p $(POWER_DIR)
+	@$(YOSYS) -q -l $(POWER_DIR)/cells.log \
+	  -p "read_liberty -ignore_miss_func $(POWER_CELL_LIBERTY); write_verilog -noattr $@" \
+	  || { rm -f $@; tail -n 20 $(POWER_DIR)/cells.log; exit 1; }
+	@echo "activity: $$(grep -c '^module' $@) cell models from $(notdir $(POWER_CELL_LIBERTY))"
+
+# List the netlist, its models and the testbench
+$(POWER_DIR)/netlist.f: $(POWER_DIR)/cells.v $(POWER_NETLIST) $(SIM_MODELS) $(BENCH_FILES) \
+    sim/netlist_activity.sv design.json
+	@printf '%s\n' +define+FUNCTIONAL $(POWER_DIR)/cells.v $(SIM_MODELS) $(POWER_NETLIST) \
+	  $(BENCH_FILES) sim/netlist_activity.sv > $@
+
+# The simulator's rules write RUN.saif and RUN.window
+
+# Write the activity of every net onto the pins that it connects
+$(POWER_PIN_SAIFS): $(POWER_DIR)/%.pins.saif: $(POWER_DIR)/%.saif $(POWER_NETLIST) scripts/saif_pins.py
+	@read from to < $(POWER_DIR)/$*.window \
+	  && python3 scripts/saif_pins.py $< --netlist $(POWER_NETLIST) --scope $(POWER_NETLIST_TOP)/bench/dut \
+	    --from-ns $$from --to-ns $$to --output $@ || { rm -f $@ $@.pins; exit 1; }
+
+# RTL activity
+POWER_SCOPE := wtrs_activity_trace.bench.dut
+POWER_BIN := $(POWER_DIR)/obj/Vwtrs_activity_trace
+POWER_VCDS := $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
+POWER_FLAT := $(POWER_RUNS:%=$(POWER_DIR)/%.flat.vcd)
 
 # Unpacked arrays and wide words are traced whole, so that every register
 # the netlist keeps finds its bits in the dump. Packed structs stay flat
 # vectors, which is how synthesis names their bits.
 POWER_TRACE_FLAGS := --trace-vcd --trace-max-array 65536 --trace-max-width 65536
-
-.PHONY: activity power gated-share
-
-activity: $(POWER_VCDS)
 
 $(POWER_BIN): $(BENCH_SOURCES) sim/activity_trace.sv design.json
 	@mkdir -p $(POWER_DIR)
@@ -56,8 +96,15 @@ $(POWER_VCDS): $(POWER_DIR)/%.vcd: $(POWER_BIN)
 
 # Rename the dump to the pins of the measured netlist
 $(POWER_FLAT): $(POWER_DIR)/%.flat.vcd: $(POWER_DIR)/%.vcd $(PNR_DIR)/$(POWER_STAGE).odb scripts/flatten_vcd.py
-	@python3 scripts/flatten_vcd.py $< --netlist $(PNR_DIR)/$(POWER_STAGE).v --scope $(POWER_SCOPE) \
+	@python3 scripts/flatten_vcd.py $< --netlist $(POWER_NETLIST) --scope $(POWER_SCOPE) \
 	  $(addprefix --liberty ,$(POWER_LIBERTY)) --output $@ || { rm -f $@ $@.pins; exit 1; }
+
+# The loads run side by side, each on one thread
+POWER_ACTIVITY_FILES = $(if $(filter gate,$(POWER_ACTIVITY)),$(POWER_PIN_SAIFS),$(POWER_FLAT))
+POWER_FORMAT = $(if $(filter gate,$(POWER_ACTIVITY)),saif,vcd)
+activity:
+	@echo "activity: $(POWER_ACTIVITY) level, $(POWER_RUNS), into $(POWER_DIR)"
+	@$(MAKE) --no-print-directory -j $(POWER_THREADS) $(POWER_ACTIVITY_FILES)
 
 # Check the share of flip-flops behind clock gates in each netlist
 gated_share_check = failed=0; for netlist in $(GATED_SHARE_NETLISTS); do \
@@ -70,18 +117,18 @@ gated_share_check = failed=0; for netlist in $(GATED_SHARE_NETLISTS); do \
 # List the estimator's cells, with the unnamed logic that feeds them
 $(POWER_DIR)/estimator_cells.txt: $(PNR_DIR)/$(POWER_STAGE).odb scripts/unit_cells.py scripts/flatten_vcd.py
 	@mkdir -p $(POWER_DIR)
-	@python3 scripts/unit_cells.py --netlist $(PNR_DIR)/$(POWER_STAGE).v --unit u_estimator \
+	@python3 scripts/unit_cells.py --netlist $(POWER_NETLIST) --unit u_estimator \
 	  $(addprefix --liberty ,$(POWER_LIBERTY)) --output $@ || { rm -f $@; exit 1; }
 
 # The table is measured on every call, because a missed limit must fail again
-power: $(POWER_FLAT) $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/$(POWER_STAGE).odb flow/power.tcl \
+power: activity $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/$(POWER_STAGE).odb flow/power.tcl \
     flow/gated_share.tcl
-	@echo "power: $(PNR_DIR)/$(POWER_STAGE).def, $(POWER_WIRES) wires, log in $(POWER_DIR)/power.log"
+	@echo "power: $(PNR_DIR)/$(POWER_STAGE).def, $(POWER_WIRES) wires, $(POWER_ACTIVITY)-level activity, log in $(POWER_DIR)/power.log"
 	@start=$$(date +%s); \
 	  $(POWER_ENV) DEF_FILE=$(PNR_DIR)/$(POWER_STAGE).def POWER_WIRES=$(POWER_WIRES) \
-	    SDC_FILE=$(PNR_REPORT_SDC) ACTIVITY_DIR=$(POWER_DIR) \
+	    SDC_FILE=$(PNR_REPORT_SDC) ACTIVITY_DIR=$(POWER_DIR) ACTIVITY_FORMAT=$(POWER_FORMAT) \
 	    ESTIMATOR_CELLS=$(POWER_DIR)/estimator_cells.txt \
-	    POWER_REPORT=$(POWER_DIR)/power.rpt \
+	    POWER_REPORT=$(POWER_DIR)/power.rpt POWER_SPEF=$(POWER_DIR)/$(POWER_STAGE).spef \
 	    $(POWER_TOOL) -threads $(POWER_THREADS) -exit -no_init flow/power.tcl > $(POWER_DIR)/power.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(power:|load |full |half |idle |pass |over |FAIL )' $(POWER_DIR)/power.log; \
