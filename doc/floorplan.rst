@@ -298,7 +298,8 @@ included.
    =========================================  =========  ============  ========
 
 The floorplan check passes on every key, on the placed and on the routed
-design. The layout picture is ``build/pnr/routed.png``, and the congestion
+design. On the routed design it holds utilization within one point of 62%,
+and it failed there on the first outline's routed design (54.4%). The layout picture is ``build/pnr/routed.png``, and the congestion
 map, with overflowing gcells in magenta, is ``build/pnr/congestion.png``.
 The layout figures of the first outline, run on the same netlist of 73,243
 cells, are kept below, since the west column's margin was measured there.
