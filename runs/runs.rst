@@ -122,4 +122,4 @@ reports, banks included.
      - 1
      - 0
      - 2,858,376
-     - *Outline at RTL freeze*
+     - *Outline at RTL freeze*, *Whole sign-off run on the frozen outline*
