@@ -8,7 +8,9 @@ global route, and on the extracted wires once routed. Hold is the worst hold
 slack of the slow and the fast corner, judged only once the trees are built.
 Overflow is that of the final global route, and DRC counts the router's
 violations after detailed routing. Area is the design area that the stage
-reports, banks included.
+reports, banks included. ``runs/signoff.csv`` holds the main figures of the
+whole sign-off run on run 9, written by ``signoff run --record``, and later
+whole runs are held to them.
 
 .. list-table:: Runs
    :header-rows: 1
