@@ -9,7 +9,7 @@ pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 at
 125 MHz with eight 512x64 line-buffer banks and two 256x64 trajectory-store
 banks, on a die of 2776 x 1735 um.
 
-![Routed layout](doc/images/layout.png)
+![Routed layout of run 9](doc/images/layout.png)
 
 ## Targets and results
 
@@ -18,9 +18,9 @@ Layout, timing and power figures come from commit 72f45c2 (run 9 in
 Sign-off figures come from the whole `signoff run` on that layout, recorded
 in [runs/07_whole_signoff.rst](runs/07_whole_signoff.rst) and
 `runs/signoff.csv`.
-Power is at the typical corner, from gate-level activity of the routed
-netlist, with extracted wires and the banks' typical models (see
-[doc/power.rst](doc/power.rst)).
+Power is measured on that database at the typical corner, from gate-level
+activity of the routed netlist (the method of commit 5c6f5cb), with extracted
+wires and the banks' typical models (see [doc/power.rst](doc/power.rst)).
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
@@ -58,7 +58,7 @@ The block is not signed off.
   functional and shift modes; synthesis, scan, floorplan, placement, clock
   trees, routing with no router violation, antenna repair, fill and the GDS;
   equivalence of the routed netlist with the RTL; the four-state reset
-  simulation; clock skew; power at the three loads and the gated share; the
+  simulation; the scan shift simulation through every chain; clock skew; power at the three loads and the gated share; the
   hand-off views.
 * Open, each in [signoff/pending](signoff/pending) with its figure:
   * the mutants check catches 25 of 30 against 85%. The five survivors change
@@ -89,8 +89,9 @@ model check, the sign-off groups lock, design, bench, mutants and coverage,
 synthesis, the whole layout flow through detailed routing and fill, the
 checks of the placed and routed design against `signoff/pending`, early
 sign-off on the placed design, the skew check, the equivalence check of the
-routed netlist and the four-state reset simulation, and ends with a count of
-passed and failed steps. `make signoff` builds the GDS, runs the whole
+routed netlist, the four-state reset simulation and the scan shift
+simulation with their negative cases, and ends with a count of passed and
+failed steps (20 steps, about 10 minutes). `make signoff` builds the GDS, runs the whole
 sign-off command on it and then the project's own checks. `make views`
 writes the hand-off views (GDS, LEF, Liberty at the slow and fast corners,
 netlist, SPEF and SDC) to `build/pnr/views/`. `make help` lists the single
