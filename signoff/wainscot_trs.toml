@@ -94,3 +94,10 @@ reason = "AHB-Lite burst and protection signals carry nothing the slave needs, a
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# White-box bench: the idle run with a watch on every bank macro, for the
+# rule that a bank is selected only in a cycle that reads or writes it
+[[extra_bench]]
+top = "wainscot_trs_tb"
+files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", "tb/wainscot_trs_tb.sv", "tb/wtrs_bank_watch.sv"]
+plusargs = ["+test=idle +bank_watch"]

@@ -12,6 +12,18 @@ package wtrs_bench_pkg;
   localparam int ERROR_LIMIT = 20;
   localparam int SKID_GROUPS = 3;
 
+  // Bank selects, counted by the bank watch of the white-box bench
+  longint line_bank_selects = 0;
+  longint store_bank_selects = 0;
+
+  function automatic void count_bank_select(bit store);
+    if (store) begin
+      store_bank_selects++;
+    end else begin
+      line_bank_selects++;
+    end
+  endfunction
+
   // Stimulus items
   typedef struct {
     logic [63:0] data;
@@ -1204,6 +1216,8 @@ package wtrs_bench_pkg;
     // Started and configured, with nothing in flight
     task automatic run_idle();
       logic [31:0] status;
+      longint line_selects;
+      longint store_selects;
       bring_up(base_config());
       outputs_forbidden = 1'b1;
       ahb_read(REG_STATUS, status);
@@ -1211,6 +1225,8 @@ package wtrs_bench_pkg;
         fail($sformatf("STATUS %02h after START, expected running with no flags", status[4:0]));
       end
       mark_power("start");
+      line_selects = line_bank_selects;
+      store_selects = store_bank_selects;
       for (int step = 0; step < 6; step++) begin
         repeat (1000) @(posedge vif.core_clk);
         $display("[%0t] idle, %0d core cycles", $realtime, cycle);
@@ -1219,6 +1235,24 @@ package wtrs_bench_pkg;
       check_status("idle");
       if (pixel_offers > 0 || out_groups > 0) begin
         fail("traffic in the idle run");
+      end
+
+      // Hold every bank unselected while nothing is in flight
+      // Only the white-box bench counts selects, and it sets +bank_watch.
+      if ($test$plusargs("bank_watch")) begin
+        if (line_bank_selects != line_selects || store_bank_selects != store_selects) begin
+          fail($sformatf("banks selected while idle: %0d line-buffer and %0d trajectory-store selects",
+                         line_bank_selects - line_selects, store_bank_selects - store_selects));
+        end
+
+        // Show that the watch sees a store read, or the count above proves nothing
+        store_selects = store_bank_selects;
+        ahb_read(REG_TRAJ, status);
+        if (store_bank_selects == store_selects) begin
+          fail("a TRAJ read selected no trajectory-store bank, so the bank watch is not attached");
+        end
+        $display("[%0t] idle: no bank selected in 6000 cycles, %0d store selects for one TRAJ read", $realtime,
+                 store_bank_selects - store_selects);
       end
     endtask
 
