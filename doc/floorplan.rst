@@ -13,8 +13,8 @@ on to the clock trees, the routed design and the GDS with:
    make floorplan place grt pictures check-floorplan
    make cts route finish gds check-routed skew
 
-The tools and the make rules behind these targets are described in
-``tools/README.rst``. Coordinates on this page are in micrometres from the
+The tools and the make rules behind these targets are described in *Tools*,
+the README of the ``tools`` folder. Coordinates on this page are in micrometres from the
 south-west corner of the core, which is inset 20 um from the die's edges,
 unless they are called die coordinates.
 
