@@ -108,5 +108,5 @@ steps.
 | `scripts/` | the project's own checks and file converters |
 | `tools/` | tool-specific make rules and scripts |
 | `signoff/` | sign-off configuration, locked limits, feed points and the pending list |
-| `doc/` | specification, interface, review, floorplan and power |
+| `doc/` | specification, interface, review, floorplan, power and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
