@@ -79,3 +79,26 @@ random cycles instead of a proof. The equivalence and RTL checks compare
 the functional mode with ``scan_en`` low and leave the scan outputs out,
 which the scan shift simulation covers. The crossing check does not search
 the shift mode, which only shifts the chains.
+
+Second whole run
+----------------
+
+The mutant that reads the store while no requester asks can only be seen
+inside the design, and the sign-off design check keeps the main bench out of
+it. A white-box bench, listed as an extra bench, binds a watch into every bank
+macro for the idle run and fails on any bank select while nothing is in
+flight (commit ``37d51f9``). The whole command ran again on the same layout,
+without ``--record``, and held its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1365 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   PASS  drc          3 of 3 items passed, 4084 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wainscot_trs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as in the first run, with the same figures. The
+extra bench does not count at a release, where the mutants check would catch
+25 of 30 and fail its bar of 85%.
+
