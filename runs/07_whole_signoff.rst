@@ -102,3 +102,9 @@ Every other check passed as in the first run, with the same figures. The
 extra bench does not count at a release, where the mutants check would catch
 25 of 30 and fail its bar of 85%.
 
+``make signoff`` from a clean checkout of commit ``859a942`` then rebuilt the
+layout to GDS with the same figures, ran the whole command (SIGNOFF PASS, 29
+checks passed, the lock check not applicable there since the checkout has no
+lock beside it) and passed all nine of the project's own checks, in about 80
+minutes.
+

@@ -51,9 +51,10 @@ wires and the banks' typical models (see [doc/power.rst](doc/power.rst)).
 
 The RTL is frozen (see the specification's section "RTL freeze and outline").
 The whole sign-off command gives SIGNOFF PASS on the routed layout of run 9
-(recorded in [runs/07_whole_signoff.rst](runs/07_whole_signoff.rst)), and the
-project's own checks pass on it (`make ci` in a clean checkout, `make power`
-and `make views`). A release run would not pass yet, because the
+(recorded in [runs/07_whole_signoff.rst](runs/07_whole_signoff.rst)).
+`make signoff` from a clean checkout of commit 859a942 rebuilt the layout to
+GDS, gave SIGNOFF PASS (the lock check had no lock to compare there) and
+passed all nine of the project's own checks. A release run would not pass yet, because the
 mutants bar counts only the main bench there (25 of 30).
 
 * Closed: specification, interface and review table; bit-exact reference
