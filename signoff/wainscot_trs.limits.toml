@@ -69,3 +69,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_line_cycles"
 max = 320
+
+# Outline fixed at RTL freeze: 2776 x 1735 um, 1.6:1 with the long edge south, for 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4816360
