@@ -45,14 +45,15 @@ $(SYNTH_NETLIST): $(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC) constraints/ports.tcl
 # so the check holds scan_en at 0 and compares neither design's scan outputs.
 NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_REMOVED := scan_out
+EQCHECK_REFERENCE ?= $(SYNTH_RTL)
 
 eqcheck: $(NETLIST)
 	@test -n "$(SYNTH_RTL)" || { echo "eqcheck: no sources, $(DESIGN_JSON) is missing or empty"; exit 1; }
 	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
-	@echo "eqcheck: $(NETLIST) against the RTL, work folder $(EQCHECK_DIR)"
+	@echo "eqcheck: $(NETLIST) against $(firstword $(EQCHECK_REFERENCE)) and the rest of its RTL, work folder $(EQCHECK_DIR)"
 	@gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -I,$(SYNTH_INCLUDES)) \
 	  $(addprefix --remove-port ,$(EQCHECK_REMOVED)) --findings $(EQCHECK_DIR)/in/reference.found \
-	  -o $(EQCHECK_DIR)/in/reference.v $(SYNTH_RTL) > $(EQCHECK_DIR)/reference.log 2>&1 \
+	  -o $(EQCHECK_DIR)/in/reference.v $(EQCHECK_REFERENCE) > $(EQCHECK_DIR)/reference.log 2>&1 \
 	  || { tail -n 30 $(EQCHECK_DIR)/reference.log; echo "eqcheck: FAILED, no reference"; exit 1; }
 	@python3 tools/eqcheck/remove_ports.py $(NETLIST) $(EQCHECK_DIR)/in/netlist.v $(SYNTH_TOP) $(EQCHECK_REMOVED)
 	@if test -d $(SYNTH_DIR)/stages; then cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages; \
@@ -69,3 +70,21 @@ eqcheck: $(NETLIST)
 # The project's name for the equivalence check
 .PHONY: equivalence
 equivalence: eqcheck
+
+# Unit clock gates against the RTL frozen before them
+# The gates at the units' clock roots must load nothing that the frozen RTL
+# would not, so the netlist of today's RTL is proven equal to that RTL.
+GATE_PROOF_BASE ?= 2563088
+GATE_PROOF_DIR ?= build/gate_proof
+GATE_PROOF_RTL = $(shell git show $(GATE_PROOF_BASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+
+.PHONY: gate-proof
+gate-proof: $(NETLIST)
+	@rm -rf $(GATE_PROOF_DIR) && mkdir -p $(GATE_PROOF_DIR)/frozen
+	@git archive $(GATE_PROOF_BASE) rtl | tar -x -C $(GATE_PROOF_DIR)/frozen \
+	  || { echo "gate-proof: FAILED, no RTL at $(GATE_PROOF_BASE)"; exit 1; }
+	@echo "gate-proof: $(NETLIST) against the RTL of $(GATE_PROOF_BASE)"
+	@$(MAKE) --no-print-directory eqcheck NETLIST=$(NETLIST) EQCHECK_DIR=$(GATE_PROOF_DIR)/eqcheck \
+	  EQCHECK_REFERENCE="$(addprefix $(GATE_PROOF_DIR)/frozen/,$(GATE_PROOF_RTL))" \
+	  || { echo "gate-proof: FAILED"; exit 1; }
+	@echo "gate-proof: PASS"
