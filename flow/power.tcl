@@ -6,11 +6,19 @@ set_thread_count $thread_count
 # Read technology, cells and banks
 source [file join [file dirname [info script]] views.tcl]
 
-# Read the typical corner
+# Read one corner, typical unless POWER_CORNER names the slow one
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typ"}]
+set corner_views {typ {typ_1p20V_25C 1.20} slow {slow_1p08V_125C 1.08}}
+if {![dict exists $corner_views $corner]} {
+  puts "power: FAIL: no corner $corner, only [dict keys $corner_views]"
+  exit 1
+}
+lassign [dict get $corner_views $corner] corner_suffix supply_voltage
+puts "power: $corner corner, $corner_suffix"
 set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_${corner_suffix}.lib
 foreach bank [list $bank_512 $bank_256] {
-  read_liberty $kit_views/sg13g2_sram/lib/${bank}_typ_1p20V_25C.lib
+  read_liberty $kit_views/sg13g2_sram/lib/${bank}_${corner_suffix}.lib
 }
 
 # Read the design and its clocks
@@ -65,7 +73,6 @@ proc instances_power {instances scene} {
 # A net driven by a port has no driving cell, so its switching power is in no
 # group. Before the tree the port nets reach every sink, and after it only
 # the root buffers. Either way their power is added to the cells.
-set supply_voltage 1.20
 set clock_port_power 0.0
 foreach clock [all_clocks] {
   set period [expr {1e-9 * [get_property $clock period]}]
@@ -179,6 +186,7 @@ foreach {load run} $loads {
   report_power
   set groups [sta::design_power $scene]
   set total [lindex $groups 3]
+  set leakage [lindex $groups 2]
   set sequential [lindex $groups 7]
   set combinational [lindex $groups 11]
   set clock [lindex $groups 15]
@@ -198,23 +206,26 @@ foreach {load run} $loads {
   set power($load,combinational) $combinational
   set power($load,clock) $clock
   set power($load,estimator) $estimator
+  set power($load,leakage) $leakage
 }
 
 # Print the table
 set lines {}
-lappend lines [format "%-6s %8s %8s %8s %8s %8s %8s %8s %8s %9s %10s %10s" \
-  load "seq mW" "comb mW" "clock mW" "ports mW" "cells mW" "macro mW" "total mW" \
+lappend lines "corner $corner ($corner_suffix)"
+lappend lines [format "%-6s %8s %8s %8s %8s %8s %8s %8s %8s %8s %9s %10s %10s" \
+  load "seq mW" "comb mW" "clock mW" "ports mW" "cells mW" "macro mW" "total mW" "leak mW" \
   "est mW" "est share" "cells/full" "total/full"]
 foreach {load run} $loads {
   set cells_ratio [expr {$power($load,cells) / $power(full,cells)}]
   set total_ratio [expr {$power($load,total) / $power(full,total)}]
   set power($load,cells_ratio) $cells_ratio
   set power($load,total_ratio) $total_ratio
-  lappend lines [format "%-6s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.1f%% %9.1f%% %9.1f%%" \
+  lappend lines [format "%-6s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.1f%% %9.1f%% %9.1f%%" \
     $load [expr {1e3 * $power($load,sequential)}] [expr {1e3 * $power($load,combinational)}] \
     [expr {1e3 * $power($load,clock)}] [expr {1e3 * $clock_port_power}] \
     [expr {1e3 * $power($load,cells)}] [expr {1e3 * $power($load,macro)}] \
-    [expr {1e3 * $power($load,total)}] [expr {1e3 * $power($load,estimator)}] \
+    [expr {1e3 * $power($load,total)}] [expr {1e3 * $power($load,leakage)}] \
+    [expr {1e3 * $power($load,estimator)}] \
     [expr {100.0 * $power($load,estimator) / $power($load,cells)}] \
     [expr {100.0 * $cells_ratio}] [expr {100.0 * $total_ratio}]]
 }

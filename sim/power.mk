@@ -120,22 +120,27 @@ $(POWER_DIR)/estimator_cells.txt: $(PNR_DIR)/$(POWER_STAGE).odb scripts/unit_cel
 	@python3 scripts/unit_cells.py --netlist $(POWER_NETLIST) --unit u_estimator \
 	  $(addprefix --liberty ,$(POWER_LIBERTY)) --output $@ || { rm -f $@; exit 1; }
 
-# The table is measured on every call, because a missed limit must fail again
+# The tables are measured on every call, because a missed limit must fail again.
+# Each corner runs in a session of its own.
+POWER_CORNERS ?= typ slow
 power: activity $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/$(POWER_STAGE).odb flow/power.tcl \
     flow/gated_share.tcl
-	@echo "power: $(PNR_DIR)/$(POWER_STAGE).def, $(POWER_WIRES) wires, $(POWER_ACTIVITY)-level activity, log in $(POWER_DIR)/power.log"
-	@start=$$(date +%s); \
-	  $(POWER_ENV) DEF_FILE=$(PNR_DIR)/$(POWER_STAGE).def POWER_WIRES=$(POWER_WIRES) \
+	@failed=0; for corner in $(POWER_CORNERS); do \
+	  log=$(POWER_DIR)/power_$$corner.log; \
+	  echo "power: $(PNR_DIR)/$(POWER_STAGE).def, $$corner corner, $(POWER_WIRES) wires, $(POWER_ACTIVITY)-level activity, log in $$log"; \
+	  start=$$(date +%s); \
+	  $(POWER_ENV) DEF_FILE=$(PNR_DIR)/$(POWER_STAGE).def POWER_WIRES=$(POWER_WIRES) POWER_CORNER=$$corner \
 	    SDC_FILE=$(PNR_REPORT_SDC) ACTIVITY_DIR=$(POWER_DIR) ACTIVITY_FORMAT=$(POWER_FORMAT) \
 	    ESTIMATOR_CELLS=$(POWER_DIR)/estimator_cells.txt \
-	    POWER_REPORT=$(POWER_DIR)/power.rpt POWER_SPEF=$(POWER_DIR)/$(POWER_STAGE).spef \
-	    $(POWER_TOOL) -threads $(POWER_THREADS) -exit -no_init flow/power.tcl > $(POWER_DIR)/power.log 2>&1; \
+	    POWER_REPORT=$(POWER_DIR)/power_$$corner.rpt POWER_SPEF=$(POWER_DIR)/$(POWER_STAGE)_$$corner.spef \
+	    $(POWER_TOOL) -threads $(POWER_THREADS) -exit -no_init flow/power.tcl > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(power:|load |full |half |idle |pass |over |FAIL )' $(POWER_DIR)/power.log; \
-	  test $$status -eq 0 || grep -q '^power: FAIL: limits missed' $(POWER_DIR)/power.log \
-	    || tail -n 5 $(POWER_DIR)/power.log; \
-	  echo "power: took $$(( $$(date +%s) - start )) s, exit $$status"; \
-	  { $(gated_share_check); } && test $$status -eq 0
+	  grep -E '^(power:|corner |load |full |half |idle |pass |over |FAIL )' $$log; \
+	  test $$status -eq 0 || grep -q '^power: FAIL: limits missed' $$log || tail -n 5 $$log; \
+	  echo "power: $$corner corner took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  test $$status -eq 0 || failed=1; \
+	  done; \
+	  { $(gated_share_check); } && test $$failed -eq 0
 
 gated-share: flow/gated_share.tcl
 	@mkdir -p $(POWER_DIR)
