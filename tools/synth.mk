@@ -46,6 +46,7 @@ $(SYNTH_NETLIST): $(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC) constraints/ports.tcl
 NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_REMOVED := scan_out
 EQCHECK_REFERENCE ?= $(SYNTH_RTL)
+EQCHECK_CLOCK_GATES ?= as_cells
 
 eqcheck: $(NETLIST)
 	@test -n "$(SYNTH_RTL)" || { echo "eqcheck: no sources, $(DESIGN_JSON) is missing or empty"; exit 1; }
@@ -59,7 +60,8 @@ eqcheck: $(NETLIST)
 	@if test -d $(SYNTH_DIR)/stages; then cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages; \
 	  else mkdir $(EQCHECK_DIR)/in/stages; fi
 	@cd $$(realpath $(EQCHECK_DIR)) && python3 $(CURDIR)/tools/eqcheck/write_job.py $(CURDIR)/$(DESIGN_JSON) \
-	  in/reference.found --budget $(EQCHECK_BUDGET_S) --threads $(SYNTH_THREADS) $(addprefix --lib ,$(SYNTH_LIBS))
+	  in/reference.found --budget $(EQCHECK_BUDGET_S) --threads $(SYNTH_THREADS) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  --clock-gates $(EQCHECK_CLOCK_GATES)
 	@cd $$(realpath $(EQCHECK_DIR)) && start=$$(date +%s) && status=0; \
 	  eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	  grep -h "Verdict" run.log || tail -n 20 run.log; \
@@ -73,18 +75,52 @@ equivalence: eqcheck
 
 # Unit clock gates against the RTL frozen before them
 # The gates at the units' clock roots must load nothing that the frozen RTL
-# would not, so the netlist of today's RTL is proven equal to that RTL.
+# would not, so the netlist of today's RTL is proven equal to that RTL. The
+# check reads every clock gate as the enable of its registers, because a
+# register that moves behind a new gate finds no partner otherwise.
 GATE_PROOF_BASE ?= 2563088
 GATE_PROOF_DIR ?= build/gate_proof
-GATE_PROOF_RTL = $(shell git show $(GATE_PROOF_BASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 
 .PHONY: gate-proof
 gate-proof: $(NETLIST)
 	@rm -rf $(GATE_PROOF_DIR) && mkdir -p $(GATE_PROOF_DIR)/frozen
-	@git archive $(GATE_PROOF_BASE) rtl | tar -x -C $(GATE_PROOF_DIR)/frozen \
+	@git cat-file -e $(GATE_PROOF_BASE)^{commit} 2>/dev/null || git fetch -q --unshallow 2>/dev/null || true
+	@set -o pipefail; git archive $(GATE_PROOF_BASE) rtl | tar -x -C $(GATE_PROOF_DIR)/frozen \
 	  || { echo "gate-proof: FAILED, no RTL at $(GATE_PROOF_BASE)"; exit 1; }
 	@echo "gate-proof: $(NETLIST) against the RTL of $(GATE_PROOF_BASE)"
-	@$(MAKE) --no-print-directory eqcheck NETLIST=$(NETLIST) EQCHECK_DIR=$(GATE_PROOF_DIR)/eqcheck \
-	  EQCHECK_REFERENCE="$(addprefix $(GATE_PROOF_DIR)/frozen/,$(GATE_PROOF_RTL))" \
+	@files=$$(git show $(GATE_PROOF_BASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') \
+	  && test -n "$$files" || { echo "gate-proof: FAILED, no file list at $(GATE_PROOF_BASE)"; exit 1; }; \
+	  $(MAKE) --no-print-directory eqcheck NETLIST=$(NETLIST) EQCHECK_DIR=$(GATE_PROOF_DIR)/eqcheck EQCHECK_CLOCK_GATES=as_enables \
+	  EQCHECK_REFERENCE="$$(for file in $$files; do printf '%s ' $(GATE_PROOF_DIR)/frozen/$$file; done)" \
 	  || { echo "gate-proof: FAILED"; exit 1; }
 	@echo "gate-proof: PASS"
+
+# The proof must fail on a unit gate that closes while its unit has work
+GATE_PROOF_NEGATIVE_DIR := build/gate_proof_negative
+GATE_PROOF_CASE ?= tests/cases/gate_proof/pix_out_closed.sed
+GATE_PROOF_CASE_FILE ?= rtl/wtrs_pix_out.sv
+
+.PHONY: gate-proof-negative
+gate-proof-negative:
+	@rm -rf $(GATE_PROOF_NEGATIVE_DIR) && mkdir -p $(GATE_PROOF_NEGATIVE_DIR)
+	@cp --parents $(SYNTH_RTL) $(GATE_PROOF_NEGATIVE_DIR)/
+	@sed -f $(GATE_PROOF_CASE) $(GATE_PROOF_CASE_FILE) > $(GATE_PROOF_NEGATIVE_DIR)/$(GATE_PROOF_CASE_FILE)
+	@! cmp -s $(GATE_PROOF_CASE_FILE) $(GATE_PROOF_NEGATIVE_DIR)/$(GATE_PROOF_CASE_FILE) \
+	  || { echo "gate-proof-negative: FAILED, $(GATE_PROOF_CASE) changes nothing in $(GATE_PROOF_CASE_FILE)"; exit 1; }
+	@python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
+	  d["files"] = ["$(GATE_PROOF_NEGATIVE_DIR)/" + f for f in d["files"]]; \
+	  json.dump(d, open("$(GATE_PROOF_NEGATIVE_DIR)/design.json", "w"), indent=2)'
+	@echo "gate-proof-negative: $(GATE_PROOF_CASE_FILE) with $(GATE_PROOF_CASE)"
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(GATE_PROOF_NEGATIVE_DIR)/design.json \
+	  SYNTH_DIR=$(GATE_PROOF_NEGATIVE_DIR)/synth > $(GATE_PROOF_NEGATIVE_DIR)/synth.out 2>&1 \
+	  || { tail -n 20 $(GATE_PROOF_NEGATIVE_DIR)/synth.out; echo "gate-proof-negative: FAILED, no netlist"; exit 1; }
+	@if $(MAKE) --no-print-directory gate-proof DESIGN_JSON=$(GATE_PROOF_NEGATIVE_DIR)/design.json \
+	    SYNTH_DIR=$(GATE_PROOF_NEGATIVE_DIR)/synth \
+	    NETLIST=$(GATE_PROOF_NEGATIVE_DIR)/synth/$(SYNTH_TOP).v GATE_PROOF_DIR=$(GATE_PROOF_NEGATIVE_DIR)/proof \
+	    > $(GATE_PROOF_NEGATIVE_DIR)/proof.out 2>&1; then \
+	  echo "gate-proof-negative: FAILED, the closed gate was proven equal"; exit 1; \
+	elif grep "Verdict" $(GATE_PROOF_NEGATIVE_DIR)/proof.out | grep -qv "EQUIVALENT (exit 0)"; then \
+	  grep -h "Verdict" $(GATE_PROOF_NEGATIVE_DIR)/proof.out | cut -c 1-200; \
+	  echo "gate-proof-negative: the closed gate failed the proof, as it must"; \
+	else tail -n 20 $(GATE_PROOF_NEGATIVE_DIR)/proof.out; \
+	  echo "gate-proof-negative: FAILED, the proof gave no verdict"; exit 1; fi

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--budget", type=int, required=True, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeated")
+    parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"], default="as_cells",
+                        help="read library clock gates as cells or as the enables of their registers")
     arguments = parser.parse_args()
 
     with open(arguments.design) as source:
@@ -53,6 +55,7 @@ def main():
         "@CLOCKS@": quoted(clocks),
         "@BUDGET@": str(arguments.budget),
         "@THREADS@": str(arguments.threads),
+        "@CLOCK_GATES@": arguments.clock_gates,
     }
     for key, value in values.items():
         text = text.replace(key, value)
