@@ -56,7 +56,9 @@ eqcheck: $(NETLIST)
 	  $(addprefix --remove-port ,$(EQCHECK_REMOVED)) --findings $(EQCHECK_DIR)/in/reference.found \
 	  -o $(EQCHECK_DIR)/in/reference.v $(EQCHECK_REFERENCE) > $(EQCHECK_DIR)/reference.log 2>&1 \
 	  || { tail -n 30 $(EQCHECK_DIR)/reference.log; echo "eqcheck: FAILED, no reference"; exit 1; }
-	@python3 tools/eqcheck/remove_ports.py $(NETLIST) $(EQCHECK_DIR)/in/netlist.v $(SYNTH_TOP) $(EQCHECK_REMOVED)
+	@if test -n "$(EQCHECK_REMOVED)"; then \
+	  python3 tools/eqcheck/remove_ports.py $(NETLIST) $(EQCHECK_DIR)/in/netlist.v $(SYNTH_TOP) $(EQCHECK_REMOVED); \
+	  else cp $(NETLIST) $(EQCHECK_DIR)/in/netlist.v; fi
 	@if test -d $(SYNTH_DIR)/stages; then cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages; \
 	  else mkdir $(EQCHECK_DIR)/in/stages; fi
 	@cd $$(realpath $(EQCHECK_DIR)) && python3 $(CURDIR)/tools/eqcheck/write_job.py $(CURDIR)/$(DESIGN_JSON) \
@@ -99,6 +101,7 @@ gate-proof: $(NETLIST)
 GATE_PROOF_NEGATIVE_DIR := build/gate_proof_negative
 GATE_PROOF_CASE ?= tests/cases/gate_proof/pix_out_closed.sed
 GATE_PROOF_CASE_FILE ?= rtl/wtrs_pix_out.sv
+GATE_PROOF_CASE_UNIT ?= wtrs_pix_out
 
 .PHONY: gate-proof-negative
 gate-proof-negative:
@@ -109,18 +112,41 @@ gate-proof-negative:
 	  || { echo "gate-proof-negative: FAILED, $(GATE_PROOF_CASE) changes nothing in $(GATE_PROOF_CASE_FILE)"; exit 1; }
 	@python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
 	  d["files"] = ["$(GATE_PROOF_NEGATIVE_DIR)/" + f for f in d["files"]]; \
-	  json.dump(d, open("$(GATE_PROOF_NEGATIVE_DIR)/design.json", "w"), indent=2)'
-	@echo "gate-proof-negative: $(GATE_PROOF_CASE_FILE) with $(GATE_PROOF_CASE)"
+	  json.dump(d, open("$(GATE_PROOF_NEGATIVE_DIR)/block.json", "w"), indent=2)'
+	@python3 tools/eqcheck/unit_design.py $(GATE_PROOF_NEGATIVE_DIR)/block.json $(GATE_PROOF_CASE_UNIT) \
+	  --output $(GATE_PROOF_NEGATIVE_DIR)/design.json
+	@echo "gate-proof-negative: $(GATE_PROOF_CASE_UNIT) with $(GATE_PROOF_CASE)"
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(GATE_PROOF_NEGATIVE_DIR)/design.json \
 	  SYNTH_DIR=$(GATE_PROOF_NEGATIVE_DIR)/synth > $(GATE_PROOF_NEGATIVE_DIR)/synth.out 2>&1 \
 	  || { tail -n 20 $(GATE_PROOF_NEGATIVE_DIR)/synth.out; echo "gate-proof-negative: FAILED, no netlist"; exit 1; }
-	@if $(MAKE) --no-print-directory gate-proof DESIGN_JSON=$(GATE_PROOF_NEGATIVE_DIR)/design.json \
-	    SYNTH_DIR=$(GATE_PROOF_NEGATIVE_DIR)/synth \
-	    NETLIST=$(GATE_PROOF_NEGATIVE_DIR)/synth/$(SYNTH_TOP).v GATE_PROOF_DIR=$(GATE_PROOF_NEGATIVE_DIR)/proof \
-	    > $(GATE_PROOF_NEGATIVE_DIR)/proof.out 2>&1; then \
-	  echo "gate-proof-negative: FAILED, the closed gate was proven equal"; exit 1; \
-	elif grep "Verdict" $(GATE_PROOF_NEGATIVE_DIR)/proof.out | grep -qv "EQUIVALENT (exit 0)"; then \
-	  grep -h "Verdict" $(GATE_PROOF_NEGATIVE_DIR)/proof.out | cut -c 1-200; \
-	  echo "gate-proof-negative: the closed gate failed the proof, as it must"; \
-	else tail -n 20 $(GATE_PROOF_NEGATIVE_DIR)/proof.out; \
-	  echo "gate-proof-negative: FAILED, the proof gave no verdict"; exit 1; fi
+	@$(MAKE) --no-print-directory gate-proof DESIGN_JSON=$(GATE_PROOF_NEGATIVE_DIR)/design.json \
+	    SYNTH_DIR=$(GATE_PROOF_NEGATIVE_DIR)/synth EQCHECK_REMOVED= \
+	    NETLIST=$(GATE_PROOF_NEGATIVE_DIR)/synth/$(GATE_PROOF_CASE_UNIT).v GATE_PROOF_DIR=$(GATE_PROOF_NEGATIVE_DIR)/proof \
+	    > $(GATE_PROOF_NEGATIVE_DIR)/proof.out 2>&1; \
+	  status=$$(sed -n 's/^eqcheck: exit \([0-9]*\) after.*/\1/p' $(GATE_PROOF_NEGATIVE_DIR)/proof.out); \
+	  grep -h "Verdict" $(GATE_PROOF_NEGATIVE_DIR)/proof.out | cut -c 1-120; \
+	  if test "$$status" = 1; then echo "gate-proof-negative: the closed gate was found not equal, as it must"; \
+	  else echo "gate-proof-negative: FAILED, the proof ended with exit '$$status' instead of 1"; exit 1; fi
+
+# Each gated unit alone against its frozen RTL
+# The whole block leaves the search without a relation between the
+# registers once several units are gated, so every unit is proven on its
+# own, with its inputs free.
+GATE_PROOF_UNITS ?= wtrs_pix_in wtrs_pix_out wtrs_line_buffer wtrs_traj_store wtrs_ahb_core wtrs_ahb_regs \
+  wtrs_estimator wtrs_is_resampler wtrs_xs_resampler
+GATE_PROOF_UNITS_DIR := build/gate_proof_units
+
+.PHONY: gate-proof-units
+gate-proof-units:
+	@failed=""; for unit in $(GATE_PROOF_UNITS); do \
+	  dir=$(GATE_PROOF_UNITS_DIR)/$$unit; rm -rf $$dir; mkdir -p $$dir; \
+	  python3 tools/eqcheck/unit_design.py $(DESIGN_JSON) $$unit --output $$dir/design.json || { failed="$$failed $$unit"; continue; }; \
+	  if $(MAKE) --no-print-directory synth DESIGN_JSON=$$dir/design.json SYNTH_DIR=$$dir/synth > $$dir/synth.out 2>&1 \
+	    && $(MAKE) --no-print-directory gate-proof DESIGN_JSON=$$dir/design.json SYNTH_DIR=$$dir/synth \
+	      NETLIST=$$dir/synth/$$unit.v GATE_PROOF_DIR=$$dir/proof EQCHECK_REMOVED= > $$dir/proof.out 2>&1; then \
+	    echo "gate-proof-units: $$unit PASS ($$(grep -ho 'exit 0 after [0-9]* s' $$dir/proof.out))"; \
+	  else echo "gate-proof-units: $$unit FAILED, log in $$dir"; grep -h "Verdict" $$dir/proof.out | cut -c 1-200; \
+	    failed="$$failed $$unit"; fi; \
+	  done; \
+	  test -z "$$failed" || { echo "gate-proof-units: FAILED:$$failed"; exit 1; }; \
+	  echo "gate-proof-units: PASS, $(words $(GATE_PROOF_UNITS)) units"
