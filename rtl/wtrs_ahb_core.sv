@@ -93,6 +93,8 @@ module wtrs_ahb_core
   logic                 flag_line_clk;
   logic                 address_clk;
   logic                 data_clk;
+  logic                 unit_active;
+  logic                 unit_clk;
 
   // Synchronize both requests
   wtrs_sync u_sync_cfg_req (
@@ -109,8 +111,32 @@ module wtrs_ahb_core
     .q     (read_req_sync)
   );
 
+  // Gate the unit's clock while it has no work. A low alive counts as work,
+  // because that flop rises in the first cycle after reset. Any flag counts as
+  // well, since the sticky bits and the window line load from it.
+  assign unit_active = cfg_req_sync
+                     | captured_q
+                     | (held_q != '0)
+                     | cfg_ack_q
+                     | read_req_sync
+                     | read_ack_q
+                     | store_req_q
+                     | waiting_q
+                     | !alive_q
+                     | flag_window
+                     | flag_shift
+                     | flag_divide
+                     | flag_cor_discard;
+
+  wtrs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active | gate_force_q | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Alive from reset release, needing configuration until a transfer is accepted
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       alive_q <= 1'b0;
       needed_q <= 1'b1;
@@ -129,7 +155,7 @@ module wtrs_ahb_core
   assign capture = cfg_req_sync && !captured_q && !cfg_ack_q;
   assign accept = cfg_req_sync && captured_q && (held_q == 3'(CHECK_CYCLES - 1)) && !hold_accept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_q <= 1'b0;
       held_q <= '0;
@@ -154,7 +180,7 @@ module wtrs_ahb_core
   assign cfg_ack = cfg_ack_q;
 
   wtrs_clock_gate u_holding_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (holding_clk)
@@ -168,7 +194,7 @@ module wtrs_ahb_core
   // The gate opens in reset too, so that they load even from a reset held since
   // power-up.
   wtrs_clock_gate u_words_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (words_clk)
@@ -189,7 +215,7 @@ module wtrs_ahb_core
   // Run once a transfer carrying START is accepted
   assign start_accepted = accept && holding_q[32*CFG_WORDS+2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q <= 1'b0;
     end else if (start_accepted) begin
@@ -203,7 +229,7 @@ module wtrs_ahb_core
   assign cfg_gate_force = gate_force_q;
 
   // Sticky flags: window, shift, divide, correlation discard
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky_q <= '0;
     end else if (start_accepted) begin
@@ -215,7 +241,7 @@ module wtrs_ahb_core
 
   // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_flag_line_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (flag_window | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (flag_line_clk)
@@ -243,7 +269,7 @@ module wtrs_ahb_core
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading_q <= 1'b0;
       waiting_q <= 1'b0;
@@ -273,7 +299,7 @@ module wtrs_ahb_core
 
   // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_address_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((serve & read_word[10]) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
@@ -295,7 +321,7 @@ module wtrs_ahb_core
 
   // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_data_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (load_data | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)

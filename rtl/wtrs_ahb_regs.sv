@@ -128,6 +128,8 @@ module wtrs_ahb_regs
   logic                    target_clk;
   logic                    read_clk;
   logic [CFG_WORDS-1:0]    word_clk;
+  logic                    unit_active;
+  logic                    unit_clk;
 
   // Decode the address phase
   assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
@@ -164,10 +166,27 @@ module wtrs_ahb_regs
   assign fail = !aligned || !is_mapped || (ahb_hwrite && !writable) || (!ahb_hwrite && is_core && !alive_sync);
   assign config_write = address_phase && !fail && ahb_hwrite;
 
+  // Gate the fabric-side clock while no access or transfer is under way. A
+  // configuration request of the core counts as work, since it starts a transfer.
+  assign unit_active = address_phase
+                     | (phase_q != IDLE)
+                     | !hreadyout_q
+                     | hresp_q
+                     | dirty_q
+                     | cfg_req_q
+                     | cfg_needed_sync;
+
+  wtrs_clock_gate u_unit_gate (
+    .clk         (fabric_clk),
+    .enable      (unit_active | !fabric_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Keep the target of the data phase. The gate opens in reset too, so that the
   // reset value loads even from a reset held since power-up.
   wtrs_clock_gate u_target_gate (
-    .clk         (fabric_clk),
+    .clk         (unit_clk),
     .enable      (address_phase | !fabric_rst_n),
     .test_enable (scan_en),
     .gated_clk   (target_clk)
@@ -205,7 +224,7 @@ module wtrs_ahb_regs
   for (genvar k = 0; k < CFG_WORDS; k++) begin : g_word
     // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
     wtrs_clock_gate u_gate (
-      .clk         (fabric_clk),
+      .clk         (unit_clk),
       .enable      ((write_now & !target_ctrl & (target_word == 5'(k))) | !fabric_rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk[k])
@@ -231,7 +250,7 @@ module wtrs_ahb_regs
              && (phase_q != WRITE_WAIT) && (phase_q != WRITE_LAST);
   assign xfer_pending = dirty_q || cfg_req_q;
 
-  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always_ff @(posedge unit_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       cor_enable_q <= 1'b1;
       gate_force_q <= 1'b0;
@@ -273,7 +292,7 @@ module wtrs_ahb_regs
   end
 
   // Data phase: zero wait states, waits for a transfer in flight or the core, or a two-cycle ERROR
-  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+  always_ff @(posedge unit_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       phase_q <= IDLE;
       hreadyout_q <= 1'b1;
@@ -341,7 +360,7 @@ module wtrs_ahb_regs
 
   // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_read_gate (
-    .clk         (fabric_clk),
+    .clk         (unit_clk),
     .enable      (load_read | !fabric_rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)

@@ -15,6 +15,7 @@ module wtrs_est_stream
   input  logic                  in_valid,
   output logic                  in_ready,
   input  logic                  core_run,
+  output logic                  busy,
 
   // Completed messages
   input  logic [LINE_BITS-1:0]  tag,
@@ -176,6 +177,9 @@ module wtrs_est_stream
       ready_q <= core_run & (count_next != 3'(DEPTH));
     end
   end
+
+  // Report work while a word is framed or ready has yet to follow core_run
+  assign busy = word_valid_q | (ready_q != (core_run & (count_q != 3'(DEPTH))));
 
   assign head_valid = (count_q != 3'd0);
   assign head_word0 = slot0[head_q];

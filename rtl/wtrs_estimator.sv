@@ -98,6 +98,12 @@ module wtrs_estimator
   logic                      switch_clk;
   logic                      recorded_clk;
 
+  // Unit clock
+  logic                      ifm_busy;
+  logic                      cor_busy;
+  logic                      unit_active;
+  logic                      unit_clk;
+
   // Store requests
   logic       req_q;
   logic       write_q;
@@ -136,18 +142,44 @@ module wtrs_estimator
   logic        flag_divide_q;
   logic        flag_cor_discard_q;
 
+  // Collect the unit's work. A queued line keeps the clock running while its
+  // message is still due, and the sequencer is drained only once the MAC and
+  // the divider are idle too. The flags, req_q and reading_q follow from the
+  // line state, but each is listed so that it covers its own loads directly.
+  assign unit_active = line_start
+                     | (queued_q != 3'd0)
+                     | (state_q != IDLE)
+                     | req_q
+                     | reading_q
+                     | flag_divide_q
+                     | flag_cor_discard_q
+                     | !drained
+                     | (ifm_valid & ifm_ready)
+                     | (cor_valid & cor_ready)
+                     | ifm_busy
+                     | cor_busy;
+
+  // Gate the unit's clock while it has no work
+  wtrs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active | gate_force | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Receive both streams
   wtrs_est_stream #(
     .FIRST_BITS (30),
     .TAGGED     (1'b0)
   ) u_ifm (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .in_data    (ifm_data),
     .in_valid   (ifm_valid),
     .in_ready   (ifm_ready),
     .core_run   (core_run),
+    .busy       (ifm_busy),
     .tag        ('0),
     .complete   (ifm_complete),
     .head_valid (ifm_head_valid),
@@ -162,13 +194,14 @@ module wtrs_estimator
     .FIRST_BITS (24),
     .TAGGED     (1'b1)
   ) u_cor (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .in_data    (cor_data),
     .in_valid   (cor_valid),
     .in_ready   (cor_ready),
     .core_run   (core_run),
+    .busy       (cor_busy),
     .tag        (ifm_count_q),
     .complete   (),
     .head_valid (cor_head_valid),
@@ -180,7 +213,7 @@ module wtrs_estimator
   );
 
   // Count completed interferometer messages for the tags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ifm_count_q <= '0;
     end else if (ifm_complete) begin
@@ -200,7 +233,7 @@ module wtrs_estimator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       queued_q <= '0;
       queued_first_q <= '0;
@@ -214,7 +247,7 @@ module wtrs_estimator
   assign capture = line_start & line_start_swath_first;
 
   wtrs_clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -231,7 +264,7 @@ module wtrs_estimator
 
   // Switch to the pending copy at the swath's first update
   wtrs_clock_gate u_switch_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (begin_line & first),
     .test_enable (scan_en),
     .gated_clk   (switch_clk)
@@ -243,7 +276,7 @@ module wtrs_estimator
     swath_line_q <= line_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
     end else if (capture) begin
@@ -264,7 +297,7 @@ module wtrs_estimator
   assign matched = (store_rdata[REC_LINE +: LINE_BITS] == cor_reference);
   assign extend = reading_q && store_rvalid && matched;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       line_q <= '0;
@@ -337,7 +370,7 @@ module wtrs_estimator
 
   // Keep the referenced record's offsets
   wtrs_clock_gate u_recorded_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (reading_q & store_rvalid),
     .test_enable (scan_en),
     .gated_clk   (recorded_clk)
@@ -349,7 +382,7 @@ module wtrs_estimator
 
   // Run the line's program
   wtrs_kf_sequencer u_sequencer (
-    .clk            (clk),
+    .clk            (unit_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .start          (begin_line),
@@ -374,7 +407,7 @@ module wtrs_estimator
   );
 
   wtrs_kf_regfile u_regfile (
-    .clk          (clk),
+    .clk          (unit_clk),
     .scan_en      (scan_en),
     .result_valid (result_valid),
     .result_dest  (result_dest),
@@ -399,7 +432,7 @@ module wtrs_estimator
   );
 
   wtrs_kf_mac u_mac (
-    .clk            (clk),
+    .clk            (unit_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .gate_force     (gate_force),
@@ -422,7 +455,7 @@ module wtrs_estimator
   );
 
   wtrs_kf_divider u_divider (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .start      (issue_div),
@@ -449,7 +482,7 @@ module wtrs_estimator
   // 0 even in simulations that draw random start values.
   bit reset_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else begin

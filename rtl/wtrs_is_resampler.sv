@@ -152,10 +152,34 @@ module wtrs_is_resampler
   logic [LINE_BITS-1:0] out_line;
   logic                 flag_clk;
 
+  // Unit clock
+  logic                 next_written_next;
+  logic                 kernel_busy;
+  logic                 unit_active;
+  logic                 unit_clk;
+
+  // Open the unit's clock for new lines, records and answers, and while any
+  // stage holds work. A held record keeps it open while its lines are written,
+  // because start_ready follows the table a cycle after line_done. next_written
+  // is taken with its next value rather than a delayed copy, so that the term
+  // holds in every state and not only in those reached from reset.
+  assign unit_active = line_done | read_data_valid | (rec_count != rec_seen) | next_written_next | next_written
+                     | (fetch_state != FETCH_IDLE) | record_valid | start_ready | started
+                     | issue_valid | (pace != 2'd0) | read_valid | meta_valid | rows_valid | kernel_busy
+                     | out_valid | flag_window;
+
+  // Gate the unit's clock while it has no work
+  wtrs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active | gate_force | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Table of written lines
   assign done_index = line_done_line[2:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_done <= '0;
     end else begin
@@ -179,7 +203,7 @@ module wtrs_is_resampler
     assign entry_load = line_done & (done_index == 3'(e));
 
     wtrs_clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (entry_load | gate_force),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -203,8 +227,9 @@ module wtrs_is_resampler
   // blocks the fetch and the next start for the one cycle in which the tests still
   // belong to the line before.
   assign next_age = rec_seen - next_line;
+  assign next_written_next = (next_age != '0) & (next_age <= LINE_BITS'(1 << (LINE_BITS - 1)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_seen <= '0;
       next_written <= 1'b0;
@@ -212,7 +237,7 @@ module wtrs_is_resampler
       started <= 1'b0;
     end else begin
       rec_seen <= rec_count;
-      next_written <= (next_age != '0) & (next_age <= LINE_BITS'(1 << (LINE_BITS - 1)));
+      next_written <= next_written_next;
       start_ready <= start_ok;
       started <= start;
     end
@@ -221,7 +246,7 @@ module wtrs_is_resampler
   assign fetch_start = (fetch_state == FETCH_IDLE) & !record_valid & next_written & !started;
   assign record_load = (fetch_state == FETCH_WAIT) & store_rvalid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state <= FETCH_IDLE;
     end else begin
@@ -248,7 +273,7 @@ module wtrs_is_resampler
   assign store_req = (fetch_state == FETCH_REQ);
 
   wtrs_clock_gate u_fetch_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (fetch_start | gate_force),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
@@ -260,7 +285,7 @@ module wtrs_is_resampler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
     end else if (record_load) begin
@@ -271,7 +296,7 @@ module wtrs_is_resampler
   end
 
   wtrs_clock_gate u_record_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (record_load | gate_force),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
@@ -333,7 +358,7 @@ module wtrs_is_resampler
   assign step_wide = 42'(acc_x3);
   assign high_now = acc_high + acc_step + 21'(acc_carry);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_group <= '0;
@@ -365,7 +390,7 @@ module wtrs_is_resampler
   end
 
   wtrs_clock_gate u_issue_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (start | advance | gate_force),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
@@ -385,7 +410,7 @@ module wtrs_is_resampler
   end
 
   wtrs_clock_gate u_line_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (start | gate_force),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
@@ -427,7 +452,7 @@ module wtrs_is_resampler
   end
 
   // Read request
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
@@ -436,7 +461,7 @@ module wtrs_is_resampler
   end
 
   wtrs_clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (advance | gate_force),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
@@ -450,7 +475,7 @@ module wtrs_is_resampler
   end
 
   wtrs_clock_gate u_read_line_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((advance & (issue_group == 8'd0)) | gate_force),
     .test_enable (scan_en),
     .gated_clk   (read_line_clk)
@@ -469,7 +494,7 @@ module wtrs_is_resampler
     .WIDTH        (7),
     .POINTER_BITS (CREDIT_BITS)
   ) u_meta_fifo (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .gate_force (gate_force),
@@ -489,7 +514,7 @@ module wtrs_is_resampler
   // 0 even in simulations that draw random start values.
   bit reset_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else begin
@@ -506,7 +531,7 @@ module wtrs_is_resampler
     .weights (weights_next)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rows_valid <= 1'b0;
       line_window <= 1'b0;
@@ -519,7 +544,7 @@ module wtrs_is_resampler
   end
 
   wtrs_clock_gate u_rows_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_data_valid | gate_force),
     .test_enable (scan_en),
     .gated_clk   (rows_clk)
@@ -548,7 +573,7 @@ module wtrs_is_resampler
     .LANES    (LANES),
     .TAG_BITS (3)
   ) u_kernel (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .gate_force (gate_force),
@@ -558,7 +583,8 @@ module wtrs_is_resampler
     .tag        ({rows_window & rows_eol, rows_eos, rows_eol}),
     .done       (result_valid),
     .result     (result),
-    .result_tag (result_tag)
+    .result_tag (result_tag),
+    .busy       (kernel_busy)
   );
 
   // Output FIFO, sized by the credits
@@ -566,7 +592,7 @@ module wtrs_is_resampler
     .WIDTH        (67),
     .POINTER_BITS (CREDIT_BITS)
   ) u_out_fifo (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .gate_force (gate_force),
@@ -584,7 +610,7 @@ module wtrs_is_resampler
   assign pop = out_valid & out_ready;
 
   // Window flag with the output line number
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_line <= '0;
       flag_window <= 1'b0;
@@ -597,7 +623,7 @@ module wtrs_is_resampler
   end
 
   wtrs_clock_gate u_flag_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((pop & out_eol & out_window) | gate_force),
     .test_enable (scan_en),
     .gated_clk   (flag_clk)

@@ -14,7 +14,8 @@ module wtrs_kernel_group #(
   input  logic [TAG_BITS-1:0] tag,
   output logic                done,
   output logic [63:0]         result,
-  output logic [TAG_BITS-1:0] result_tag
+  output logic [TAG_BITS-1:0] result_tag,
+  output logic                busy
 );
 
   localparam int PASSES = (4 + LANES - 1) / LANES;
@@ -51,6 +52,9 @@ module wtrs_kernel_group #(
       done <= slot_active & (slot_pass == PASS_BITS'(PASSES - 1));
     end
   end
+
+  // Passes or results in flight
+  assign busy = (pass != '0) | (slot_pass != '0) | slot_active | done;
 
   // Lanes, each taking pixel pass * LANES + lane
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes

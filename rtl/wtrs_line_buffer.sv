@@ -33,6 +33,21 @@ module wtrs_line_buffer
   logic unused_line_bits;
   assign unused_line_bits = ^{write_line[LINE_BITS-1:4], read_line[LINE_BITS-1:4]};
 
+  // Gate the unit's clock while it has no work
+  logic             pipeline_busy;
+  logic [BANKS-1:0] bank_busy;
+  logic             unit_active;
+  logic             unit_clk;
+
+  assign unit_active = read_valid | write_valid | pipeline_busy | (|bank_busy);
+
+  wtrs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active | gate_force | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Clamp the row offsets to the window and then to the swath
   logic signed [9:0] offset_raw [ROWS];
   logic signed [3:0] offset_window [ROWS];
@@ -72,7 +87,7 @@ module wtrs_line_buffer
   logic       request_clk;
 
   wtrs_clock_gate u_request_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_valid | gate_force),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
@@ -91,7 +106,7 @@ module wtrs_line_buffer
   logic        pending_clk;
 
   wtrs_clock_gate u_pending_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (write_valid | gate_force),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
@@ -127,7 +142,7 @@ module wtrs_line_buffer
   // 0 even in simulations that draw random start values.
   bit reset_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else begin
@@ -140,7 +155,7 @@ module wtrs_line_buffer
   logic        bank_data_clk;
 
   wtrs_clock_gate u_bank_data_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (pending_write | gate_force),
     .test_enable (scan_en),
     .gated_clk   (bank_data_clk)
@@ -167,7 +182,7 @@ module wtrs_line_buffer
   logic       select_read_clk;
   logic       select_capture_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_window <= 1'b0;
@@ -199,8 +214,13 @@ module wtrs_line_buffer
     end
   end
 
+  assign pipeline_busy = request_valid | request_window | pending_write
+                       | bank_valid | bank_window | read_in_flight | read_window_flight
+                       | capture_valid | capture_window | merge_valid | merge_window
+                       | read_data_valid | read_window;
+
   wtrs_clock_gate u_select_bank_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (request_valid | gate_force),
     .test_enable (scan_en),
     .gated_clk   (select_bank_clk)
@@ -213,7 +233,7 @@ module wtrs_line_buffer
   end
 
   wtrs_clock_gate u_select_read_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (bank_valid | gate_force),
     .test_enable (scan_en),
     .gated_clk   (select_read_clk)
@@ -224,7 +244,7 @@ module wtrs_line_buffer
   end
 
   wtrs_clock_gate u_select_capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_in_flight | gate_force),
     .test_enable (scan_en),
     .gated_clk   (select_capture_clk)
@@ -248,7 +268,7 @@ module wtrs_line_buffer
     logic        capture_clk;
 
     // Drive the bank controls from flops
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         enable <= 1'b0;
         write_enable <= 1'b0;
@@ -260,9 +280,11 @@ module wtrs_line_buffer
       end
     end
 
+    assign bank_busy[b] = enable | write_enable | capture_enable;
+
     // Load the address only for an access
     wtrs_clock_gate u_address_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (read_hit[b] | write_hit[b] | gate_force),
       .test_enable (scan_en),
       .gated_clk   (address_clk)
@@ -287,7 +309,7 @@ module wtrs_line_buffer
 
     // Capture the late read data at the bank pins
     wtrs_clock_gate u_capture_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (capture_enable | gate_force),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
@@ -320,7 +342,7 @@ module wtrs_line_buffer
   end
 
   wtrs_clock_gate u_merge_partial_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (capture_valid | gate_force),
     .test_enable (scan_en),
     .gated_clk   (merge_partial_clk)
@@ -348,7 +370,7 @@ module wtrs_line_buffer
     logic        copy_clk;
 
     wtrs_clock_gate u_copy_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      ((capture_valid & row_c_used[c]) | gate_force),
       .test_enable (scan_en),
       .gated_clk   (copy_clk)
@@ -376,7 +398,7 @@ module wtrs_line_buffer
   end
 
   wtrs_clock_gate u_rows_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (merge_valid | gate_force),
     .test_enable (scan_en),
     .gated_clk   (rows_clk)

@@ -68,6 +68,9 @@ module wtrs_pix_in
   logic [LINE_BITS-1:0] lines_ahead;
   logic                 line_end;
   logic                 start_allowed;
+  logic                 start_allowed_next;
+  logic                 unit_active;
+  logic                 unit_clk;
   logic                 pin_clk;
   logic                 skid_clk;
   logic                 head_clk;
@@ -86,6 +89,21 @@ module wtrs_pix_in
   assign skid_load = pin_valid & (skid_valid == head_free);
   assign pin_leaves = pin_valid & (head_free | !skid_valid);
 
+  // Gate the unit's clock while it has no work. Ready counts as work until it
+  // follows core_run.
+  assign unit_active = pix_in_valid
+                     | pin_valid
+                     | skid_valid
+                     | head_valid
+                     | (pix_in_ready != core_run);
+
+  wtrs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active | gate_force | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Count held groups and the one the current ready may take
   always_comb begin
     held = {2'b00, pin_valid} + {2'b00, skid_valid} + {2'b00, head_valid} + {2'b00, pix_in_ready};
@@ -93,7 +111,7 @@ module wtrs_pix_in
 
   // Decide ready one cycle early so that it leaves a flop. The group that the
   // current ready may still take needs a place as well.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_in_ready <= 1'b0;
     end else begin
@@ -102,7 +120,7 @@ module wtrs_pix_in
   end
 
   // Track the entry valid bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -121,7 +139,7 @@ module wtrs_pix_in
   // Capture at the pins. Gated registers keep their load condition, because
   // GATE_FORCE clocks them in every cycle.
   wtrs_clock_gate u_pin_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (take | gate_force),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
@@ -137,7 +155,7 @@ module wtrs_pix_in
 
   // Load the skid entry
   wtrs_clock_gate u_skid_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (skid_load | gate_force),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
@@ -153,7 +171,7 @@ module wtrs_pix_in
 
   // Load the head, from the skid entry first
   wtrs_clock_gate u_head_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (head_load | gate_force),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
@@ -176,7 +194,7 @@ module wtrs_pix_in
   // Count swath starts taken at the port and not yet handed on. While one
   // waits, the core holds back a new configuration, so that the swath gets
   // the configuration that stood when its first group was taken.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_at_swath_start <= 1'b1;
       swath_starts_held <= '0;
@@ -195,7 +213,7 @@ module wtrs_pix_in
   assign swath_start_waiting = (swath_starts_held != 2'd0);
 
   // Track the position in the line and the swath
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_index <= '0;
       swath_pos <= '0;
@@ -218,7 +236,7 @@ module wtrs_pix_in
 
   // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_line_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (line_end | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
@@ -234,7 +252,7 @@ module wtrs_pix_in
 
   // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_count_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (line_start | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
@@ -253,14 +271,19 @@ module wtrs_pix_in
   // copy that belong to the waiting first group.
   assign lines_ahead = line_number - out_line_count;
 
+  assign start_allowed_next = core_run
+                            & !pop
+                            & (lines_ahead <= LINE_BITS'(4))
+                            & !((swath_pos == 2'd0) & swath_copy_pending);
+
+  // Keep this flop on the free clock. It follows the output line count and the
+  // pending copy of other units, and its change would need the whole line
+  // compare in the unit gate enable, which is too late for the root gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_allowed <= 1'b0;
     end else begin
-      start_allowed <= core_run
-                       & !pop
-                       & (lines_ahead <= LINE_BITS'(4))
-                       & !((swath_pos == 2'd0) & swath_copy_pending);
+      start_allowed <= start_allowed_next;
     end
   end
 

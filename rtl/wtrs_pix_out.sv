@@ -40,6 +40,8 @@ module wtrs_pix_out
   logic skid_clk;
   logic port_clk;
   logic count_clk;
+  logic unit_active;
+  logic unit_clk;
 
   // Detect the handshakes
   assign take = out_valid & out_ready;
@@ -51,8 +53,19 @@ module wtrs_pix_out
   assign port_load = port_free & (skid_valid | take);
   assign skid_load = take & !port_free;
 
+  // Gate the unit's clock while it has no work. A low out_ready counts as work,
+  // because that flop rises in the first cycle after reset.
+  assign unit_active = out_valid | pix_out_valid | skid_valid | !out_ready;
+
+  wtrs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active | gate_force | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Track the valid bits and drive ready from a flop
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_out_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -72,7 +85,7 @@ module wtrs_pix_out
   // Load the skid entry. Gated registers keep their load condition, because
   // GATE_FORCE clocks them in every cycle.
   wtrs_clock_gate u_skid_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (skid_load | gate_force),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
@@ -90,7 +103,7 @@ module wtrs_pix_out
   // known from reset on, with the gate open in reset, so that the reset value
   // loads even from a reset held since power-up.
   wtrs_clock_gate u_port_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (port_load | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
@@ -117,7 +130,7 @@ module wtrs_pix_out
   // Count the lines whose last group has left. The gate opens in reset too, so
   // that the count clears even from a reset held since power-up.
   wtrs_clock_gate u_count_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (line_sent | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)

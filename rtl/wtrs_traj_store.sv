@@ -43,6 +43,9 @@ module wtrs_traj_store (
   logic [3:0] reader_bank;
   logic [3:0] reader_data;
   logic [3:0] reader_done;
+  logic [1:0] bank_busy;
+  logic       unit_active;
+  logic       unit_clk;
 
   // Grant in fixed priority
   assign est_gnt = est_req;
@@ -66,10 +69,24 @@ module wtrs_traj_store (
     end
   end
 
+  // Gate the unit's clock while it has no work
+  assign unit_active = access
+                     | (|reader_bank)
+                     | (|reader_data)
+                     | (|reader_done)
+                     | (|bank_busy);
+
+  wtrs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active | gate_force | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Follow each read from grant to answer
   assign reader_issue = {est_gnt & !est_write, is_gnt, xs_gnt, reg_gnt};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       reader_bank <= '0;
       reader_data <= '0;
@@ -100,7 +117,7 @@ module wtrs_traj_store (
     logic        capture_clk;
 
     // Drive the bank controls from flops
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         enable <= 1'b0;
         write_enable <= 1'b0;
@@ -112,9 +129,11 @@ module wtrs_traj_store (
       end
     end
 
+    assign bank_busy[b] = enable | write_enable | capture_enable;
+
     // Load entry and write data only for an access, so the bank pins stay quiet
     wtrs_clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (access | gate_force),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -125,7 +144,7 @@ module wtrs_traj_store (
     end
 
     wtrs_clock_gate u_data_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write | gate_force),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
@@ -146,7 +165,7 @@ module wtrs_traj_store (
 
     // Capture the late read data at the bank pins
     wtrs_clock_gate u_capture_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (capture_enable | gate_force),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)

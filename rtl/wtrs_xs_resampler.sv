@@ -153,6 +153,29 @@ module wtrs_xs_resampler
   logic [255:0]         operands;
   logic                 write_last;
 
+  // Unit clock
+  logic                 want_written_next;
+  logic                 kernel_busy;
+  logic                 unit_active;
+  logic                 unit_clk;
+
+  // Open the unit's clock for offered groups and records, and while any stage
+  // holds work. A written record that is not yet held starts a fetch, and
+  // want_written is compared with its next value so that the term holds in
+  // every state and not only in those reached from reset.
+  assign unit_active = group_valid | (rec_count != rec_seen) | (want_written_next != want_written) | want_changed
+                     | (want_valid & want_written & !want_held) | (fetch_state != FETCH_IDLE)
+                     | (state != LINE_IDLE) | flag_shift | in_valid | (pace != 2'd0) | emit_valid | tap_valid
+                     | kernel_busy | (settle != '0) | line_written | line_done;
+
+  // Gate the unit's clock while it has no work
+  wtrs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active | gate_force | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Handshake
   assign first_ready = (group_swath_pos != 2'd2) | (held_valid & (held_line == group_line));
   assign pace_ready = (PASSES == 1) | (!in_valid & (pace <= 2'd1));
@@ -169,7 +192,7 @@ module wtrs_xs_resampler
   assign accept_first = accept & group_first;
 
   // Line state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= LINE_IDLE;
     end else begin
@@ -201,7 +224,7 @@ module wtrs_xs_resampler
 
   // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_want_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (want_load | gate_force | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (want_clk)
@@ -224,15 +247,16 @@ module wtrs_xs_resampler
   // register and the test is registered too, so a new wanted line blocks the fetch
   // for the one cycle in which the test still belongs to the line before.
   assign want_age = rec_seen - want_line + LINE_BITS'(2);
+  assign want_written_next = (want_age != '0) & (want_age <= LINE_BITS'(1 << (LINE_BITS - 1)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_seen <= '0;
       want_written <= 1'b0;
       want_changed <= 1'b0;
     end else begin
       rec_seen <= rec_count;
-      want_written <= (want_age != '0) & (want_age <= LINE_BITS'(1 << (LINE_BITS - 1)));
+      want_written <= want_written_next;
       want_changed <= want_load;
     end
   end
@@ -240,7 +264,7 @@ module wtrs_xs_resampler
   assign want_held = held_valid & (held_line == want_line);
   assign fetch_start = (fetch_state == FETCH_IDLE) & want_valid & !want_held & want_written & !want_changed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state <= FETCH_IDLE;
     end else begin
@@ -267,7 +291,7 @@ module wtrs_xs_resampler
   assign store_req = (fetch_state == FETCH_REQ);
 
   wtrs_clock_gate u_fetch_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (fetch_start | gate_force),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
@@ -281,7 +305,7 @@ module wtrs_xs_resampler
   end
 
   // Held record
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else if ((fetch_state == FETCH_WAIT) & store_rvalid) begin
@@ -290,7 +314,7 @@ module wtrs_xs_resampler
   end
 
   wtrs_clock_gate u_held_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (((fetch_state == FETCH_WAIT) & store_rvalid) | gate_force),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
@@ -317,7 +341,7 @@ module wtrs_xs_resampler
   assign cross_low = cross_source < SHIFT_MIN;
 
   wtrs_clock_gate u_init_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((accept_first & (group_swath_pos == 2'd0)) | gate_force),
     .test_enable (scan_en),
     .gated_clk   (init_clk)
@@ -330,7 +354,7 @@ module wtrs_xs_resampler
   end
 
   wtrs_clock_gate u_line_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept_first | gate_force),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
@@ -351,7 +375,7 @@ module wtrs_xs_resampler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_shift <= 1'b0;
     end else begin
@@ -360,7 +384,7 @@ module wtrs_xs_resampler
   end
 
   // Count groups and keep the line end
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_count <= '0;
     end else if (accept) begin
@@ -369,7 +393,7 @@ module wtrs_xs_resampler
   end
 
   wtrs_clock_gate u_end_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept_first | (accept & group_eol) | gate_force),
     .test_enable (scan_en),
     .gated_clk   (end_clk)
@@ -419,7 +443,7 @@ module wtrs_xs_resampler
   );
 
   wtrs_clock_gate u_weight_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      ((in_valid & in_first) | gate_force),
     .test_enable (scan_en),
     .gated_clk   (weight_clk)
@@ -432,7 +456,7 @@ module wtrs_xs_resampler
   end
 
   // Input register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -441,7 +465,7 @@ module wtrs_xs_resampler
   end
 
   wtrs_clock_gate u_in_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (accept | gate_force),
     .test_enable (scan_en),
     .gated_clk   (in_clk)
@@ -464,7 +488,7 @@ module wtrs_xs_resampler
   assign step_emits = (step_index >= 9'(lag));
   assign step_last = (step_real & in_eol & (lag == 4'd0)) | (step_tail & (tail_left == 4'd1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_count <= '0;
       tail_left <= '0;
@@ -490,7 +514,7 @@ module wtrs_xs_resampler
 
   // Window, newest group at the top
   wtrs_clock_gate u_window_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (step | gate_force),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
@@ -503,7 +527,7 @@ module wtrs_xs_resampler
   end
 
   wtrs_clock_gate u_emit_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (step | gate_force),
     .test_enable (scan_en),
     .gated_clk   (emit_clk)
@@ -534,7 +558,7 @@ module wtrs_xs_resampler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_valid <= 1'b0;
     end else begin
@@ -543,7 +567,7 @@ module wtrs_xs_resampler
   end
 
   wtrs_clock_gate u_tap_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (emit_valid | gate_force),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
@@ -570,7 +594,7 @@ module wtrs_xs_resampler
     .LANES    (LANES),
     .TAG_BITS (9)
   ) u_kernel (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .gate_force (gate_force),
@@ -580,7 +604,8 @@ module wtrs_xs_resampler
     .tag        ({tap_last, tap_group}),
     .done       (write_valid),
     .result     (write_data),
-    .result_tag ({write_last, write_group})
+    .result_tag ({write_last, write_group}),
+    .busy       (kernel_busy)
   );
 
   // End every line a fixed time after its last input group, as if its offset
@@ -588,7 +613,7 @@ module wtrs_xs_resampler
   // the output line period stays even.
   assign line_end = (line_written | (write_valid & write_last)) & (settle == '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
       line_written <= 1'b0;
