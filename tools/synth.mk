@@ -132,8 +132,7 @@ gate-proof-negative:
 # The whole block leaves the search without a relation between the
 # registers once several units are gated, so every unit is proven on its
 # own, with its inputs free.
-GATE_PROOF_UNITS ?= wtrs_pix_in wtrs_pix_out wtrs_line_buffer wtrs_traj_store wtrs_ahb_core wtrs_ahb_regs \
-  wtrs_estimator wtrs_is_resampler wtrs_xs_resampler
+GATE_PROOF_UNITS ?= wtrs_pix_in wtrs_pix_out wtrs_line_buffer wtrs_traj_store wtrs_ahb_core wtrs_ahb_regs
 GATE_PROOF_UNITS_DIR := build/gate_proof_units
 
 .PHONY: gate-proof-units
@@ -150,3 +149,34 @@ gate-proof-units:
 	  done; \
 	  test -z "$$failed" || { echo "gate-proof-units: FAILED:$$failed"; exit 1; }; \
 	  echo "gate-proof-units: PASS, $(words $(GATE_PROOF_UNITS)) units"
+
+# Gated units inside the frozen block
+# The resamplers alone give the search no relation between their registers
+# within the budget, and prove in a few seconds inside the frozen block,
+# whose other units drive them as in the frozen design. Each group's files
+# replace the frozen ones, and the block is proven against the frozen RTL.
+GATE_PROOF_CONTEXTS ?= resamplers estimator
+GATE_PROOF_CONTEXT_resamplers := rtl/wtrs_is_resampler.sv rtl/wtrs_xs_resampler.sv rtl/wtrs_kernel_group.sv
+GATE_PROOF_CONTEXT_estimator := rtl/wtrs_estimator.sv rtl/wtrs_est_stream.sv
+GATE_PROOF_CONTEXTS_DIR := build/gate_proof_contexts
+
+.PHONY: gate-proof-contexts
+
+# One group: $(1) name, $(2) its files
+context_proof = dir=$(GATE_PROOF_CONTEXTS_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir/mix; \
+  if git archive $(GATE_PROOF_BASE) rtl design.json | tar -x -C $$dir/mix \
+    && test -n "$(2)" && $(foreach file,$(2),cp $(file) $$dir/mix/$(file) &&) true \
+    && python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/mix/design.json")); \
+      d["files"] = [sys.argv[1] + "/mix/" + f for f in d["files"]]; \
+      json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $$dir \
+    && $(MAKE) --no-print-directory synth DESIGN_JSON=$$dir/design.json SYNTH_DIR=$$dir/synth > $$dir/synth.out 2>&1 \
+    && $(MAKE) --no-print-directory gate-proof DESIGN_JSON=$$dir/design.json SYNTH_DIR=$$dir/synth \
+      NETLIST=$$dir/synth/$(SYNTH_TOP).v GATE_PROOF_DIR=$$dir/proof > $$dir/proof.out 2>&1; then \
+    echo "gate-proof-contexts: $(1) ($(2)) PASS ($$(grep -ho 'exit 0 after [0-9]* s' $$dir/proof.out))"; \
+  else echo "gate-proof-contexts: $(1) ($(2)) FAILED, log in $$dir"; \
+    grep -h "Verdict" $$dir/proof.out 2>/dev/null | cut -c 1-160; failed="$$failed $(1)"; fi
+
+gate-proof-contexts:
+	@failed=""; $(foreach group,$(GATE_PROOF_CONTEXTS),$(call context_proof,$(group),$(GATE_PROOF_CONTEXT_$(group)));) \
+	  test -z "$$failed" || { echo "gate-proof-contexts: FAILED:$$failed"; exit 1; }; \
+	  echo "gate-proof-contexts: PASS, $(words $(GATE_PROOF_CONTEXTS)) groups"
