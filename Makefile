@@ -17,6 +17,7 @@ include tools/sim.mk
 include sim/sim.mk
 include sim/power.mk
 include tools/power_sim.mk
+include tools/mutant_proof.mk
 
 .PHONY: help signoff-function early check-layout check-routed check-feed-points check-pending-negative power ci \
   signoff own-checks
@@ -30,6 +31,10 @@ help:
 	@echo "make pictures              layout and congestion pictures"
 	@echo "make check-layout          floorplan, scan and slack against signoff/pending"
 	@echo "make equivalence           last netlist against the RTL (NETLIST=...)"
+	@echo "make gate-proof-units      each gated unit against the RTL frozen before its unit gate"
+	@echo "make gate-proof-contexts   the resamplers and the estimator, gated, inside the frozen block"
+	@echo "make gate-proof-negative   the proof must fail on a unit gate that closes too early"
+	@echo "make mutant-proofs         each surviving mutant against the RTL at the ports"
 	@echo "make early                 constraints and taps on the placed design"
 	@echo "make signoff-function      sign-off checks lock, design, bench, mutants and coverage"
 	@echo "make cts route finish gds  clock trees, routing, fill and the GDS"
@@ -37,7 +42,8 @@ help:
 	@echo "make power                 power at full, half-width and idle load"
 	@echo "make reset-sim             four-state reset simulation of the routed netlist"
 	@echo "make scan-shift            scan shift simulation through every chain"
-	@echo "make views                 hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make views                 hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, and their checks"
+	@echo "make view-check-timing-negative   the view timing check must fail on a wrong view"
 	@echo "make signoff               the whole sign-off run and the project's own checks"
 	@echo "make ci                    what CI runs"
 
@@ -81,8 +87,9 @@ check-pending-negative:
 	else echo "check-pending-negative: the unlisted faults failed, as they must"; fi
 
 # Every CI step runs, and the summary line counts them
-CI_STEPS := model-check signoff-function synth floorplan place grt check-layout early \
-  cts route finish check-routed check-feed-points check-pending-negative skew equivalence reset-sim reset-sim-negative scan-shift scan-shift-negative
+CI_STEPS := model-check signoff-function synth gate-proof-units gate-proof-negative floorplan place grt check-layout early \
+  cts route finish check-routed check-feed-points check-pending-negative skew equivalence reset-sim reset-sim-negative \
+  scan-shift scan-shift-negative
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \
@@ -100,7 +107,8 @@ ci:
 # The whole sign-off run on the routed layout, then the project's own checks
 # The run's verdict is its own. Each own check runs even after one fails,
 # and the summary counts them.
-OWN_CHECKS := check-layout check-routed check-feed-points skew power reset-sim scan-shift equivalence views
+OWN_CHECKS := check-layout check-routed check-feed-points skew power reset-sim scan-shift equivalence \
+  gate-proof-units gate-proof-contexts views
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
