@@ -16,7 +16,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # carry the test enable of the scan chains and are never copied. Options
 # that only this tool knows come from the make include.
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 {*}$cts_options
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.10 {*}$cts_options
 estimate_parasitics -placement
 
 # Delay the fabric tree to the core tree's latency

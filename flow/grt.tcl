@@ -22,11 +22,12 @@ puts "grt: first route, overflow [gcell_overflow] tracks"
 # Repair slew, load and fanout on the routed wires
 # Placement repaired against estimates that the routes outgrow on the long
 # crossings and at the trajectory store's pins. With a margin of 10% the
-# incremental route left two bank outputs over their load limit, so 20% is
-# kept in hand.
+# incremental route left two bank outputs over their load limit. Sign-off's
+# slow corner takes 1.12 times the extracted capacitance, and a store
+# capture register came out 2% over its limit with 20% in hand, so 30% is.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 30
 
 # Repair setup where the routes took the slack
 # Keep the logic as synthesized and change only cells on failing paths. For

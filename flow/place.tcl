@@ -76,6 +76,11 @@ source [file join $flow_dir scan_stitch.tcl]
 # each chain then drives its port through a buffer of its own.
 buffer_ports
 
+# Keep the port buffers through every later repair
+# Setup repair after the clock tree once replaced the buffer of cor_valid by
+# two inverters and left the port driving logic directly.
+set_dont_touch [get_cells -quiet {input* output*}]
+
 # Place again with timing, the chains included
 global_placement -incremental -timing_driven -density $place_density {*}$place_options
 

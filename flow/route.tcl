@@ -31,7 +31,7 @@ check_placement
 # constraints, as after the tree, and the touched nets are routed again.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 30
 read_sdc $::env(REPORT_SDC_FILE)
 set repair_options [expr {[info exists ::env(SETUP_REPAIR_OPTIONS)] ? $::env(SETUP_REPAIR_OPTIONS) : {}}]
 if {[sta::worst_slack -max] < 0} {
