@@ -238,7 +238,9 @@ check pin_layer [expr {[llength $bad_layers] == 0}] "pins on Metal2 to Metal5[ex
 # Find ports that meet anything but one buffer of their own
 # The clock ports get theirs from the clock tree, later in the flow, and
 # inputs that the design never reads drive nothing to buffer. Hold repair
-# may turn an input's buffer into a delay cell.
+# may turn an input's buffer into a delay cell, the scan enable's tree may
+# start with an inverter, and antenna repair may hang a diode on the port's
+# net, which drives nothing.
 set unbuffered {}
 set unread 0
 foreach bterm [$block getBTerms] {
@@ -246,13 +248,18 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
     continue
   }
-  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend cells [$iterm getInst]
+    }
+  }
   if {[llength $cells] == 0 && [$bterm getIoType] eq "INPUT"} {
     incr unread
     continue
   }
   set own [expr {[llength $cells] == 1 && [llength [$net getBTerms]] == 1
-    && [regexp {^sg13g2_(buf|dlygate)} [[[lindex $cells 0] getMaster] getName]]}]
+    && [regexp {^sg13g2_(buf|dlygate|inv)} [[[lindex $cells 0] getMaster] getName]]}]
   if {!$own} {
     lappend unbuffered [$bterm getName]
   }
