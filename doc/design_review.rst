@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. A second set of cases was found later by reading
-the plan against the requirements. Each row gives the failing case, its
+the plan against the requirements, and a third by the release bars and the
+power budgets on the frozen outline. Each row gives the failing case, its
 severity, the fix (or the reason for none) and the test or run that covers it.
 Test names are runs of the testbench (``+test=NAME``) unless a flow stage is
 named.
@@ -45,7 +46,7 @@ named.
         - With the estimator busy every line, the half-width load came to 0.67 of full load.
         - serious
         - Design budgets of 8% idle and 12% estimator share, operands held unless an operation issues, and a correlation message every line in each power run.
-        - ``make power`` on the routed database (run 9): half width 54.2% of full load, cells
+        - ``make power`` on the routed database (run 11): half width 60.0% of full load, cells
       * - R7
         - The trajectory store, 297.56 um tall, did not fit row C (191.34 um).
         - serious
@@ -55,7 +56,7 @@ named.
         - About 336 north-south nets were planned on Metal5, which is horizontal in the kit.
         - serious
         - The crossing runs on TopMetal1 and the gaps. TopMetal1 straps leave at least 450 tracks free over the banks.
-        - ``make grt``: no overflow on the crossing on both outlines (run 9 leaves 1 track at the estimator's register file, listed), detailed route with no violation
+        - ``make grt``: no overflow on the crossing on both outlines (runs 9 and 11 leave 1 and 2 tracks at the estimator's register file, listed), detailed route with no violation
       * - R9
         - Rounding after the accumulate gave 0 where per-product rounding gives -1 LSB.
         - serious
@@ -110,3 +111,27 @@ named.
         - serious
         - The core accepts a captured configuration only if the request stays high for four more core cycles.
         - ``fabric_reset``
+
+   .. list-table:: Closure on the frozen outline
+      :header-rows: 1
+
+      * - id
+        - failing case
+        - severity
+        - fix
+        - covered by
+      * - C1
+        - At a release the mutants check counts the main bench alone, which caught 25 of 30 mutants against the bar of 26. Every survivor leaves a clamped offset, an unread register copy, a flag cleared before use, a lost reset of a register loaded before use or a gate enable kept open, and none shows at a port in any legal sequence that was tried.
+        - serious
+        - None in the design or the draw. A run that keeps ``S`` near 1.0 so that its low bits reach the records was tried and caught none of them. Each survivor has a proof case, but the equivalence checker gives no answer within 900 s. Listed in ``signoff/pending``.
+        - ``runs/08_mutants_release.rst``, ``make mutant-proofs``, the whole sign-off and release runs
+      * - C2
+        - Idle standard-cell power was 14.4% of full load, 0.6 points inside the limit and far over the 8% budget. The trees ran ungated down to the register-group gates and took 5.18 of the 7.94 mW, with 2.75 mW in 522 ungated control flip-flops.
+        - serious
+        - One clock gate at the root of each unit, open while the unit has work. Idle is 2.0% (typical) and 2.1% (slow). The estimator stays at 12.2% against its 12% budget, listed.
+        - ``make power`` on run 11, ``make gate-proof-units`` (the resamplers' and the estimator's gates are not proven), every testbench run
+      * - C3
+        - The final global route left 1 track over the adjusted capacity in the estimator's register file.
+        - minor
+        - The cause is the register file's read multiplexer, a column of about 1,100 AND-OR leaves ringed by its registers. A routability-driven placement cleared it on the netlist of run 9 only, and padding the leaves cost 0.4 ns of placed setup slack. On run 11 it is 2 tracks, listed. Detailed routing leaves no violation.
+        - ``make grt``, ``make check-layout``, ``runs/10_grt_overflow.rst``

@@ -1,9 +1,11 @@
 WAINSCOT-TRS power
 ==================
 
-``wainscot_trs`` keeps its power down at partial load by clock gating. Every
-register group sits behind a ``wtrs_clock_gate`` that opens on its valid or
-write strobe, so a flip-flop only sees clock edges while it loads, and the
+``wainscot_trs`` keeps its power down at partial load by clock gating in two
+levels. Each unit has one ``wtrs_clock_gate`` at its clock entry that opens
+while the unit has work, and behind it every register group has a gate that
+opens on its valid or write strobe, so a flip-flop only sees clock edges
+while it loads, and the
 operands of the multipliers, the divider and the banks hold their values
 unless an operation issues. The power at full, half-width and idle load is
 measured on the routed database, with its extracted wires and built clock
@@ -87,7 +89,7 @@ with read_saif and reports power by group. It stops when the nets carry no
 wire capacitance, when read_saif annotates fewer pins than the conversion
 wrote, and when fewer than 95% of the design's pins are annotated.
 
-.. table:: Activity annotation, every load
+.. table:: Activity annotation, every load, run 9
 
    ============================================  ==================
    figure                                        count
@@ -101,10 +103,13 @@ wrote, and when fewer than 95% of the design's pins are annotated.
    wire capacitance seen by the analysis         947.6 pF
    ============================================  ==================
 
-The 532 register clock pins are those of the 522 ungated flip-flops and the
-ten banks. They sit on ungated clock nets, where the analysis takes the
-clock's rate over the file's. Both give the same figure here (``core_clk``
-toggles 11,998 times in the 47,995 ns of the idle window).
+The 532 register clock pins are those of the 522 flip-flops that run 9
+left ungated and the ten banks. They sit on ungated clock nets, where the
+analysis takes the clock's rate over the file's. Both give the same figure
+here (``core_clk`` toggles 11,998 times in the 47,995 ns of the idle window).
+With the unit gates of run 11, 25 register clock pins take the clock's rate:
+the 15 flip-flops still on the free clocks and the ten banks. Every net and
+pin of run 11's netlist is annotated too (93,184 nets, 324,805 pins).
 
 Standard-cell power is the total less the banks. The nets of ``core_clk``
 and ``fabric_clk`` are driven by ports, which the analysis charges to no cell,
@@ -130,72 +135,78 @@ four minutes, and its figures stand in the comparison below.
 Results
 -------
 
-These figures come from ``make power`` on the routed database of run 9 in
-``runs/`` (commit ``72f45c2``, 88,571 cells), with extracted wires and the
-built clock trees.
+These figures come from ``make power`` on the routed database of run 11 in
+``runs/`` (the layout of commit ``ded6e53``, 92,353 cells), with extracted
+wires and the built clock trees. Each corner is measured in a session of its
+own, with the cells' and the banks' Liberty of that corner and the same
+activity. The banks have their own views at both corners, so no figure rests
+on a typical-only model.
 
-.. table:: Power at the typical corner, routed (mW)
+.. table:: Power at the typical corner (1.20 V, 25 C), routed (mW)
 
-   ======  ==========  =============  =====  ===========  ==========  =====  ======  ==========  ==========  ============
-   load    sequential  combinational  clock  clock ports  std. cells  banks  total   cells/full  total/full  estimator
-   ======  ==========  =============  =====  ===========  ==========  =====  ======  ==========  ==========  ============
-   full    25.92       15.19          14.04  0.00         55.15       35.83  90.99   100%        100%        7.24 (13.1%)
-   half    15.73       8.25           10.11  0.00         34.09       18.66  52.75   61.8%       58.0%       7.22 (21.2%)
-   idle    2.75        0.01           5.18   0.00         7.94        0.44   8.38    14.4%       9.2%        2.54 (32.0%)
-   ======  ==========  =============  =====  ===========  ==========  =====  ======  ==========  ==========  ============
+   ======  ==========  =============  =====  ==========  =====  =====  ==========  ==========  ============
+   load    sequential  combinational  clock  std. cells  banks  total  cells/full  total/full  estimator
+   ======  ==========  =============  =====  ==========  =====  =====  ==========  ==========  ============
+   full    25.11       15.12          15.03  55.26       35.83  91.10  100%        100%        6.74 (12.2%)
+   half    14.81       8.19           10.15  33.15       18.66  51.81  60.0%       56.9%       6.72 (20.3%)
+   idle    0.06        0.01           1.01   1.09        0.44   1.52   2.0%        1.7%        0.12 (11.1%)
+   ======  ==========  =============  =====  ==========  =====  =====  ==========  ==========  ============
+
+.. table:: Power at the slow corner (1.08 V, 125 C), routed (mW)
+
+   ======  ==========  =============  =====  ==========  =====  =====  ==========  ==========  ============
+   load    sequential  combinational  clock  std. cells  banks  total  cells/full  total/full  estimator
+   ======  ==========  =============  =====  ==========  =====  =====  ==========  ==========  ============
+   full    21.14       11.92          11.76  44.83       28.89  73.71  100%        100%        5.50 (12.3%)
+   half    12.50       6.47           7.95   26.92       15.19  42.12  60.1%       57.1%       5.49 (20.4%)
+   idle    0.08        0.04           0.81   0.93        0.62   1.56   2.1%        2.1%        0.12 (12.5%)
+   ======  ==========  =============  =====  ==========  =====  =====  ==========  ==========  ============
 
 The clock group holds the clock gates and the clock trees' buffers.
-Flip-flops, their clock pins included, are in the sequential group. The
+Flip-flops, their clock pins included, are in the sequential group, and the
+port nets of the clocks (5 uW) are counted with the standard cells.
+Leakage is 0.02 mW at the typical corner and 0.11 mW at the slow one. The
 estimator's share is taken of the standard-cell power of the same load.
 
-.. table:: Verdicts
+.. table:: Verdicts, run 11
 
-   ===========================================  ========  ========  ====================  =====================
-   figure                                       placed    routed    limit                 verdict
-   ===========================================  ========  ========  ====================  =====================
-   idle standard cells against full load        9.7%      14.4%     15% (design 8%)       pass, over the design
-                                                                                          budget
-   half-width standard cells against full load  61.9%     61.8%     65%                   pass
-   half-width total against full load           57.5%     58.0%     65%                   pass
-   estimator share of full-load cells           12.2%     13.1%     design budget 12%     over the design
-                                                                                          budget
-   flip-flops behind clock gates                95.4%     95.4%     at least 90%          pass
-   ===========================================  ========  ========  ====================  =====================
+   ===========================================  =======  =======  ====================  =====================
+   figure                                       typical  slow     limit                 verdict
+   ===========================================  =======  =======  ====================  =====================
+   idle standard cells against full load        2.0%     2.1%     15% (design 8%)       pass, within the
+                                                                                        design budget
+   half-width standard cells against full load  60.0%    60.1%    65%                   pass
+   half-width total against full load           56.9%    57.1%    65%                   pass
+   estimator share of full-load cells           12.2%    12.3%    design budget 12%     over the design
+                                                                                        budget
+   flip-flops behind clock gates                99.9%             at least 90%          pass
+   ===========================================  =======  =======  ====================  =====================
 
-The placed figures come from the same run's global-route database
-(``POWER_STAGE=3_grt``), with the activity of its own netlist, the
-placement's wire estimate and no clock trees. The verdicts are those of the
-routed design.
+Idle power is low because every unit gates its own clock at the root of its
+subtree, ahead of its register-group gates, and opens it only while it has
+work. At idle only the trunk from the ports to the unit gates, the banks'
+clock pins and the synchronizers switch. Run 9, before the unit gates, gave
+14.4% idle at the typical corner, 5.18 mW of it in the ungated trees (see
+``runs/09_unit_clock_gates.rst``).
 
-The idle figure is mostly clock. The trees run ungated from the roots down
-to the clock gates, so they toggle at full rate with no data moving, and
-they take 5.18 of the 7.94 mW, which the placed estimate leaves out. The
-flip-flops' clock pins take most of the 2.75 mW of the sequential group.
-Idle is 0.6 points inside the limit of 15% and far over the design budget
-of 8%. The estimator's power is set by the line rate, not the line width, so
-its share grows at partial load.
+The estimator's share stays over its budget. Its unit gate is open in 64% of
+full-load cycles, because the filter update runs about 260 of every 320
+cycles, and its power is set by the line rate, not the line width, so its
+share grows at partial load.
 
-.. table:: Methods compared at full load, routed (mW)
+.. table:: Methods compared at full load, run 9, typical corner (mW)
 
    ================================================  =============  ==========  ======  ===============
    method                                            combinational  std. cells  total   idle cells/full
    ================================================  =============  ==========  ======  ===============
-   RTL activity, no wire capacitance (former table)  38.69          81.02       116.85  8.9%
+   RTL activity, no wire capacitance                 38.69          81.02       116.85  8.9%
    RTL activity, extracted wires                     50.98          99.13       134.96  9.1%
    netlist activity, extracted wires                 15.19          55.15       90.99   14.4%
    ================================================  =============  ==========  ======  ===============
 
 The activity propagated from the RTL's registers overstated the
-combinational power more than threefold, and the former table also lacked
-every wire's capacitance, which hid part of that. The estimator's share rose
-from 10.7% to 13.1% with the netlist's activity, because the rest of the
-block fell further (88.5 mW to 47.9 mW) than the estimator (10.6 mW to
-7.2 mW). The sign-off command's power check, which simulates the same
-netlist on the workload in its own run, gives 90.5 mW against the 91.0 mW
-here (14.6 mW combinational against 15.2 mW).
-
-These figures rest on the extraction rules' one nominal corner and on the
-kit's typical Liberty models of the banks.
+combinational power more than threefold, so every figure above comes from
+the netlist's own activity.
 
 Clock gating
 ------------
@@ -214,8 +225,8 @@ fails under 90%.
    ====================  ==========  ======  =====  ======================================
    netlist               flip-flops  gated   share  ungated, clocked from
    ====================  ==========  ======  =====  ======================================
-   after synthesis       11,438      10,916  95.4%  ``core_clk`` 503, ``fabric_clk`` 19
-   routed                11,438      10,916  95.4%  ``core_clk`` 503, ``fabric_clk`` 19
+   after synthesis       11,443      11,428  99.9%  ``core_clk`` 7, ``fabric_clk`` 8
+   routed                11,443      11,428  99.9%  ``core_clk`` 7, ``fabric_clk`` 8
    ====================  ==========  ======  =====  ======================================
 
 Checks that fail
@@ -248,8 +259,8 @@ input. Each of these was made to fail once on a bad input:
 What is not checked
 -------------------
 
-* Only the typical corner is measured. Leakage is below 0.1 mW at 25 C, and
-  at the hot corner it would raise the idle figure most.
+* The extraction rules have one nominal corner, so both corners take the
+  same wire capacitance.
 * The run has no cell delays, so glitches in the combinational logic are not
   counted, and registers and bank words start at 0 rather than at random.
 * Each load is one run with one seed. The testbench's random draws differ

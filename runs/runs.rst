@@ -9,7 +9,7 @@ slack of the slow and the fast corner, judged only once the trees are built.
 Overflow is that of the final global route, and DRC counts the router's
 violations after detailed routing. Area is the design area that the stage
 reports, banks included. ``runs/signoff.csv`` holds the main figures of the
-whole sign-off run on run 9, written by ``signoff run --record``, and later
+sign-off groups on run 11, written by ``signoff run --record``, and later
 whole runs are held to them.
 
 .. list-table:: Runs
@@ -125,3 +125,25 @@ whole runs are held to them.
      - 0
      - 2,858,376
      - *Outline at RTL freeze*, *Whole sign-off run on the frozen outline*
+   * - 10
+     - unit clock gates
+     - 4cc5e7f
+     - GDS
+     - +0.227
+     - 0.00
+     - +0.071
+     - 1
+     - 0
+     - 2,863,519
+     - *Unit clock gates*
+   * - 11
+     - skew bound 0.10 ns, port buffers kept, 30% load margin
+     - ded6e53
+     - GDS, whole sign-off and release runs
+     - +0.089
+     - 0.00
+     - +0.055
+     - 2
+     - 0
+     - 2,903,921
+     - *Unit clock gates*, *Last global-route overflow*, *Release 1.0*
