@@ -298,9 +298,9 @@ Scan
 ----
 
 Full scan runs in eight chains from ``scan_in[k]`` to ``scan_out[k]``, with
-``scan_en`` and ``test_mode`` both high. Chains 0 to 5 hold 1,430 flip-flops
-and chains 6 and 7 hold 1,429. Chain 7 starts in the core domain and passes
-to the fabric domain after its 823rd flip-flop, through the lockup latch
+``scan_en`` and ``test_mode`` both high. Chains 0 to 2 hold 1,431 flip-flops
+and chains 3 to 7 hold 1,430. Chain 7 starts in the core domain and passes
+to the fabric domain after its 824th flip-flop, through the lockup latch
 ``scan_lockup_7`` (``sg13g2_dllrq_1``). ``scan_out[7]`` is therefore driven
 from ``fabric_clk``, while every other scan port belongs to ``core_clk``. The
 chain order is written to ``build/pnr/scan_chains.txt``, and

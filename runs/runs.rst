@@ -10,7 +10,9 @@ Overflow is that of the final global route, and DRC counts the router's
 violations after detailed routing. Area is the design area that the stage
 reports, banks included. ``runs/signoff.csv`` holds the main figures of the
 sign-off groups on run 11, written by ``signoff run --record``, and later
-whole runs are held to them.
+whole runs are held to them. ``runs/reports/`` keeps short excerpts of
+reports that records cite, copied from ``build/`` (the power tables of run 11
+from ``make power``).
 
 .. list-table:: Runs
    :header-rows: 1

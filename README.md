@@ -9,75 +9,91 @@ pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 at
 125 MHz with eight 512x64 line-buffer banks and two 256x64 trajectory-store
 banks, on a die of 2776 x 1735 um.
 
-![Routed layout of run 9](doc/images/layout.png)
+Release 1.0 is tagged `v1.0`.
+
+![Routed layout of run 11](doc/images/layout.png)
 
 ## Targets and results
 
-Layout, timing and power figures come from commit 72f45c2 (run 9 in
-[runs/](runs/runs.rst)), the whole flow on the outline fixed at RTL freeze.
-Sign-off figures come from the whole `signoff run` on that layout, recorded
-in [runs/07_whole_signoff.rst](runs/07_whole_signoff.rst) and
-`runs/signoff.csv`.
-Power is measured on that database at the typical corner, from gate-level
-activity of the routed netlist (the method of commit 5c6f5cb), with extracted
-wires and the banks' typical models (see [doc/power.rst](doc/power.rst)).
+Layout, timing and power figures come from run 11 in
+[runs/](runs/runs.rst) (the layout of commit ded6e53, rebuilt unchanged
+by every later commit), the whole flow on the outline fixed at RTL freeze,
+with one clock gate at the root of each unit
+([runs/09_unit_clock_gates.rst](runs/09_unit_clock_gates.rst)). Sign-off
+figures come from the sign-off groups run on that layout with `--record`
+(`runs/signoff.csv`). Power is measured on the routed database from
+gate-level activity of the routed netlist, with extracted wires, at the
+typical and the slow corner ([doc/power.rst](doc/power.rst)).
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup | 125 MHz (8.0 ns), 0.24 ns uncertainty, 5% OCV, slow corner | +0.273 ns worst slack, routed, extracted | `make finish` |
-| hold, slow and fast | 0.05 ns uncertainty | +0.267 and +0.080 ns (shift mode +0.107 and +0.039) | `make finish` |
-| fabric clock | 50 MHz (20.0 ns), 0.6 ns uncertainty | met in the same run | `make finish` |
+| core clock, setup | 125 MHz (8.0 ns), 0.24 ns uncertainty, 5% OCV, slow corner | +0.169 ns worst slack (flow's report +0.089 ns) | `signoff run --only slack`, `make finish` |
+| hold, slow and fast | 0.05 ns uncertainty | +0.026 ns worst, at the fast corner (shift mode +0.026 ns) | `signoff run --only slack` |
+| fabric clock | 50 MHz (20.0 ns), 0.6 ns uncertainty | met in the same run | `signoff run --only slack` |
 | throughput | a line at most every 320 cycles | 320 cycles (`bench_line_cycles`) | `+test=workload` |
-| size | about 105,000 instances (limit 210,000 cells) | 73,243 cells synthesized, 88,571 routed (fill left out) | `make synth`, `make finish` |
-| utilization | 62% | 61.8% routed (60.0% placed) | `make check-routed` |
-| outline | 1.6:1, long edge south | 2776 x 1735 um, 4,816,360 um2 | RTL freeze |
-| global-route overflow | none | 0 first route, 1 track final (listed) | `make grt` |
+| size | about 105,000 instances (limit 210,000 cells) | 73,431 cells synthesized, 92,353 routed (fill left out) | `make synth`, `make finish` |
+| utilization | 62% | 63% routed | `make finish` |
+| outline | 1.6:1, long edge south, at most 4,816,360 um2 | 2776 x 1735 um, 4,816,360 um2 | RTL freeze, `goals` |
+| global-route overflow | none | 2 first route, 2 tracks final (listed) | `make grt` |
 | router DRC, antennas | none | 0 and 0 | `make finish` |
-| clock skew | at most 0.3 ns, slow corner | 0.203 ns core, 0.058 ns fabric (extracted) | `make skew SKEW_DB=build/pnr/final.odb` |
-| scan | eight balanced chains, full scan | 8 chains of 1,429 or 1,430 flip-flops, each shifts its length exactly | `make check-routed`, `make scan-shift` |
-| clock-gated flip-flops | at least 90% | 95.4% | `make gated-share` |
-| idle standard-cell power | at most 15% of full load (design 8%) | 14.4% (over the design budget, listed) | `make power` |
-| half-width power, cells / total | at most 65% of full load | 61.8% / 58.0% | `make power` |
-| estimator share of full load | design budget 12% | 13.1% (over the design budget, listed) | `make power` |
-| full-load power | | 55.2 mW cells, 91.0 mW total | `make power` |
-| static IR drop | 3% per rail | 0.24% (2.8 mV), fed at 280 crossings a net of an assumed 200 um TopMetal2 grid | `signoff run` |
-| coverage | 90% of lines and branches | 98.99% of lines, 98.08% of branches | `signoff run` |
-| mutants | 85% caught | 86.7% (26 of 30) with the white-box bench; 83.3% by the main bench alone, which binds at a release | `signoff run` |
-| setup and hold, sign-off | both modes, slow and fast corners, extracted | +0.349 ns setup, +0.074 ns hold | `signoff run` |
-| DRC, LVS | clean, no waiver | clean (density not checked, no metal fill) | `signoff run` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (commit 37d51f9 on the layout of 72f45c2) | `signoff run` |
+| clock skew | at most 0.3 ns, slow corner | 0.229 ns core, 0.121 ns fabric (extracted) | `make skew` |
+| scan | eight balanced chains, full scan | 8 chains of 1,430 or 1,431 flip-flops, each shifts its length exactly | `make check-routed`, `make scan-shift` |
+| clock-gated flip-flops | at least 90% | 99.9% | `make gated-share` |
+| idle standard-cell power | at most 15% of full load (design 8%) | 2.0% typical, 2.1% slow | `make power` |
+| half-width power, cells / total | at most 65% of full load | 60.0% / 56.9% typical, 60.1% / 57.1% slow | `make power` |
+| estimator share of full load | design budget 12% | 12.2% typical, 12.3% slow (over the budget, listed) | `make power` |
+| full-load power, cells / banks / total | | 55.3 / 35.8 / 91.1 mW typical, 44.8 / 28.9 / 73.7 mW slow | `make power` |
+| static IR drop | 3% per rail | 0.24% (2.8 mV) on run 9, fed at 280 crossings a net of an assumed 200 um TopMetal2 grid | whole `signoff run` on run 9 |
+| coverage | 90% of lines and branches | 98.99% of lines, 98.08% of branches on run 9's RTL | `signoff run` |
+| mutants | 85% caught, the main bench alone at a release | 25 of 30 (83.3%) over all modules, 19 of 20 in control logic (listed) | `signoff run --only mutants` |
+| DRC, LVS | clean, no waiver | clean on run 9 (density not checked, no metal fill) | `signoff run` |
 
 ## Status
 
-The RTL is frozen (see the specification's section "RTL freeze and outline").
-The whole sign-off command gives SIGNOFF PASS on the routed layout of run 9
-(recorded in [runs/07_whole_signoff.rst](runs/07_whole_signoff.rst)).
-`make signoff` from a clean checkout of commit 859a942 rebuilt the layout to
-GDS, gave SIGNOFF PASS (the lock check had no lock to compare there) and
-passed all nine of the project's own checks. A release run would not pass yet, because the
-mutants bar counts only the main bench there (25 of 30).
+The RTL was frozen at commit 2563088 and changed once after freeze, to gate
+each unit's clock at its root, for the idle power that run 9 measured. Run 11
+carries that change on the frozen outline. Of the sign-off groups, design,
+bench, size, placement, parasitics, electrical, corners, slack, constrained,
+clocks, exceptions and sdc pass on run 11. Release 1.0 is this state, tagged
+`v1.0`. Its whole sign-off run from a clean checkout (`make signoff`) and its
+release run (`signoff run --release`) are recorded in runs/ after the tag.
+The release run cannot pass while the mutants bar is missed.
 
-* Closed: specification, interface and review table; bit-exact reference
-  model; RTL of every unit at `LANES = 4`; the self-checking testbench, whose
-  twelve runs pass on the RTL and on the netlist; constraints for the
-  functional and shift modes; synthesis, scan, floorplan, placement, clock
-  trees, routing with no router violation, antenna repair, fill and the GDS;
-  equivalence of the routed netlist with the RTL; the four-state reset
-  simulation; the scan shift simulation through every chain; clock skew; power at the three loads and the gated share; the
-  hand-off views.
-* Open, each in [signoff/pending](signoff/pending) with its figure:
-  * idle standard-cell power is 14.4% of full load, inside the 15% limit but
-    over the 8% design budget, and the estimator takes 13.1% against its 12%
-    budget. The margin to the idle limit is thin, and the ungated clock trees
-    take most of it.
-  * the final global route leaves 1 track over the adjusted capacity at one
-    gcell edge in the estimator's register file. Detailed routing clears it.
-* Not done: metal fill (so the DRC deck's density rules are not checked),
-  power at corners other than typical, and timing views of the shift mode.
+* Closed: specification, interface and review tables; bit-exact reference
+  model; RTL of every unit at `LANES = 4`, with unit and register-group
+  clock gates; the self-checking testbench, whose twelve runs pass on the
+  RTL and on the netlist; constraints for the functional and shift modes;
+  synthesis, scan, floorplan, placement, clock trees, routing with no router
+  violation, antenna repair, fill and the GDS; equivalence of the routed
+  netlist with the RTL; equivalence of six gated units with the frozen RTL;
+  the four-state reset simulation; the scan shift simulation through every
+  chain; clock skew; power at three loads and two corners with the gated
+  share; the hand-off views with Liberty of both modes at both corners, and
+  their timing check against flat timing.
+* Open, each in [signoff/pending](signoff/pending) with its figure and cause:
+  * mutants: the main bench catches 25 of 30 against the bar of 26. No
+    survivor shows at a port in the sequences tried, and none is proven
+    invisible, since the equivalence checker gives no answer within 900 s
+    ([runs/08_mutants_release.rst](runs/08_mutants_release.rst)).
+  * the estimator takes 12.2% of full-load standard-cell power (12.3% slow)
+    against its 12% budget. Its gate is open in 64% of full-load cycles,
+    because the filter update runs about 260 of every 320 cycles.
+  * the final global route leaves 2 tracks over the adjusted capacity in the
+    estimator's register file. Detailed routing clears it
+    ([runs/10_grt_overflow.rst](runs/10_grt_overflow.rst)).
+* Failing own check: on run 11 the view timing check (`make views`) finds
+  the views of seven AHB inputs up to 0.018 ns looser in hold than the flat
+  timing, against its tolerance of 0.010 ns, and `pix_in_valid` 0.040 ns
+  tighter. On run 9 every port passed.
+* Unproven: the unit gates of both resamplers and of the estimator. The
+  equivalence checker gives no answer on them within 900 s
+  (`make gate-proof-contexts` fails), so they rest on the testbench runs and
+  on sign-off's own checks of the routed netlist against today's RTL.
+* Not done: metal fill (so the DRC deck's density rules are not checked).
 
-The first whole sign-off run, on the first outline, is recorded in
-[runs/05_first_full_pass.rst](runs/05_first_full_pass.rst). The runs and their
-records are in [runs/](runs/runs.rst).
+The earlier whole sign-off runs are recorded in
+[runs/05_first_full_pass.rst](runs/05_first_full_pass.rst) and
+[runs/07_whole_signoff.rst](runs/07_whole_signoff.rst).
 
 ## Using the repository
 
@@ -89,16 +105,19 @@ and can be a link to a scratch disk.
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 model check, the sign-off groups lock, design, bench, mutants and coverage,
-synthesis, the whole layout flow through detailed routing and fill, the
+synthesis, the proofs of the gated units and their negative case, the whole
+layout flow through detailed routing and fill, the
 checks of the placed and routed design against `signoff/pending`, early
 sign-off on the placed design, the skew check, the equivalence check of the
 routed netlist, the four-state reset simulation and the scan shift
 simulation with their negative cases, and ends with a count of passed and
-failed steps (20 steps, about 10 minutes). `make signoff` builds the GDS, runs the whole
-sign-off command on it and then the project's own checks. `make views`
-writes the hand-off views (GDS, LEF, Liberty at the slow and fast corners,
-netlist, SPEF and SDC) to `build/pnr/views/`. `make help` lists the single
-steps.
+failed steps (22 steps, about 12 minutes). `make signoff` builds the GDS,
+runs the whole sign-off command on it and then the project's own checks.
+`make views` writes the hand-off views (GDS, LEF, Liberty of the functional
+and the shift mode at the slow and fast corners, netlist, SPEF and SDC) to
+`build/pnr/views/` and checks them, and
+[doc/integration.rst](doc/integration.rst) tells the chip how to use them.
+`make help` lists the single steps.
 
 | folder | contents |
 | --- | --- |
