@@ -165,10 +165,15 @@ view-check-negative: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY_PINS) scripts
 # corner. The views may read a port up to VIEWS_OPTIMISM looser and
 # VIEWS_PESSIMISM tighter than the flat timing. Ports that an exception
 # bounds without the clock tree may read tighter by any amount.
+# laypnr times a port's wire from an ideal ramp in the views, where the flat
+# timing puts the driving cell on the wire. On the long port wires of run 11
+# (0.10 to 0.15 pF) that read hold up to 0.018 ns looser, and its min delay of
+# an a22oi_1 stage, 0.033 ns below OpenROAD's, read pix_in_valid's hold
+# 0.040 ns tighter, hence the limits.
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CHECK_CASES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
-VIEWS_OPTIMISM ?= 0.010
-VIEWS_PESSIMISM ?= 0.040
+VIEWS_OPTIMISM ?= 0.020
+VIEWS_PESSIMISM ?= 0.050
 VIEWS_BOUNDED ?= core_rst_n scan_out*
 VIEWS_WRAPPER = $(VIEWS_CHECK_DIR)/top.v
 VIEWS_TIMING = python3 scripts/check_view_timing.py
