@@ -7,7 +7,7 @@ pins on TopMetal1. This page tells you how to place the block in the chip,
 what the chip must provide around it and how the hand-off views are built
 and used. The ports and registers are specified in *WAINSCOT-TRS interface*,
 and the floorplan in *WAINSCOT-TRS floorplan*. Figures are those of the
-routed layout of run 9 (commit ``72f45c2``).
+routed layout of run 11 (the layout of commit ``ded6e53``, release 1.0).
 
 Pins
 ----
@@ -285,9 +285,9 @@ crossings of a TopMetal2 grid with a strap of each net every 200 um, VDD from
 die y = 120 um and VSS half a pitch above, which gives 280 feed points a net.
 The points are listed in ``signoff/feed_points.toml``, and
 ``scripts/feed_points.py`` derives them from the routed DEF. The drop inside
-the block was 0.24% (2.8 mV) at 90.5 mW (the whole sign-off run on the layout
-of run 9, recorded in *Whole sign-off run on the frozen outline*). Of the 3%
-allowed on each rail, the chip's grid and bumps therefore have 2.76% left.
+the block was 0.25% (3.0 mV) at 90.7 mW (the whole sign-off run of release
+1.0, recorded in *Release 1.0*). Of the 3% allowed on each rail, the chip's
+grid and bumps therefore have 2.75% left.
 A TopMetal2 grid sparser than 200 um over the block raises the block's share,
 and you must then measure it again with your own feed points.
 

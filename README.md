@@ -9,7 +9,10 @@ pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 at
 125 MHz with eight 512x64 line-buffer banks and two 256x64 trajectory-store
 banks, on a die of 2776 x 1735 um.
 
-Release 1.0 is tagged `v1.0`.
+Release 1.0 is commit b5d7368, tagged `v1.0`. From a clean checkout of it,
+`make signoff` gives SIGNOFF OPEN (29 checks pass, mutants open) and the
+release run `signoff run --release` gives SIGNOFF FAIL on mutants alone, so
+the release is not signed off ([runs/11_release.rst](runs/11_release.rst)).
 
 ![Routed layout of run 11](doc/images/layout.png)
 
@@ -17,24 +20,24 @@ Release 1.0 is tagged `v1.0`.
 
 Layout, timing and power figures come from run 11 in
 [runs/](runs/runs.rst) (the layout of commit ded6e53, rebuilt unchanged
-by every later commit), the whole flow on the outline fixed at RTL freeze,
-with one clock gate at the root of each unit
+by every later commit and by release 1.0), the whole flow on the outline
+fixed at RTL freeze, with one clock gate at the root of each unit
 ([runs/09_unit_clock_gates.rst](runs/09_unit_clock_gates.rst)). Sign-off
-figures come from the sign-off groups run on that layout with `--record`
-(`runs/signoff.csv`). Power is measured on the routed database from
+figures come from the whole sign-off run of release 1.0 (commit b5d7368),
+recorded in [runs/11_release.rst](runs/11_release.rst). Power is measured on the routed database from
 gate-level activity of the routed netlist, with extracted wires, at the
 typical and the slow corner ([doc/power.rst](doc/power.rst)).
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup | 125 MHz (8.0 ns), 0.24 ns uncertainty, 5% OCV, slow corner | +0.169 ns worst slack (flow's report +0.089 ns) | `signoff run --only slack`, `make finish` |
-| hold, slow and fast | 0.05 ns uncertainty | +0.026 ns worst, at the fast corner (shift mode +0.026 ns) | `signoff run --only slack` |
-| fabric clock | 50 MHz (20.0 ns), 0.6 ns uncertainty | met in the same run | `signoff run --only slack` |
+| core clock, setup | 125 MHz (8.0 ns), 0.24 ns uncertainty, 5% OCV, slow corner | +0.169 ns worst slack (flow's report +0.089 ns) | `signoff run`, `make finish` |
+| hold, slow and fast | 0.05 ns uncertainty | +0.026 ns worst, at the fast corner (shift mode +0.026 ns) | `signoff run` |
+| fabric clock | 50 MHz (20.0 ns), 0.6 ns uncertainty | met in the same run | `signoff run` |
 | throughput | a line at most every 320 cycles | 320 cycles (`bench_line_cycles`) | `+test=workload` |
 | size | about 105,000 instances (limit 210,000 cells) | 73,431 cells synthesized, 92,353 routed (fill left out) | `make synth`, `make finish` |
 | utilization | 62% | 63% routed | `make finish` |
 | outline | 1.6:1, long edge south, at most 4,816,360 um2 | 2776 x 1735 um, 4,816,360 um2 | RTL freeze, `goals` |
-| global-route overflow | none | 2 first route, 2 tracks final (listed) | `make grt` |
+| global-route overflow | none | 4 tracks first route, 2 tracks final (listed) | `make grt` |
 | router DRC, antennas | none | 0 and 0 | `make finish` |
 | clock skew | at most 0.3 ns, slow corner | 0.229 ns core, 0.121 ns fabric (extracted) | `make skew` |
 | scan | eight balanced chains, full scan | 8 chains of 1,430 or 1,431 flip-flops, each shifts its length exactly | `make check-routed`, `make scan-shift` |
@@ -43,21 +46,22 @@ typical and the slow corner ([doc/power.rst](doc/power.rst)).
 | half-width power, cells / total | at most 65% of full load | 60.0% / 56.9% typical, 60.1% / 57.1% slow | `make power` |
 | estimator share of full load | design budget 12% | 12.2% typical, 12.3% slow (over the budget, listed) | `make power` |
 | full-load power, cells / banks / total | | 55.3 / 35.8 / 91.1 mW typical, 44.8 / 28.9 / 73.7 mW slow | `make power` |
-| static IR drop | 3% per rail | 0.24% (2.8 mV) on run 9, fed at 280 crossings a net of an assumed 200 um TopMetal2 grid | whole `signoff run` on run 9 |
-| coverage | 90% of lines and branches | 98.99% of lines, 98.08% of branches on run 9's RTL | `signoff run` |
-| mutants | 85% caught, the main bench alone at a release | 25 of 30 (83.3%) over all modules, 19 of 20 in control logic (listed) | `signoff run --only mutants` |
-| DRC, LVS | clean, no waiver | clean on run 9 (density not checked, no metal fill) | `signoff run` |
+| static IR drop | 3% per rail | 0.25% (3.0 mV), fed at 280 crossings a net of an assumed 200 um TopMetal2 grid | `signoff run` |
+| coverage | 90% of lines and branches | 98.99% of lines, 98.08% of branches | `signoff run` |
+| mutants | 85% caught, the main bench alone at a release | 25 of 30 (83.3%) over all modules, 19 of 20 in control logic (listed) | `signoff run`, `signoff run --release` |
+| DRC, LVS | clean, no waiver | clean (density not checked, no metal fill) | `signoff run` |
+| sign-off | SIGNOFF PASS, and the release bars | SIGNOFF OPEN (29 pass, mutants open); release run SIGNOFF FAIL on mutants | `make signoff`, `signoff run --release` on b5d7368 |
 
 ## Status
 
 The RTL was frozen at commit 2563088 and changed once after freeze, to gate
 each unit's clock at its root, for the idle power that run 9 measured. Run 11
-carries that change on the frozen outline. Of the sign-off groups, design,
-bench, size, placement, parasitics, electrical, corners, slack, constrained,
-clocks, exceptions and sdc pass on run 11. Release 1.0 is this state, tagged
-`v1.0`. Its whole sign-off run from a clean checkout (`make signoff`) and its
-release run (`signoff run --release`) are recorded in runs/ after the tag.
-The release run cannot pass while the mutants bar is missed.
+carries that change on the frozen outline, and release 1.0 (b5d7368, tag
+`v1.0`) is that state. The whole sign-off run of the release gives SIGNOFF
+OPEN: every check passes but mutants, which is listed. The release run gives
+SIGNOFF FAIL, because at a release the main bench alone must catch 26 of 30
+mutants and it catches 25. The block is therefore not signed off. CI passed
+on a clean clone of the release commit (22 of 22 steps).
 
 * Closed: specification, interface and review tables; bit-exact reference
   model; RTL of every unit at `LANES = 4`, with unit and register-group
@@ -81,14 +85,18 @@ The release run cannot pass while the mutants bar is missed.
   * the final global route leaves 2 tracks over the adjusted capacity in the
     estimator's register file. Detailed routing clears it
     ([runs/10_grt_overflow.rst](runs/10_grt_overflow.rst)).
-* Failing own check: on run 11 the view timing check (`make views`) finds
-  the views of seven AHB inputs up to 0.018 ns looser in hold than the flat
-  timing, against its tolerance of 0.010 ns, and `pix_in_valid` 0.040 ns
-  tighter. On run 9 every port passed.
 * Unproven: the unit gates of both resamplers and of the estimator. The
   equivalence checker gives no answer on them within 900 s
   (`make gate-proof-contexts` fails), so they rest on the testbench runs and
   on sign-off's own checks of the routed netlist against today's RTL.
+* Own checks that fail: `make gate-proof-contexts` (the unit gates of the
+  previous item). At the release commit the view timing
+  check also failed on run 11, because the views of seven AHB inputs read
+  up to 0.018 ns looser in hold than flat timing against its limit of
+  0.010 ns. Commits db9c909 and f6456b0 trace this to the views' model of
+  long port wires and set the limits to 0.020 and 0.050 ns from those
+  measurements, with which every port passes
+  ([doc/integration.rst](doc/integration.rst), "Checking the views").
 * Not done: metal fill (so the DRC deck's density rules are not checked).
 
 The earlier whole sign-off runs are recorded in
