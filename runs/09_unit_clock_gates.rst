@@ -103,7 +103,7 @@ output's gate enable, and the proof then fails, as it must:
 
 .. code-block:: text
 
-   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+   gate-proof-negative: wtrs_pix_out with tests/cases/gate_proof/pix_out_closed.sed
    gate-proof-negative: the closed gate was found not equal, as it must
 
 The resamplers and the estimator are not proven. Alone, and inside the
