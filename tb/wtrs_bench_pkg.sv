@@ -104,6 +104,7 @@ package wtrs_bench_pkg;
     int cor_ends = 0;
     int out_lines_done = 0;
     int out_groups = 0;
+    int out_line_groups = 0;
     int in_groups_in_line = 0;
     bit in_line_open = 1'b0;
     longint out_line_start[$];
@@ -307,12 +308,14 @@ package wtrs_bench_pkg;
       check_faults();
       out_groups++;
       if (!out_in_line) begin
+        out_line_groups = 0;
         if (trace_lines) begin
           $display("[%0t] cycle %0d: output line %0d starts", $realtime, cycle, out_lines_done);
         end
         out_line_start.push_back(cycle);
         out_line_time.push_back($realtime);
       end
+      out_line_groups++;
       out_in_line = !vif.pix_out_eol;
       if (vif.pix_out_eol) begin
         out_lines_done++;
@@ -688,6 +691,7 @@ package wtrs_bench_pkg;
       cor_ends = 0;
       out_lines_done = 0;
       out_groups = 0;
+      out_line_groups = 0;
       in_line_open = 1'b0;
       in_groups_in_line = 0;
       out_in_line = 1'b0;
@@ -1294,6 +1298,9 @@ package wtrs_bench_pkg;
       bit seen;
       bit released;
       longint start;
+      int first;
+      int cut_line;
+      int window_before;
       configuration = base_config();
       configuration.q[0] = 32'h0000_0200;
       configuration.r_ifm[0] = 32'h0000_1800;
@@ -1392,6 +1399,49 @@ package wtrs_bench_pkg;
       check_status("restart after a core reset during a TRAJ read");
       trust_rewritten(0, next_line - 1);
       check_records(0, next_line - 1, "restart after a core reset during a TRAJ read");
+
+      // Measure an in-scan offset near five lines, which takes every output line out of the window
+      p = plan(6, 48);
+      p.cor_per_line = 0;
+      p.z0 = 32'h0005_0000;
+      p.z0_spread = 32'h0000_2000;
+      first = queue_swath(p);
+      cut_line = first + 1;
+
+      // Cut a flagged line once six of its 48 groups are out. With the sink always ready, the
+      // resampler's sixteen credits keep its reads well short of the line's last group.
+      start = cycle;
+      while (!(out_lines_done == cut_line && out_in_line && out_line_groups >= 6)) begin
+        @(posedge vif.core_clk);
+        if (cycle - start > 30000) begin
+          fail($sformatf("output line %0d of the out-of-window swath never started", cut_line));
+          finish_run();
+        end
+      end
+      if (!(models[0].status_window && models[0].flag_line == cut_line)) begin
+        fail($sformatf("output line %0d does not leave the window in the model", cut_line));
+      end
+      #(core_period * 0.4);
+      $display("[%0t] reset after %0d groups of output line %0d, which leaves the window", $realtime, out_line_groups,
+               cut_line);
+      core_reset_assert();
+      drop_unfinished_swath();
+      repeat (6) @(posedge vif.core_clk);
+      core_reset_release();
+      start_core();
+
+      // Restart inside the window, where no line may carry the cut line's flag
+      window_before = models[0].window_lines;
+      p = plan(6, 48);
+      p.cor_back = 2;
+      void'(queue_swath(p));
+      wait_drained(30000, "restart after a core reset in an out-of-window line");
+      if (models[0].window_lines != window_before) begin
+        fail("the swath after the reset left the window in the model");
+      end
+      check_status("restart after a core reset in an out-of-window line");
+      trust_rewritten(0, next_line - 1);
+      check_records(0, next_line - 1, "restart after a core reset in an out-of-window line");
 
       // A release too short for the synchronizer leaves the core in reset, unseen by the fabric domain
       core_reset_assert();
