@@ -135,3 +135,18 @@ named.
         - minor
         - The cause is the register file's read multiplexer, a column of about 1,100 AND-OR leaves ringed by its registers. A routability-driven placement cleared it on the netlist of run 9 only, and padding the leaves cost 0.4 ns of placed setup slack. On run 11 it is 2 tracks, listed. Detailed routing leaves no violation.
         - ``make grt``, ``make check-layout``, ``runs/10_grt_overflow.rst``
+      * - C4
+        - The reason given for mutant 31 did not hold. ``line_window`` takes its own old value, so without its reset a window flag raised by a line that a core reset cuts is carried into the first line after the reset. The core-reset run never cut an out-of-window line.
+        - serious
+        - None in the design. The core-reset run now cuts an out-of-window output line after six of its groups are out and restarts inside the window. It fails on the mutated copy (STATUS 13 for 11) and passes on the design. The main bench catches 26 of 30 mutants, which meets the release bar and closes C1. The reasons for the other survivors were read again against the RTL and still stand.
+        - ``core_reset``, ``signoff run --only mutants``, ``runs/12_release_1_1.rst``
+      * - C5
+        - The unit gates of both resamplers and of the estimator were unproven, because the equivalence checker gave no answer within 900 s.
+        - serious
+        - A proof in two parts for each unit: no register behind a closed unit gate would change, by PDR and k-induction, and the unit with its gate as a wire equals the frozen RTL. All three are proven in 71 s, and the proof fails on an enable that drops ``flag_window``. Mutant 111 is decided the same way.
+        - ``make gate-hold-proof``, ``make gate-hold-proof-negative``, ``runs/12_release_1_1.rst``
+      * - C6
+        - Sign-off hold slack was +0.026 ns at the fast corner after the tighter skew bound.
+        - minor
+        - None. The ten worst endpoints of every mode and corner are register-to-register copies on ``core_clk`` in the AHB core, from ``holding_q`` to ``words_q``, launched and captured behind two sibling register-group gates. The margin is set by the trees and the hold uncertainty alone.
+        - whole sign-off run, ``runs/12_release_1_1.rst``
