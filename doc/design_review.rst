@@ -129,7 +129,7 @@ named.
         - Idle standard-cell power was 14.4% of full load, 0.6 points inside the limit and far over the 8% budget. The trees ran ungated down to the register-group gates and took 5.18 of the 7.94 mW, with 2.75 mW in 522 ungated control flip-flops.
         - serious
         - One clock gate at the root of each unit, open while the unit has work. Idle is 2.0% (typical) and 2.1% (slow). The estimator stays at 12.2% against its 12% budget, listed.
-        - ``make power`` on run 11, ``make gate-proof-units`` (the resamplers' and the estimator's gates are not proven), every testbench run
+        - ``make power`` on run 11, ``make gate-proof-units``, ``make gate-hold-proof`` (the resamplers' and the estimator's gates, C5), every testbench run
       * - C3
         - The final global route left 1 track over the adjusted capacity in the estimator's register file.
         - minor

@@ -9,10 +9,11 @@ pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 at
 125 MHz with eight 512x64 line-buffer banks and two 256x64 trajectory-store
 banks, on a die of 2776 x 1735 um.
 
-Release 1.0 is commit b5d7368, tagged `v1.0`. From a clean checkout of it,
-`make signoff` gives SIGNOFF OPEN (29 checks pass, mutants open) and the
-release run `signoff run --release` gives SIGNOFF FAIL on mutants alone, so
-the release is not signed off ([runs/11_release.rst](runs/11_release.rst)).
+Release 1.0 (commit b5d7368, tag `v1.0`) missed sign-off by one mutant. Since
+then the core-reset run catches mutant 31, so the main bench catches 26 of 30
+mutants, and the unit gates of both resamplers and of the estimator are
+proven. The sign-off runs of release 1.1 are recorded in
+[runs/12_release_1_1.rst](runs/12_release_1_1.rst).
 
 ![Routed layout of run 11](doc/images/layout.png)
 
@@ -48,7 +49,7 @@ typical and the slow corner ([doc/power.rst](doc/power.rst)).
 | full-load power, cells / banks / total | | 55.3 / 35.8 / 91.1 mW typical, 44.8 / 28.9 / 73.7 mW slow | `make power` |
 | static IR drop | 3% per rail | 0.25% (3.0 mV), fed at 280 crossings a net of an assumed 200 um TopMetal2 grid | `signoff run` |
 | coverage | 90% of lines and branches | 98.99% of lines, 98.08% of branches | `signoff run` |
-| mutants | 85% caught, the main bench alone at a release | 25 of 30 (83.3%) over all modules, 19 of 20 in control logic (listed) | `signoff run`, `signoff run --release` |
+| mutants | 85% caught, the main bench alone at a release | 26 of 30 (86.7%) over all modules, 19 of 20 in control logic | `signoff run --only mutants` on 5f67fa6 |
 | DRC, LVS | clean, no waiver | clean (density not checked, no metal fill) | `signoff run` |
 | sign-off | SIGNOFF PASS, and the release bars | SIGNOFF OPEN (29 pass, mutants open); release run SIGNOFF FAIL on mutants | `make signoff`, `signoff run --release` on b5d7368 |
 
@@ -56,47 +57,43 @@ typical and the slow corner ([doc/power.rst](doc/power.rst)).
 
 The RTL was frozen at commit 2563088 and changed once after freeze, to gate
 each unit's clock at its root, for the idle power that run 9 measured. Run 11
-carries that change on the frozen outline, and release 1.0 (b5d7368, tag
-`v1.0`) is that state. The whole sign-off run of the release gives SIGNOFF
-OPEN: every check passes but mutants, which is listed. The release run gives
-SIGNOFF FAIL, because at a release the main bench alone must catch 26 of 30
-mutants and it catches 25. The block is therefore not signed off. CI passed
-on a clean clone of the release commit (22 of 22 steps).
+carries that change on the frozen outline. Release 1.0 (b5d7368) is that
+state, and its release run failed on mutants alone. Release 1.1 keeps the
+RTL and the layout of run 11. The testbench's core-reset run now cuts an
+out-of-window output line with a core reset, which catches mutant 31, and
+the unit gates of the resamplers and the estimator are proven
+([runs/12_release_1_1.rst](runs/12_release_1_1.rst)).
 
 * Closed: specification, interface and review tables; bit-exact reference
   model; RTL of every unit at `LANES = 4`, with unit and register-group
   clock gates; the self-checking testbench, whose twelve runs pass on the
-  RTL and on the netlist; constraints for the functional and shift modes;
-  synthesis, scan, floorplan, placement, clock trees, routing with no router
-  violation, antenna repair, fill and the GDS; equivalence of the routed
-  netlist with the RTL; equivalence of six gated units with the frozen RTL;
-  the four-state reset simulation; the scan shift simulation through every
-  chain; clock skew; power at three loads and two corners with the gated
-  share; the hand-off views with Liberty of both modes at both corners, and
-  their timing check against flat timing.
+  RTL and on the netlist and catch 26 of 30 mutants; constraints for the
+  functional and shift modes; synthesis, scan, floorplan, placement, clock
+  trees, routing with no router violation, antenna repair, fill and the GDS;
+  equivalence of the routed netlist with the RTL; equivalence of every gated
+  unit with the frozen RTL (six units by `make gate-proof-units`, the
+  resamplers and the estimator by `make gate-hold-proof`); the four-state
+  reset simulation; the scan shift simulation through every chain; clock
+  skew; power at three loads and two corners with the gated share; the
+  hand-off views with Liberty of both modes at both corners, and their
+  timing check against flat timing.
 * Open, each in [signoff/pending](signoff/pending) with its figure and cause:
-  * mutants: the main bench catches 25 of 30 against the bar of 26. No
-    survivor shows at a port in the sequences tried, and none is proven
-    invisible, since the equivalence checker gives no answer within 900 s
-    ([runs/08_mutants_release.rst](runs/08_mutants_release.rst)).
   * the estimator takes 12.2% of full-load standard-cell power (12.3% slow)
     against its 12% budget. Its gate is open in 64% of full-load cycles,
     because the filter update runs about 260 of every 320 cycles.
   * the final global route leaves 2 tracks over the adjusted capacity in the
     estimator's register file. Detailed routing clears it
     ([runs/10_grt_overflow.rst](runs/10_grt_overflow.rst)).
-* Unproven: the unit gates of both resamplers and of the estimator. The
-  equivalence checker gives no answer on them within 900 s
-  (`make gate-proof-contexts` fails), so they rest on the testbench runs and
-  on sign-off's own checks of the routed netlist against today's RTL.
-* Own checks that fail: `make gate-proof-contexts` (the unit gates of the
-  previous item). At the release commit the view timing
-  check also failed on run 11, because the views of seven AHB inputs read
-  up to 0.018 ns looser in hold than flat timing against its limit of
-  0.010 ns. Commits db9c909 and f6456b0 trace this to the views' model of
-  long port wires and set the limits to 0.020 and 0.050 ns from those
-  measurements, with which every port passes
-  ([doc/integration.rst](doc/integration.rst), "Checking the views").
+* Survivors of the main bench: mutants 15, 23, 27 and 28 over all modules
+  and 111 in control logic. Their reasons were read again against the RTL
+  and none shows at a port. Mutant 111 is decided by the hold proof, and the
+  other four have no proof (the equivalence checker gives no answer within
+  900 s).
+* Hold margin: +0.026 ns at the fast corner, set by the skew between two
+  sibling gated trees in the AHB core and the hold uncertainty. Nothing was
+  changed for it.
+* `make gate-proof-contexts`, the equivalence checker's proof of the same
+  unit gates, still gives no answer and is no longer an own check.
 * Not done: metal fill (so the DRC deck's density rules are not checked).
 
 The earlier whole sign-off runs are recorded in
@@ -108,18 +105,20 @@ The earlier whole sign-off runs are recorded in
 You need the installed sign-off command `signoff`, which is the project's
 sign-off, the tools that [tools/README.rst](tools/README.rst) names for
 synthesis, layout, simulation and equivalence, Verilator 5, OpenROAD, KLayout,
-Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every product
+Yosys with SBY, ABC and Yices, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every product
 and can be a link to a scratch disk.
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 model check, the sign-off groups lock, design, bench, mutants and coverage,
-synthesis, the proofs of the gated units and their negative case, the whole
+the hold proofs of the resamplers' and the estimator's unit gates and their
+negative case, synthesis, the proofs of the other gated units and their
+negative case, the whole
 layout flow through detailed routing and fill, the
 checks of the placed and routed design against `signoff/pending`, early
 sign-off on the placed design, the skew check, the equivalence check of the
 routed netlist, the four-state reset simulation and the scan shift
 simulation with their negative cases, and ends with a count of passed and
-failed steps (22 steps, about 12 minutes). `make signoff` builds the GDS,
+failed steps (24 steps, about 14 minutes). `make signoff` builds the GDS,
 runs the whole sign-off command on it and then the project's own checks.
 `make views` writes the hand-off views (GDS, LEF, Liberty of the functional
 and the shift mode at the slow and fast corners, netlist, SPEF and SDC) to
@@ -136,6 +135,7 @@ and the shift mode at the slow and fast corners, netlist, SPEF and SDC) to
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `flow.sdc` for the layout |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, fill, checks, power, hand-off views |
 | `scripts/` | the project's own checks and file converters |
+| `formal/` | hold and equivalence proofs of the unit clock gates |
 | `tools/` | tool-specific make rules and scripts |
 | `signoff/` | sign-off configuration, locked limits, feed points and the pending list |
 | `doc/` | specification, interface, review, floorplan, power and integration notes |
