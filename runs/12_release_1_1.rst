@@ -250,3 +250,85 @@ uncertainty of 0.05 ns:
 
 The margin is therefore set by the trees and the uncertainty alone, and
 nothing was changed.
+
+Release runs
+------------
+
+Release 1.1 is commit ``9a34c23``, tagged ``v1.1``. Both runs below started
+from a clean checkout of the tag beside the locked limits, so the lock check
+compared them, with ``build/`` empty and an empty home folder.
+``make signoff`` rebuilt the layout to GDS from the committed files, with the
+same figures as run 11 (setup +0.089 ns and hold +0.055 ns at the flow's
+report, 2 tracks of final global-route overflow, no router violation), and
+took 58 minutes in all.
+
+The whole ``signoff run`` in ``make signoff`` gave SIGNOFF PASS, with every
+check passing. It took 43 minutes, the DRC deck most of it. The full summary
+is in ``runs/reports/signoff_whole_v1.1.txt``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  coverage     3 of 3 items passed, 157 s
+   PASS  slack        42 of 42 items passed, 203 s
+   PASS  mutants      2 of 2 items passed, 271 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   PASS  gatesim      24 of 24 items passed, 388 s
+   PASS  drc          3 of 3 items passed, 2594 s
+           note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wainscot_trs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks then all passed:
+
+.. code-block:: text
+
+   gate-proof-units: PASS, 6 units
+   gate-hold-proof: PASS, 3 units proven
+   view-check-timing: every port of func_slow func_fast shift_slow shift_fast matches its flat timing and meets its budget
+   own-checks: 11 passed, 0 failed
+
+.. table:: Figures against release 1.0
+
+   ==========================  ==============  ==============
+   figure                      release 1.0     release 1.1
+   ==========================  ==============  ==============
+   setup slack                 +0.169 ns       +0.169 ns
+   hold slack                  +0.026 ns       +0.026 ns
+   clock skew (sign-off)       0.283 ns        0.283 ns
+   power, workload, typical    90.7 mW         90.7 mW
+   static drop                 0.25% (3.0 mV)  0.25% (3.0 mV)
+   lines, branches covered     98.99%, 98.08%  98.99%, 98.08%
+   mutants, main bench         25 of 30        26 of 30
+   control mutants             19 of 20        19 of 20
+   own checks                  9 of 11         11 of 11
+   ==========================  ==============  ==============
+
+No figure of ``runs/signoff.csv`` moved, and the record check held every one
+within 2%, so the file was not written again. The ten worst hold endpoints of
+this run are those of the table above, to the picosecond. The RTL check still
+rests 577 of its 37,269 compare points, bits of the multiply-accumulate
+pipeline, on 20,000 random cycles instead of a proof, and the DRC deck did not
+check density, since the block has no metal fill.
+
+The release run, ``signoff run --release`` with its own ``--out``, ran next
+in the same checkout and took 17 minutes. Every check passed, mutants at the
+release bar included, and the verdict is SIGNOFF PASS, so release 1.1 is
+signed off. The full summary is in ``runs/reports/signoff_release_v1.1.txt``.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 272 s
+   PASS  drc          3 of 3 items passed, 819 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   SIGNOFF PASS wainscot_trs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run left out the kit's extra DRC rules, as the sign-off command
+does for a release of this size. The whole run in ``make signoff`` ran them,
+and they passed there on the same GDS.
+
+CI (``.ci/run``, which calls ``make ci``) passed on a clean clone of
+``v1.1`` with an empty home folder: 24 steps passed, 0 failed, in 10 minutes.

@@ -149,3 +149,14 @@ from ``make power``).
      - 0
      - 2,903,921
      - *Unit clock gates*, *Last global-route overflow*, *Release 1.0*
+   * - 12
+     - release 1.1, run 11's layout rebuilt
+     - 9a34c23
+     - GDS, whole sign-off and release runs
+     - +0.089
+     - 0.00
+     - +0.055
+     - 2
+     - 0
+     - 2,903,921
+     - *Release 1.1*

@@ -9,11 +9,12 @@ pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 at
 125 MHz with eight 512x64 line-buffer banks and two 256x64 trajectory-store
 banks, on a die of 2776 x 1735 um.
 
-Release 1.0 (commit b5d7368, tag `v1.0`) missed sign-off by one mutant. Since
-then the core-reset run catches mutant 31, so the main bench catches 26 of 30
-mutants, and the unit gates of both resamplers and of the estimator are
-proven. The sign-off runs of release 1.1 are recorded in
-[runs/12_release_1_1.rst](runs/12_release_1_1.rst).
+Release 1.1 is commit 9a34c23, tagged `v1.1`, and it is signed off. From a
+clean checkout of it, `make signoff` gives SIGNOFF PASS for the whole
+sign-off run (30 checks) with all 11 own checks passing, and the release run
+`signoff run --release` gives SIGNOFF PASS
+([runs/12_release_1_1.rst](runs/12_release_1_1.rst)). Release 1.0 (b5d7368)
+had missed the release bar for mutants by one.
 
 ![Routed layout of run 11](doc/images/layout.png)
 
@@ -21,11 +22,11 @@ proven. The sign-off runs of release 1.1 are recorded in
 
 Layout, timing and power figures come from run 11 in
 [runs/](runs/runs.rst) (the layout of commit ded6e53, rebuilt unchanged
-by every later commit and by release 1.0), the whole flow on the outline
+by every later commit and by both releases), the whole flow on the outline
 fixed at RTL freeze, with one clock gate at the root of each unit
 ([runs/09_unit_clock_gates.rst](runs/09_unit_clock_gates.rst)). Sign-off
-figures come from the whole sign-off run of release 1.0 (commit b5d7368),
-recorded in [runs/11_release.rst](runs/11_release.rst). Power is measured on the routed database from
+figures come from the whole sign-off run of release 1.1 (commit 9a34c23),
+recorded in [runs/12_release_1_1.rst](runs/12_release_1_1.rst). Power is measured on the routed database from
 gate-level activity of the routed netlist, with extracted wires, at the
 typical and the slow corner ([doc/power.rst](doc/power.rst)).
 
@@ -49,19 +50,22 @@ typical and the slow corner ([doc/power.rst](doc/power.rst)).
 | full-load power, cells / banks / total | | 55.3 / 35.8 / 91.1 mW typical, 44.8 / 28.9 / 73.7 mW slow | `make power` |
 | static IR drop | 3% per rail | 0.25% (3.0 mV), fed at 280 crossings a net of an assumed 200 um TopMetal2 grid | `signoff run` |
 | coverage | 90% of lines and branches | 98.99% of lines, 98.08% of branches | `signoff run` |
-| mutants | 85% caught, the main bench alone at a release | 26 of 30 (86.7%) over all modules, 19 of 20 in control logic | `signoff run --only mutants` on 5f67fa6 |
+| mutants | 85% caught, the main bench alone at a release | 26 of 30 (86.7%) over all modules, 19 of 20 in control logic | `signoff run`, `signoff run --release` |
 | DRC, LVS | clean, no waiver | clean (density not checked, no metal fill) | `signoff run` |
-| sign-off | SIGNOFF PASS, and the release bars | SIGNOFF OPEN (29 pass, mutants open); release run SIGNOFF FAIL on mutants | `make signoff`, `signoff run --release` on b5d7368 |
+| sign-off | SIGNOFF PASS, and the release bars | SIGNOFF PASS (30 pass, own checks 11 of 11); release run SIGNOFF PASS | `make signoff`, `signoff run --release` on 9a34c23 |
 
 ## Status
 
 The RTL was frozen at commit 2563088 and changed once after freeze, to gate
 each unit's clock at its root, for the idle power that run 9 measured. Run 11
 carries that change on the frozen outline. Release 1.0 (b5d7368) is that
-state, and its release run failed on mutants alone. Release 1.1 keeps the
-RTL and the layout of run 11. The testbench's core-reset run now cuts an
-out-of-window output line with a core reset, which catches mutant 31, and
-the unit gates of the resamplers and the estimator are proven
+state, and its release run failed on mutants alone. Release 1.1 (9a34c23,
+tag `v1.1`) keeps the RTL and the layout of run 11. The testbench's
+core-reset run now cuts an out-of-window output line with a core reset,
+which catches mutant 31, and the unit gates of the resamplers and the
+estimator are proven. The whole sign-off run and the release run of release
+1.1 both give SIGNOFF PASS, every own check passes, and CI passed on a clean
+clone of the tag (24 of 24 steps)
 ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)).
 
 * Closed: specification, interface and review tables; bit-exact reference
@@ -77,7 +81,9 @@ the unit gates of the resamplers and the estimator are proven
   skew; power at three loads and two corners with the gated share; the
   hand-off views with Liberty of both modes at both corners, and their
   timing check against flat timing.
-* Open, each in [signoff/pending](signoff/pending) with its figure and cause:
+* Open, each in [signoff/pending](signoff/pending) with its figure and cause.
+  The project's own checks judge both, and the sign-off command judges
+  neither:
   * the estimator takes 12.2% of full-load standard-cell power (12.3% slow)
     against its 12% budget. Its gate is open in 64% of full-load cycles,
     because the filter update runs about 260 of every 320 cycles.
