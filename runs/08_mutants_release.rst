@@ -208,3 +208,20 @@ and it added no catch.
 
 The release bar is still missed by one mutant, and ``wainscot_trs:mutants``
 stands in ``signoff/pending`` with the figure and this cause.
+
+Release 1.1
+-----------
+
+The reason given above for mutant 31 was wrong. ``line_window`` takes its
+own old value, so a flag raised by an out-of-window line that a core reset
+cuts is carried into the first line after the reset. The core-reset run now
+cuts such a line and catches the mutant (STATUS 13 against 11 on the mutated
+copy), and the main bench catches 26 of 30 mutants over all modules (86.7%),
+which meets the release bar. The reasons for 15, 23, 27 and 28 were read
+again against the RTL and still stand.
+
+Mutant 111 is decided by the hold proof of the unit gates (``make
+gate-hold-proof-mutant``, 26 s): with the reset term inverted, no register
+of the estimator would change while its gate is closed, so in that model the
+mutant behaves as the design. It still counts as a survivor at sign-off. The
+details are in *Release 1.1*.
