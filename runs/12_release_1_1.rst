@@ -327,8 +327,9 @@ signed off. The full summary is in ``runs/reports/signoff_release_v1.1.txt``.
    SIGNOFF PASS wainscot_trs: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The release run left out the kit's extra DRC rules, as the sign-off command
-does for a release of this size. The whole run in ``make signoff`` ran them,
-and they passed there on the same GDS.
+does for a release of this size, and ran 590 rules. The whole run in
+``make signoff`` ran 862, the extra rules included, and all passed there on
+the same GDS.
 
 CI (``.ci/run``, which calls ``make ci``) passed on a clean clone of
 ``v1.1`` with an empty home folder: 24 steps passed, 0 failed, in 10 minutes.
