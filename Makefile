@@ -19,6 +19,7 @@ include sim/power.mk
 include tools/power_sim.mk
 include tools/mutant_proof.mk
 include formal/formal.mk
+include eco/eco.mk
 
 .PHONY: help signoff-function early check-layout check-routed check-feed-points check-pending-negative power ci \
   signoff own-checks

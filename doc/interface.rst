@@ -123,7 +123,8 @@ Every register is 32 bits wide. Only 32-bit, aligned accesses (``HSIZE`` =
         - ``FLAG_LINE``
         - R core
         - 0
-        - last output line with a window flag
+        - output line that set ``WINDOW``, 0 while ``WINDOW`` is clear (in release 1.1, the last output
+          line with a window flag)
       * - 0x01C
         - ``XFER``
         - R
@@ -168,9 +169,22 @@ never divides by zero.
 asserted and when a transfer carrying ``START`` is accepted. ``WINDOW`` is set
 when an output line has a window flag, ``SHIFT`` when a cross-scan offset was
 limited, ``DIVIDE`` when ``S <= 0`` was seen, and ``COR_DISCARD`` when a
-correlation message was discarded. Record word ``w`` of a ``TRAJ`` entry is
-record bits ``32w+31:32w``. An entry that was never written since power-up
-reads undefined data.
+correlation message was discarded. A flag that arrives in the core cycle in
+which ``START`` is accepted is dropped.
+
+From release 1.2 (ECO 1), ``FLAG_LINE`` follows ``WINDOW``. It loads the
+number of the output line that sets ``WINDOW``, keeps it while later lines of
+the swath are flagged, and is cleared whenever ``WINDOW`` is cleared, so it
+reads 0 while ``WINDOW`` is clear. Output line 0 reads 0 as well, so read
+``STATUS`` first. If you read ``STATUS`` and ``FLAG_LINE`` once a swath and
+then write ``START``, ``FLAG_LINE`` gives the first line of that swath that
+left the window, which is where a rescan starts. In release 1.1, ``FLAG_LINE``
+held the last output line with a window flag and was cleared only by a core
+reset. It could therefore hold a line of an earlier swath while ``WINDOW`` was
+clear.
+
+Record word ``w`` of a ``TRAJ`` entry is record bits ``32w+31:32w``. An entry
+that was never written since power-up reads undefined data.
 
 Register accesses
 -----------------
@@ -208,7 +222,10 @@ After ``core_rst_n`` rises this takes the core's two synchronizer cycles plus
 up to three fabric cycles.
 
 After ``fabric_rst_n`` is released, the slave answers in the very first cycle:
-a write or a read there is served as usual.
+a write or a read there is served as usual. ``XFER`` bit 1 restarts at 0 with
+the fabric reset, however, and rises again after the fabric domain's two
+synchronizer cycles, so an ``R core`` read in the first cycles after the
+release gets ERROR.
 
 Configuration transfer
 ----------------------
@@ -252,6 +269,19 @@ never meet on the banks.
    the same period                               whole, by the grant order
    status read while a flag or count changes     the value at the cycle the core
                                                  serves the read
+   flagged output line ends in the core cycle    the flag is dropped, so ``WINDOW``
+   in which a transfer carrying ``START`` is     stays clear and ``FLAG_LINE``
+   accepted                                      reads 0 (in release 1.1,
+                                                 ``FLAG_LINE`` took the line)
+   flagged output line ends while the core       the flag is lost, and once the core
+   reset is asserted                             is seen out of reset, ``WINDOW``
+                                                 and ``FLAG_LINE`` read 0
+   ``FLAG_LINE`` read as the first access after  ERROR, as for every ``R core``
+   the core reset or the fabric reset ends       read before the core is seen out
+                                                 of reset. A fabric reset leaves
+                                                 ``WINDOW`` and ``FLAG_LINE`` as
+                                                 they were, since the transfer
+                                                 after it carries no ``START``
    two correlation messages in one line          the second waits for the next line
    measurement FIFO full                         ready low until a message is used
    output stalled                                input stalls at its next line start
