@@ -73,3 +73,9 @@ skew: $(SKEW_DB) $(PNR_FLOW)/skew.tcl
 	  grep -E '^(skew|pass|FAIL|trunk|bank):' $(SKEW_LOG); \
 	  test $$status -eq 0 || { grep -q '^FAIL' $(SKEW_LOG) || tail -n 20 $(SKEW_LOG); \
 	    echo "skew: FAILED"; exit 1; }
+
+# The ECO routes its changed nets without timing. With timing, laypnr's
+# router also reroutes nets by their slack, which moved 158 untouched nets
+# (23 of them clock nets) beside the 75 that ECO 1 changed; without it 58
+# moved (6 clock nets).
+PNR_ECO_DETAIL_OPTIONS ?= $(PNR_DETAIL_OPTIONS) -no_timing
