@@ -76,7 +76,8 @@ $(ECO1_PNR)/eco_edits.tcl: $(ECO1_NETLIST) $(PNR_DIR)/final.odb scripts/eco_cone
 # Layout stages of the ECO, each on the database of the one before
 # $(1) stage name, $(2) script
 ECO1_RUN = $(PNR_LATE_ENV) RESULTS_DIR=$(ECO1_PNR) ECO_START_DB=$(PNR_DIR)/final.odb \
-  ECO_EDITS=$(ECO1_PNR)/eco_edits.tcl $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init
+  ECO_EDITS=$(ECO1_PNR)/eco_edits.tcl DETAIL_OPTIONS="$(PNR_ECO_DETAIL_OPTIONS)" \
+  $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init
 eco1_stage = echo "eco: $(1), log in $(ECO1_PNR)/$(1).log"; start=$$(date +%s); \
   $(ECO1_RUN) $(2) > $(ECO1_PNR)/$(1).log 2>&1; status=$$?; \
   grep -E '^(eco|route|finish|timing):' $(ECO1_PNR)/$(1).log; \
@@ -92,7 +93,7 @@ $(ECO1_PNR)/eco_place.odb: $(ECO1_PNR)/eco_edits.tcl $(PNR_DIR)/final.odb $(PNR_
     $(PNR_FLOW)/eco_procs.tcl $(PNR_LATE_COMMON)
 	@$(call eco1_stage,eco_place,$(PNR_FLOW)/eco_place.tcl)
 
-$(ECO1_PNR)/5_route.odb: $(ECO1_PNR)/eco_place.odb $(PNR_FLOW)/eco_route.tcl $(PNR_LATE_COMMON)
+$(ECO1_PNR)/5_route.odb: $(ECO1_PNR)/eco_place.odb $(PNR_FLOW)/eco_route.tcl $(PNR_LATE_COMMON) tools/route.mk
 	@$(call eco1_stage,eco_route,$(PNR_FLOW)/eco_route.tcl)
 
 # Fill and outputs as the base flow makes them
@@ -112,3 +113,125 @@ $(ECO1_PNR)/final.gds: $(ECO1_PNR)/final.odb $(PNR_FLOW)/gds_merge.py
 	  -rd gds_files="$(PNR_KIT_GDS)" -rd out_file=$@ > $(ECO1_PNR)/7_gds.log 2>&1 \
 	  || { tail -n 20 $(ECO1_PNR)/7_gds.log; exit 1; }
 	@tail -n 1 $(ECO1_PNR)/7_gds.log
+
+# Own checks on the ECO layout
+
+# Each check is the base's own rule, called again with the ECO's files. The
+# layout folder is passed by its absolute path, because under its relative
+# name the base's stage rules would merge with the ECO's above. Every stage
+# product is handed to make as old (-o), so that no check rebuilds the layout.
+# make takes a missing old file for present, so each check tests its inputs
+# first and fails on a missing one.
+ECO1_THREADS ?= 4
+ECO1_LAYOUT = $(abspath $(ECO1_PNR))
+ECO1_PRODUCTS = $(ECO1_SRC)/.patched $(ECO1_DIR)/design.json $(ECO1_NETLIST) \
+  $(addprefix $(ECO1_PNR)/,1_floorplan.odb 2_place.odb 3_grt.odb 4_cts.odb eco_edits.tcl eco_place.odb \
+    5_route.odb final.odb final.gds routed.png)
+ECO1_OPTIONS = --no-print-directory PNR_THREADS=$(ECO1_THREADS) \
+  $(foreach file,$(ECO1_PRODUCTS),-o $(file) -o $(abspath $(file)))
+
+# Fail unless every file named exists and holds something
+# $(1) files
+eco1_need = for file in $(1); do \
+  test -s $$file || { echo "$@: FAILED, $$file is missing or empty"; exit 1; }; done
+
+ECO1_CHECKS = $(ECO1_DIR)/checks
+ECO1_CHAINS = $(PNR_DIR)/scan_chains.txt
+ECO1_VIEWS = $(ECO1_DIR)/views
+ECO1_FROZEN = $(ECO1_DIR)/frozen_rtl
+
+.PHONY: eco1-own-checks eco1-check-layout eco1-check-routed eco1-check-feed-points eco1-skew eco1-power \
+  eco1-reset-sim eco1-reset-sim-negative eco1-scan-shift eco1-scan-shift-negative eco1-equivalence \
+  eco1-frozen-rtl eco1-views eco1-view-check-timing-negative
+
+# Placement timing and global-route overflow of the ECO stage
+# The ECO places into the routed database and writes no placement DEF, so
+# the floorplan check runs on final.def in eco1-check-routed. The stage words
+# its overflow in a line of its own, which is rewritten into the form that
+# the pending check reads.
+eco1-check-layout:
+	@$(call eco1_need,$(ECO1_PNR)/eco_place.log)
+	@mkdir -p $(ECO1_CHECKS)
+	@sed -n 's/^eco: global route, overflow/grt: final route, overflow/p' $(ECO1_PNR)/eco_place.log \
+	  > $(ECO1_CHECKS)/eco_place_overflow.log
+	python3 scripts/check_pending.py --corners eco_place $(ECO1_PNR)/eco_place.log \
+	  --overflow eco_place_overflow $(ECO1_CHECKS)/eco_place_overflow.log
+
+eco1-check-routed:
+	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.def 6_finish.log))
+	@$(MAKE) $(ECO1_OPTIONS) check-routed PNR_DIR=$(ECO1_LAYOUT)
+
+# The committed feed points must be those of the ECO layout's straps
+# The file's header names the DEF that it was read from, so the ECO's DEF is
+# renamed to the base's before the two are compared.
+eco1-check-feed-points: scripts/feed_points.py
+	@$(call eco1_need,$(ECO1_PNR)/final.def)
+	@python3 scripts/feed_points.py $(ECO1_PNR)/final.def --output $(ECO1_PNR)/feed_points.toml
+	@sed '1,3s|^# from $(ECO1_PNR)/final.def:|# from $(PNR_DIR)/final.def:|' $(ECO1_PNR)/feed_points.toml \
+	  | diff - signoff/feed_points.toml > $(ECO1_PNR)/feed_points.diff \
+	  && echo "$@: signoff/feed_points.toml matches the ECO layout" \
+	  || { head -n 20 $(ECO1_PNR)/feed_points.diff; echo "$@: FAILED, the ECO layout's feed points differ"; exit 1; }
+
+# The ECO has no tree stage of its own, so the skew is taken on the finished
+# database, with extracted wires
+eco1-skew:
+	@$(call eco1_need,$(ECO1_PNR)/final.odb)
+	@$(MAKE) $(ECO1_OPTIONS) skew PNR_DIR=$(ECO1_LAYOUT) SKEW_DB=$(ECO1_LAYOUT)/final.odb
+
+# Power and gated share in the patched copy, whose testbench drives the loads
+eco1-power:
+	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.def final.v) $(ECO1_NETLIST) $(ECO1_SRC)/.patched)
+	@$(MAKE) $(ECO1_OPTIONS) -C $(ECO1_SRC) power PNR_DIR=$(ECO1_LAYOUT) POWER_DIR=$(abspath $(ECO1_DIR)/power) \
+	  GATED_SHARE_NETLISTS="$(abspath $(ECO1_NETLIST)) $(ECO1_LAYOUT)/final.v"
+
+eco1-reset-sim eco1-reset-sim-negative:
+	@$(call eco1_need,$(ECO1_PNR)/final.v)
+	@$(MAKE) $(ECO1_OPTIONS) $(@:eco1-%=%) RESET_NETLIST=$(ECO1_PNR)/final.v RESET_BUILD=$(ECO1_DIR)/reset_sim
+
+# The ECO keeps the base's chains
+eco1-scan-shift eco1-scan-shift-negative:
+	@$(call eco1_need,$(ECO1_PNR)/final.v $(ECO1_CHAINS))
+	@$(MAKE) $(ECO1_OPTIONS) $(@:eco1-%=%) SCAN_NETLIST=$(ECO1_PNR)/final.v SCAN_CHAINS=$(ECO1_CHAINS) \
+	  SCAN_BUILD=$(ECO1_DIR)/scan_sim
+
+# Routed netlist against the patched RTL
+eco1-equivalence:
+	@$(call eco1_need,$(ECO1_PNR)/final.v $(ECO1_DIR)/design.json)
+	@$(MAKE) $(ECO1_OPTIONS) equivalence DESIGN_JSON=$(ECO1_DIR)/design.json SYNTH_DIR=$(ECO1_SYNTH) \
+	  NETLIST=$(ECO1_PNR)/final.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck
+
+# Frozen RTL with the ECO's change, the reference of the unit gate proofs
+# The frozen RTL clocks the flag line gate from clk, where the patched RTL
+# takes the unit clock, so that context line is adapted before the patch
+# applies.
+eco1-frozen-rtl: eco/eco1/rtl.patch
+	@rm -rf $(ECO1_FROZEN) && mkdir -p $(ECO1_FROZEN)
+	@set -o pipefail; git archive $(GATE_PROOF_BASE) rtl design.json | tar -x -C $(ECO1_FROZEN) \
+	  || { echo "$@: FAILED, no RTL at $(GATE_PROOF_BASE)"; exit 1; }
+	@sed 's/^\( *\.clk *\)(unit_clk),$$/\1(clk),/' $< | patch --no-backup-if-mismatch -s -p1 -d $(ECO1_FROZEN) \
+	  || { echo "$@: FAILED, $< does not apply to the RTL of $(GATE_PROOF_BASE)"; exit 1; }
+	@echo "$@: RTL of $(GATE_PROOF_BASE) with $< in $(ECO1_FROZEN)"
+
+eco1-views:
+	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.gds 7_gds.log))
+	@$(MAKE) $(ECO1_OPTIONS) views PNR_DIR=$(ECO1_LAYOUT) VIEWS_DIR=$(ECO1_VIEWS)
+
+eco1-view-check-timing-negative:
+	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.gds 7_gds.log))
+	@$(MAKE) $(ECO1_OPTIONS) view-check-timing-negative PNR_DIR=$(ECO1_LAYOUT) VIEWS_DIR=$(ECO1_VIEWS)
+
+# Every check runs, and the summary line counts them
+# The sign-off command measures timing and the supply drop itself. The hold
+# proofs are left out, because the ECO changes none of their units' RTL.
+ECO1_OWN_CHECKS := eco1-check-layout eco1-check-routed eco1-check-feed-points eco1-skew eco1-power \
+  eco1-reset-sim eco1-reset-sim-negative eco1-scan-shift eco1-scan-shift-negative eco1-equivalence \
+  eco1-gate-proof-units eco1-views eco1-view-check-timing-negative
+eco1-own-checks:
+	@passed=0; failed=0; failures=""; \
+	  for step in $(ECO1_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  done; \
+	  test -z "$$failures" || echo "eco1-own-checks: failed:$$failures"; \
+	  echo "eco1-own-checks: $$passed passed, $$failed failed"; \
+	  test $$failed -eq 0

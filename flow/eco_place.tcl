@@ -111,16 +111,20 @@ dict for {name target} $targets {
 }
 close $placed_file
 
-# Drop the wires of every net whose pins changed, and route them again
+# Route every net whose pins changed again
+# With ECO_DROP_WIRES set, their wires are dropped first; otherwise the
+# router goes on from the wire they have.
 set rerouted [lsort [dict keys $::eco_changed_nets]]
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {[info exists ::env(ECO_DROP_WIRES)] && $::env(ECO_DROP_WIRES)} {
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 set rerouted_file [open $results/eco_nets.txt w]
