@@ -26,11 +26,21 @@ $(ECO1_SRC)/.patched: $(ECO1_PATCHES) $(ECO_SOURCES)
 eco1-bench-all: $(ECO1_SRC)/.patched
 	@$(MAKE) --no-print-directory -C $(ECO1_SRC) bench-all
 
-# The patched model and testbench on the frozen RTL must fail
+# The patched model and testbench on the frozen RTL
 ECO1_BASE_SRC = $(ECO1_DIR)/bench_on_base
 eco1-bench-base: $(ECO1_PATCHES) $(ECO_SOURCES)
 	@$(call eco_copy,$(ECO1_BASE_SRC),$(ECO1_BASE_PATCHES))
 	@$(MAKE) --no-print-directory -C $(ECO1_BASE_SRC) bench-all
+
+# That run must fail, and on FLAG_LINE
+.PHONY: eco1-bench-negative
+eco1-bench-negative:
+	@if $(MAKE) --no-print-directory eco1-bench-base; then \
+	  echo "eco1-bench-negative: FAILED, the patched testbench passed on the frozen RTL"; exit 1; fi
+	@grep -h '^ERROR' $(ECO1_BASE_SRC)/build/tb/*.log | head -n 5
+	@grep -q '^ERROR.*FLAG_LINE' $(ECO1_BASE_SRC)/build/tb/*.log \
+	  || { echo "eco1-bench-negative: FAILED, no FLAG_LINE miss among the failures"; exit 1; }
+	@echo "eco1-bench-negative: the patched testbench fails on the frozen RTL, as it must"
 
 # Design description of a patched copy, with its sources named from the project root
 # $(1) copy folder, $(2) description to write
@@ -235,3 +245,15 @@ eco1-own-checks:
 	  test -z "$$failures" || echo "eco1-own-checks: failed:$$failures"; \
 	  echo "eco1-own-checks: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
+
+# Slack at the changed registers, on the base and on the ECO
+.PHONY: eco1-endpoints
+ECO1_ENDPOINTS_ENV = $(PNR_LATE_ENV) RESULTS_DIR=$(ECO1_PNR) ECO_REGISTERS="$$(grep -v '^\#' eco/eco1/registers.txt)"
+eco1-endpoints: $(ECO1_PNR)/final.odb $(PNR_DIR)/final.odb $(PNR_FLOW)/eco_endpoints.tcl
+	@$(ECO1_ENDPOINTS_ENV) ECO_LABEL=base ECO_DB=$(PNR_DIR)/final.odb $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init \
+	  $(PNR_FLOW)/eco_endpoints.tcl \
+	  > $(ECO1_PNR)/eco_endpoints_base.log 2>&1 || { tail -n 20 $(ECO1_PNR)/eco_endpoints_base.log; exit 1; }
+	@$(ECO1_ENDPOINTS_ENV) ECO_LABEL=eco ECO_DB=$(ECO1_PNR)/final.odb $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init \
+	  $(PNR_FLOW)/eco_endpoints.tcl \
+	  > $(ECO1_PNR)/eco_endpoints_eco.log 2>&1 || { tail -n 20 $(ECO1_PNR)/eco_endpoints_eco.log; exit 1; }
+	@cat $(ECO1_PNR)/eco_endpoints_base.rpt; tail -n +2 $(ECO1_PNR)/eco_endpoints_eco.rpt
