@@ -34,31 +34,48 @@ close $removed_file
 puts "eco: [llength $eco_cells] cells added, [llength $removed] cells removed"
 
 # Clear the fillers where the new cells go
-# Fillers within a few microns and one row of each target make room; the
-# placer may use any other free site too.
+# The fillers nearest each target are removed until they free twice the new
+# cell's width, so that the placer finds a site beside the target. A target
+# in a channel between banks frees none, and its cell takes the nearest site
+# that the others freed, which kept its wires out of the channel.
 set targets [eco_place_targets $eco_cells]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set half_width [expr {6 * $units}]
-set fillers_removed {}
+set fillers {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lappend fillers $inst
   }
-  set box [$inst getBBox]
-  dict for {name target} $targets {
-    lassign $target x y
-    if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width
-        && [$box yMax] > $y - $row_height && [$box yMin] < $y + 2 * $row_height} {
-      lappend fillers_removed $inst
-      break
+}
+set fillers_removed 0
+dict for {name target} $targets {
+  lassign $target x y
+  set needed [expr {2 * [[[eco_find_inst $name] getMaster] getWidth]}]
+  set near {}
+  foreach inst $fillers {
+    if {[$inst isPlaced]} {
+      lassign [$inst getLocation] filler_x filler_y
+      set distance [expr {abs($filler_x - $x) + abs($filler_y - $y)}]
+      if {$distance < 40 * $units} {
+        lappend near [list $distance $inst]
+      }
     }
   }
+  set freed 0
+  foreach entry [lsort -integer -index 0 $near] {
+    if {$freed >= $needed} {
+      break
+    }
+    set inst [lindex $entry 1]
+    set freed [expr {$freed + [[$inst getMaster] getWidth]}]
+    $inst setPlacementStatus UNPLACED
+    incr fillers_removed
+  }
 }
-foreach inst $fillers_removed {
-  odb::dbInst_destroy $inst
+foreach inst $fillers {
+  if {![$inst isPlaced]} {
+    odb::dbInst_destroy $inst
+  }
 }
-puts "eco: [llength $fillers_removed] fillers removed"
+puts "eco: $fillers_removed fillers removed"
 
 # Place the new cells at their targets, every start cell locked
 dict for {name target} $targets {
