@@ -150,3 +150,32 @@ named.
         - minor
         - None. The ten worst endpoints of every mode and corner are register-to-register copies on ``core_clk`` in the AHB core, from ``holding_q`` to ``words_q``, launched and captured behind two sibling register-group gates. The margin is set by the trees and the hold uncertainty alone.
         - whole sign-off run, ``runs/12_release_1_1.rst``
+
+   .. list-table:: ECO 1, FLAG_LINE follows WINDOW
+      :header-rows: 1
+
+      * - id
+        - failing case
+        - severity
+        - fix
+        - covered by
+      * - E1
+        - A swath flags output lines 2 and 10. Software reads ``FLAG_LINE`` once a swath and rescans from it, but release 1.1 gives 10, the last flagged line, and keeps it into later swaths until a core reset. No run told the first flagged line from the last.
+        - serious
+        - ECO 1: ``FLAG_LINE`` loads only the line that sets ``WINDOW`` and is cleared with it. Every run that sees two or more flagged lines in a swath checks ``FLAG_LINE`` against the first while ``WINDOW`` is set, and after ``START`` checks it reads 0.
+        - ``window``, ``rounding``, ``make eco1-bench-negative``, ``runs/13_eco1.rst``
+      * - E2
+        - A flagged output line ends in the core cycle in which a transfer carrying ``START`` is accepted. ``WINDOW`` drops the flag there, and release 1.1 loaded ``FLAG_LINE`` with the line, so it read a line while ``WINDOW`` was clear.
+        - serious
+        - ECO 1 clears ``FLAG_LINE`` in that cycle, so both read clear. The ``window`` run sweeps the ``START`` write over nine cycle offsets around the end of a flagged one-line swath. Each outcome must be both clear or both holding the line, and the outcome must turn once between two lines that ended one cycle apart, one of which met the acceptance. The ports cannot tell a flag dropped in that cycle by both registers from one kept by both.
+        - ``window``, ``runs/13_eco1.rst``
+      * - E3
+        - A flagged output line ends while the core reset is asserted.
+        - minor
+        - None needed. The reset clears ``WINDOW`` and ``FLAG_LINE`` and the flag is lost, in both releases. The ``core_reset`` run asserts the reset one cycle before, during and one cycle after the last group of the swath's last flagged line, and checks that both read 0 once the core is seen.
+        - ``core_reset``
+      * - E4
+        - ``FLAG_LINE`` is read as the first access after the core reset or the fabric reset ends.
+        - minor
+        - None needed. The read gets ERROR, as every ``R core`` read does until the core is seen out of reset. After a fabric reset, ``WINDOW`` and ``FLAG_LINE`` keep their values.
+        - ``core_reset``, ``fabric_reset``

@@ -476,3 +476,49 @@ slow one and requires the check to fail on it. On the layout of run 11 it
 fails on 308 of 318 ports, which it reads up to 2.5 ns looser in setup and
 1.4 ns looser in hold. It also requires the check to fail on a file of port
 slacks with a line that it cannot read (``tests/cases/views/``).
+
+Engineering change orders
+-------------------------
+
+Release 1.2 is the routed layout of release 1.1 with ECO 1 applied, so the
+outline, the pins, the power grid, the clock trees and the scan chains are
+those of release 1.1. ECO 1 changes what ``FLAG_LINE`` holds (see
+*WAINSCOT-TRS interface*, Registers). No port, pin or timing budget changes.
+
+The frozen design's RTL and scripts stay as they are, and ``make`` rebuilds
+the database of release 1.1 from them. The change stands as patches in
+``eco/eco1/`` (RTL, reference model and testbench), which ``make eco1``
+applies to a copy in ``build/eco1/src/``. The same target synthesizes the
+copy with the base's settings, carries the fan-in cones of the changed
+registers (listed in ``eco/eco1/registers.txt``) into the routed database
+with ``scripts/eco_cones.py``, and then runs the layout stages of the ECO on
+``build/pnr/final.odb``:
+
+.. table:: ECO stages
+
+   ======================  ==========================================================
+   stage                   what it does
+   ======================  ==========================================================
+   ``flow/eco_place.tcl``  adds the new cells and nets, rewires the changed pins,
+                           removes logic that no longer drives anything, frees the
+                           fillers nearest each new cell's target and places the
+                           new cells with every start cell locked, then routes the
+                           changed nets globally and incrementally
+   ``flow/eco_route.tcl``  routes the changed nets in detail and repairs antennas
+   ``flow/finish.tcl``     fills the rows and writes the final database, as in the
+                           base flow
+   ======================  ==========================================================
+
+The hand-off views of release 1.2 are built from ``build/eco1/pnr/final.odb``
+by the same rules as those of release 1.1.
+
+ECO 1 is a functional ECO, not a metal-only one, because it places 37 new
+cells and the base has no spare cells. The new cells change the device layers
+and the cells' own Metal1 where they sit. A metal-only ECO of this
+block would need spare cells placed with the base layout: a spread of
+inverters, two-input NAND and NOR gates, AND-OR gates, multiplexers and
+scan flip-flops, with their inputs tied and a dont-touch attribute, strewn
+through the standard-cell area after global placement and denser beside the
+register clusters that software sees (the AHB-Lite core and the status
+logic). Such an ECO then connects spares by wiring alone, and its sign-off
+configuration keeps ``base_layers`` frozen as well.

@@ -145,7 +145,16 @@ ECO1_OPTIONS = --no-print-directory PNR_THREADS=$(ECO1_THREADS) \
 eco1_need = for file in $(1); do \
   test -s $$file || { echo "$@: FAILED, $$file is missing or empty"; exit 1; }; done
 
+# Clear a folder of results made from another layout
+# -o keeps make from seeing a new layout, so files that are made only when
+# the layout is newer are cleared whenever the layout's files change.
+# $(1) folder
+eco1_fresh = stamp="$$(stat -c '%n %s %Y' $(addprefix $(ECO1_PNR)/,final.odb final.def final.v final.gds))"; \
+  if test "$$stamp" != "$$(cat $(1)/layout.txt 2>/dev/null)"; then \
+    rm -rf $(1) && mkdir -p $(1) && echo "$$stamp" > $(1)/layout.txt && echo "$@: $(1) cleared for this layout"; fi
+
 ECO1_CHECKS = $(ECO1_DIR)/checks
+ECO1_POWER = $(ECO1_DIR)/power
 ECO1_CHAINS = $(PNR_DIR)/scan_chains.txt
 ECO1_VIEWS = $(ECO1_DIR)/views
 ECO1_FROZEN = $(ECO1_DIR)/frozen_rtl
@@ -156,9 +165,9 @@ ECO1_FROZEN = $(ECO1_DIR)/frozen_rtl
 
 # Placement timing and global-route overflow of the ECO stage
 # The ECO places into the routed database and writes no placement DEF, so
-# the floorplan check runs on final.def in eco1-check-routed. The stage words
-# its overflow in a line of its own, which is rewritten into the form that
-# the pending check reads.
+# the floorplan check runs on final.def in eco1-check-routed. The stage
+# prints its overflow in its own words, so that line is rewritten into the
+# form that the pending check reads.
 eco1-check-layout:
 	@$(call eco1_need,$(ECO1_PNR)/eco_place.log)
 	@mkdir -p $(ECO1_CHECKS)
@@ -190,8 +199,10 @@ eco1-skew:
 
 # Power and gated share in the patched copy, whose testbench drives the loads
 eco1-power:
-	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.def final.v) $(ECO1_NETLIST) $(ECO1_SRC)/.patched)
-	@$(MAKE) $(ECO1_OPTIONS) -C $(ECO1_SRC) power PNR_DIR=$(ECO1_LAYOUT) POWER_DIR=$(abspath $(ECO1_DIR)/power) \
+	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.def final.v final.gds) $(ECO1_NETLIST) \
+	  $(ECO1_SRC)/Makefile)
+	@$(call eco1_fresh,$(ECO1_POWER))
+	@$(MAKE) $(ECO1_OPTIONS) -C $(ECO1_SRC) power PNR_DIR=$(ECO1_LAYOUT) POWER_DIR=$(abspath $(ECO1_POWER)) \
 	  GATED_SHARE_NETLISTS="$(abspath $(ECO1_NETLIST)) $(ECO1_LAYOUT)/final.v"
 
 eco1-reset-sim eco1-reset-sim-negative:
@@ -223,11 +234,13 @@ eco1-frozen-rtl: eco/eco1/rtl.patch
 	@echo "$@: RTL of $(GATE_PROOF_BASE) with $< in $(ECO1_FROZEN)"
 
 eco1-views:
-	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.gds 7_gds.log))
+	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.def final.v final.gds 7_gds.log))
+	@$(call eco1_fresh,$(ECO1_VIEWS))
 	@$(MAKE) $(ECO1_OPTIONS) views PNR_DIR=$(ECO1_LAYOUT) VIEWS_DIR=$(ECO1_VIEWS)
 
 eco1-view-check-timing-negative:
-	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.gds 7_gds.log))
+	@$(call eco1_need,$(addprefix $(ECO1_PNR)/,final.odb final.def final.v final.gds 7_gds.log))
+	@$(call eco1_fresh,$(ECO1_VIEWS))
 	@$(MAKE) $(ECO1_OPTIONS) view-check-timing-negative PNR_DIR=$(ECO1_LAYOUT) VIEWS_DIR=$(ECO1_VIEWS)
 
 # Every check runs, and the summary line counts them
@@ -237,6 +250,7 @@ ECO1_OWN_CHECKS := eco1-check-layout eco1-check-routed eco1-check-feed-points ec
   eco1-reset-sim eco1-reset-sim-negative eco1-scan-shift eco1-scan-shift-negative eco1-equivalence \
   eco1-gate-proof-units eco1-views eco1-view-check-timing-negative
 eco1-own-checks:
+	@echo "eco1-own-checks: layout in $(ECO1_PNR), final.odb of $$(date -r $(ECO1_PNR)/final.odb '+%F %T' 2>/dev/null)"
 	@passed=0; failed=0; failures=""; \
 	  for step in $(ECO1_OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -245,6 +259,15 @@ eco1-own-checks:
 	  test -z "$$failures" || echo "eco1-own-checks: failed:$$failures"; \
 	  echo "eco1-own-checks: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
+
+# Sign-off of the ECO's function, and of its layout against the start
+ECO1_CONFIG := signoff/wainscot_trs_eco1.toml
+.PHONY: eco1-signoff-function eco1-frozen
+eco1-signoff-function: $(ECO1_DIR)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco1_function
+
+eco1-frozen: $(ECO1_PNR)/final.odb
+	signoff run $(ECO1_CONFIG) --only frozen,goals --out $(SIGNOFF_OUT)/eco1_frozen
 
 # Slack at the changed registers, on the base and on the ECO
 .PHONY: eco1-endpoints
