@@ -96,7 +96,7 @@ eco1_stage = echo "eco: $(1), log in $(ECO1_PNR)/$(1).log"; start=$$(date +%s); 
 
 eco1-place: $(ECO1_PNR)/eco_place.odb
 eco1-route: $(ECO1_PNR)/5_route.odb
-eco1-finish: $(ECO1_PNR)/final.odb $(ECO1_PNR)/final.gds $(ECO1_PNR)/routed.png
+eco1-finish: $(ECO1_PNR)/final.odb $(ECO1_PNR)/final.gds $(ECO1_PNR)/routed.png $(ECO1_PNR)/eco_cells.png
 eco1: eco1-finish
 
 $(ECO1_PNR)/eco_place.odb: $(ECO1_PNR)/eco_edits.tcl $(PNR_DIR)/final.odb $(PNR_FLOW)/eco_place.tcl \
@@ -114,6 +114,16 @@ $(ECO1_PNR)/routed.png: $(ECO1_PNR)/final.odb $(PNR_FLOW)/final_picture.tcl $(PN
 	@echo "eco: picture, log in $(ECO1_PNR)/final_picture.log"
 	@$(PNR_ENV) RESULTS_DIR=$(ECO1_PNR) QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) -threads $(PNR_THREADS) -exit -no_init \
 	  -gui $(PNR_FLOW)/final_picture.tcl > $(ECO1_PNR)/final_picture.log 2>&1 || { tail -n 20 $(ECO1_PNR)/final_picture.log; exit 1; }
+
+# OpenROAD draws the new cells, highlighted among their neighbours
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_PNR)/eco_cells.png
+$(ECO1_PNR)/eco_cells.png: $(ECO1_PNR)/final.odb $(PNR_FLOW)/eco_picture.tcl $(PNR_FLOW)/views.tcl
+	@echo "eco: picture of the new cells, log in $(ECO1_PNR)/eco_picture.log"
+	@$(PNR_ENV) RESULTS_DIR=$(ECO1_PNR) ECO_PREFIX=eco1_ QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) \
+	  -threads $(PNR_THREADS) -exit -no_init -gui $(PNR_FLOW)/eco_picture.tcl > $(ECO1_PNR)/eco_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO1_PNR)/eco_picture.log; exit 1; }
+	@grep '^picture:' $(ECO1_PNR)/eco_picture.log
 
 $(ECO1_PNR)/final.gds: $(ECO1_PNR)/final.odb $(PNR_FLOW)/gds_merge.py
 	@echo "eco: GDS, log in $(ECO1_PNR)/7_gds.log"
@@ -260,14 +270,15 @@ eco1-own-checks:
 	  echo "eco1-own-checks: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-# Sign-off of the ECO's function, and of its layout against the start
+# Sign-off of the ECO's function, and of its layout against the start, whose
+# goals also read the bench and placement figures
 ECO1_CONFIG := signoff/wainscot_trs_eco1.toml
 .PHONY: eco1-signoff-function eco1-frozen
 eco1-signoff-function: $(ECO1_DIR)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco1_function
 
 eco1-frozen: $(ECO1_PNR)/final.odb
-	signoff run $(ECO1_CONFIG) --only frozen,goals --out $(SIGNOFF_OUT)/eco1_frozen
+	signoff run $(ECO1_CONFIG) --only bench,placement,frozen,goals --out $(SIGNOFF_OUT)/eco1_frozen
 
 # Slack at the changed registers, on the base and on the ECO
 .PHONY: eco1-endpoints

@@ -160,3 +160,14 @@ from ``make power``).
      - 0
      - 2,903,921
      - *Release 1.1*
+   * - 13
+     - ECO 1 on run 11's routed database
+     - 7758a7e
+     - ECO through fill and GDS, whole sign-off run
+     - +0.089
+     - 0.00
+     - +0.055
+     - 0
+     - 0
+     - 2,904,267
+     - *ECO 1, FLAG_LINE follows WINDOW*
