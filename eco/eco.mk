@@ -225,12 +225,6 @@ eco1-scan-shift eco1-scan-shift-negative:
 	@$(MAKE) $(ECO1_OPTIONS) $(@:eco1-%=%) SCAN_NETLIST=$(ECO1_PNR)/final.v SCAN_CHAINS=$(ECO1_CHAINS) \
 	  SCAN_BUILD=$(ECO1_DIR)/scan_sim
 
-# Routed netlist against the patched RTL
-eco1-equivalence:
-	@$(call eco1_need,$(ECO1_PNR)/final.v $(ECO1_DIR)/design.json)
-	@$(MAKE) $(ECO1_OPTIONS) equivalence DESIGN_JSON=$(ECO1_DIR)/design.json SYNTH_DIR=$(ECO1_SYNTH) \
-	  NETLIST=$(ECO1_PNR)/final.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck
-
 # Frozen RTL with the ECO's change, the reference of the unit gate proofs
 # The frozen RTL clocks the flag line gate from clk, where the patched RTL
 # takes the unit clock, so that context line is adapted before the patch

@@ -171,3 +171,14 @@ from ``make power``).
      - 0
      - 2,904,267
      - *ECO 1, FLAG_LINE follows WINDOW*
+   * - 14
+     - release 1.2, ECO 1 on run 11's layout, both rebuilt
+     - a00bb3a
+     - GDS and ECO, whole sign-off runs of both configurations, release runs
+     - +0.089
+     - 0.00
+     - +0.055
+     - 0
+     - 0
+     - 2,904,267
+     - *Release 1.2*

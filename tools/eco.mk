@@ -28,3 +28,9 @@ eco1-gate-proof-units: eco1-frozen-rtl
 	  done; \
 	  test -z "$$failed" || { echo "$@: FAILED:$$failed"; exit 1; }; \
 	  echo "$@: PASS, $(words $(GATE_PROOF_UNITS)) units"
+
+# Routed netlist against the patched RTL
+eco1-equivalence:
+	@$(call eco1_need,$(ECO1_PNR)/final.v $(ECO1_DIR)/design.json)
+	@$(MAKE) $(ECO1_OPTIONS) equivalence DESIGN_JSON=$(ECO1_DIR)/design.json SYNTH_DIR=$(ECO1_SYNTH) \
+	  NETLIST=$(ECO1_PNR)/final.v EQCHECK_DIR=$(ECO1_DIR)/eqcheck

@@ -9,17 +9,24 @@ pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 at
 125 MHz with eight 512x64 line-buffer banks and two 256x64 trajectory-store
 banks, on a die of 2776 x 1735 um.
 
-The design is release 1.2: the routed layout of release 1.1 with ECO 1
-applied, in which `FLAG_LINE` follows the sticky `WINDOW` bit of `STATUS`
-(it loads the first flagged output line of a swath and is cleared with
-`WINDOW`). Release 1.1 (commit 9a34c23, tag `v1.1`) stays buildable and
-signed off: `make` still rebuilds its database from the frozen RTL and
-scripts. ECO 1 stands as patches in [eco/eco1/](eco/eco1/) and as a scripted
-stage on that database ([eco/eco.mk](eco/eco.mk), `flow/eco_*.tcl`,
+The design is release 1.2, commit a00bb3a, tagged `v1.2`, and it is signed
+off. It is the routed layout of release 1.1 with ECO 1 applied, in which
+`FLAG_LINE` follows the sticky `WINDOW` bit of `STATUS` (it loads the first
+flagged output line of a swath and is cleared with `WINDOW`). From a clean
+checkout of a00bb3a, `make signoff` gives SIGNOFF PASS for the whole
+sign-off run of release 1.1 (30 checks) and of the ECO configuration (31
+checks), with all 11 own checks of the base and all 13 of the ECO layout
+passing, and the ECO's release run `signoff run
+signoff/wainscot_trs_eco1.toml --release` gives SIGNOFF PASS
+([runs/14_release_1_2.rst](runs/14_release_1_2.rst)).
+The release run of the base configuration on the same checkout also gives
+SIGNOFF PASS. Release 1.1 (commit 9a34c23, tag `v1.1`) stays buildable and signed off:
+`make` still rebuilds its database from the frozen RTL and scripts. ECO 1
+stands as patches in [eco/eco1/](eco/eco1/) and as a scripted stage on that
+database ([eco/eco.mk](eco/eco.mk), `flow/eco_*.tcl`,
 `scripts/eco_cones.py`), with its own sign-off configuration
 `signoff/wainscot_trs_eco1.toml` ([runs/13_eco1.rst](runs/13_eco1.rst),
-[doc/integration.rst](doc/integration.rst)). The release runs of release 1.2
-are recorded once they have run.
+[doc/integration.rst](doc/integration.rst)).
 
 ![Routed layout of run 11](doc/images/layout.png)
 
@@ -29,8 +36,10 @@ are recorded once they have run.
 
 Figures are those of the ECO'd layout of release 1.2, run 13 in
 [runs/](runs/runs.rst) (ECO 1 on the routed database of run 11, commit
-7758a7e and later), and of its whole sign-off run
-([runs/13_eco1.rst](runs/13_eco1.rst)), unless the table names release 1.1.
+7758a7e and later, rebuilt unchanged by release 1.2), and of the whole
+sign-off run of release 1.2 (commit a00bb3a,
+[runs/14_release_1_2.rst](runs/14_release_1_2.rst)), unless the table names
+release 1.1.
 Power is measured on the routed database from gate-level activity of the
 routed netlist, with extracted wires, at the typical and the slow corner
 (`make eco1-power`, [doc/power.rst](doc/power.rst)). Every figure below was
@@ -61,7 +70,7 @@ shown.
 | coverage | 90% of lines and branches | 98.99% of lines, 98.08% of branches | `signoff run` |
 | mutants | 85% caught, the main bench alone at a release | 26 of 30 (86.7%) over all modules, 19 of 20 in control logic, on the patched copy | `signoff run` |
 | DRC, LVS | clean, no waiver | clean (density not checked, no metal fill) | `signoff run` |
-| sign-off | SIGNOFF PASS, and the release bars | whole run of the ECO configuration: every check passed but `record`, whose rows were then written; release 1.1: SIGNOFF PASS and release run SIGNOFF PASS on 9a34c23 | `make signoff`, `signoff run --release` |
+| sign-off | SIGNOFF PASS, and the release bars | release 1.2 (a00bb3a): whole runs SIGNOFF PASS for the base (30) and the ECO (31), own checks 11 of 11 and 13 of 13, the ECO's release run SIGNOFF PASS; release 1.1 (9a34c23): SIGNOFF PASS and release run SIGNOFF PASS | `make signoff`, `signoff run --release` |
 
 ## Status
 
@@ -71,12 +80,13 @@ carries that change on the frozen outline. Release 1.0 (b5d7368) is that
 state, and its release run failed on mutants alone. Release 1.1 (9a34c23,
 tag `v1.1`) keeps the RTL and the layout of run 11, and its whole sign-off
 run and release run both give SIGNOFF PASS
-([runs/12_release_1_1.rst](runs/12_release_1_1.rst)). Release 1.2 is ECO 1
-on that routed database (run 13). The ECO adds 37 cells, removes, resizes and
+([runs/12_release_1_1.rst](runs/12_release_1_1.rst)). Release 1.2 (a00bb3a, tag `v1.2`) is ECO 1 on
+that routed database (run 13). The ECO adds 37 cells, removes, resizes and
 moves none, and leaves ports, pins, outline, placement and clock trees as
-they were. Its whole sign-off run passed every check but `record`, whose
-rows for the new configuration were then written with `--record`, and
-every own check passes on its layout (`make eco1-own-checks`, 13 of 13).
+they were. From a clean checkout of it, both whole sign-off runs and the
+ECO's release run give SIGNOFF PASS, every own check passes on both
+layouts, and CI passed (30 of 30 steps)
+([runs/14_release_1_2.rst](runs/14_release_1_2.rst)).
 
 * Closed: ECO 1 with its patches, plan, scripted stages, sign-off
   configuration and own checks on the ECO layout; the patched testbench
