@@ -80,7 +80,10 @@ equivalence: eqcheck
 # would not, so the netlist of today's RTL is proven equal to that RTL. The
 # check reads every clock gate as the enable of its registers, because a
 # register that moves behind a new gate finds no partner otherwise.
+# The reference is that RTL with the functional changes made since its freeze
+# (ECO 1, FLAG_LINE follows WINDOW), written against it.
 GATE_PROOF_BASE ?= 2563088
+GATE_PROOF_PATCHES ?= tests/cases/gate_proof/frozen_eco1.patch
 GATE_PROOF_DIR ?= build/gate_proof
 
 .PHONY: gate-proof
@@ -89,7 +92,10 @@ gate-proof: $(NETLIST)
 	@git cat-file -e $(GATE_PROOF_BASE)^{commit} 2>/dev/null || git fetch -q --unshallow 2>/dev/null || true
 	@set -o pipefail; git archive $(GATE_PROOF_BASE) rtl | tar -x -C $(GATE_PROOF_DIR)/frozen \
 	  || { echo "gate-proof: FAILED, no RTL at $(GATE_PROOF_BASE)"; exit 1; }
-	@echo "gate-proof: $(NETLIST) against the RTL of $(GATE_PROOF_BASE)"
+	@for patch in $(GATE_PROOF_PATCHES); do \
+	  patch --no-backup-if-mismatch -s -p1 -d $(GATE_PROOF_DIR)/frozen < $$patch \
+	    || { echo "gate-proof: FAILED, $$patch does not apply to the RTL of $(GATE_PROOF_BASE)"; exit 1; }; done
+	@echo "gate-proof: $(NETLIST) against the RTL of $(GATE_PROOF_BASE) with $(or $(GATE_PROOF_PATCHES),no patch)"
 	@files=$$(git show $(GATE_PROOF_BASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') \
 	  && test -n "$$files" || { echo "gate-proof: FAILED, no file list at $(GATE_PROOF_BASE)"; exit 1; }; \
 	  $(MAKE) --no-print-directory eqcheck NETLIST=$(NETLIST) EQCHECK_DIR=$(GATE_PROOF_DIR)/eqcheck EQCHECK_CLOCK_GATES=as_enables \
