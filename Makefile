@@ -49,9 +49,9 @@ help:
 	@echo "make scan-shift            scan shift simulation through every chain"
 	@echo "make views                 hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, and their checks"
 	@echo "make view-check-timing-negative   the view timing check must fail on a wrong view"
-	@echo "make signoff               the whole sign-off run and the own checks, of the base and of ECO 1"
-	@echo "make eco1                  ECO 1 on the routed base: patches, synthesis, edits, placement, routing, GDS"
-	@echo "make eco1-own-checks       the own checks on the layout of ECO 1"
+	@echo "make signoff               the whole sign-off run and the own checks"
+	@echo "make eco ECO_CASE=DIR      a functional ECO on the routed layout: patches, synthesis, edits, placement, routing, GDS"
+	@echo "make eco-own-checks        the own checks on the layout of the ECO"
 	@echo "make ci                    what CI runs"
 
 # Sign-off of the function alone
@@ -98,7 +98,7 @@ CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negativ
   gate-proof-negative floorplan place grt check-layout early \
   cts route finish check-routed check-feed-points check-pending-negative skew equivalence reset-sim reset-sim-negative \
   scan-shift scan-shift-negative \
-  eco1-signoff-function eco1-bench-negative eco1-synth eco1-route eco1-frozen eco1-equivalence
+  eco-synth eco-route eco-equivalence
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \
@@ -118,16 +118,12 @@ ci:
 # and the summary counts them.
 OWN_CHECKS := check-layout check-routed check-feed-points skew power reset-sim scan-shift equivalence \
   gate-proof-units gate-hold-proof views
-# The ECO is then built on the routed base and checked the same way.
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
 	-@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own.status
-	@$(MAKE) --no-print-directory eco1
-	-signoff run $(ECO1_CONFIG) --out $(SIGNOFF_OUT)/eco1; echo $$? > $(SIGNOFF_OUT)/eco1.status
-	-@$(MAKE) --no-print-directory eco1-own-checks; echo $$? > $(SIGNOFF_OUT)/eco1_own.status
-	@for run in full own eco1 eco1_own; do echo "signoff: $$run exit $$(cat $(SIGNOFF_OUT)/$$run.status)"; done
-	@for run in full own eco1 eco1_own; do test "$$(cat $(SIGNOFF_OUT)/$$run.status)" = 0 || exit 1; done
+	@for run in full own; do echo "signoff: $$run exit $$(cat $(SIGNOFF_OUT)/$$run.status)"; done
+	@for run in full own; do test "$$(cat $(SIGNOFF_OUT)/$$run.status)" = 0 || exit 1; done
 
 own-checks:
 	@passed=0; failed=0; failures=""; \

@@ -485,32 +485,20 @@ outline, the pins, the power grid, the clock trees and the scan chains are
 those of release 1.1. ECO 1 changes what ``FLAG_LINE`` holds (see
 *WAINSCOT-TRS interface*, Registers). No port, pin or timing budget changes.
 
-The frozen design's RTL and scripts stay as they are, and ``make`` rebuilds
-the database of release 1.1 from them. The change stands as patches in
-``eco/eco1/`` (RTL, reference model and testbench), which ``make eco1``
-applies to a copy in ``build/eco1/src/``. The same target synthesizes the
+Release 1.2 kept the frozen RTL and scripts, with the change as patches
+that were applied to a copy. Since release 1.3 the RTL, the reference model
+and the testbench carry ECO 1, and the patches are gone from the main line;
+tag ``v1.2`` still holds them (see the README). The ECO stages stay, for the
+next ECO on the present layout: ``make eco ECO_CASE=DIR`` applies the
+patches in ``DIR`` to a copy in ``build/eco/NAME/src/``, synthesizes the
 copy with the base's settings, carries the fan-in cones of the changed
-registers (listed in ``eco/eco1/registers.txt``) into the routed database
-with ``scripts/eco_cones.py``, and then runs the layout stages of the ECO on
-``build/pnr/final.odb``:
+registers (listed in ``DIR/registers.txt``) into the routed database with
+``scripts/eco_cones.py``, and then runs the layout stages of the ECO on
+``build/pnr/final.odb``. CI runs them with the trial case
+``tests/cases/eco_trial``, which undoes ECO 1 (a change of known size):
 
-.. table:: ECO stages
-
-   ======================  ==========================================================
-   stage                   what it does
-   ======================  ==========================================================
-   ``flow/eco_place.tcl``  adds the new cells and nets, rewires the changed pins,
-                           removes logic that no longer drives anything, frees the
-                           fillers nearest each new cell's target and places the
-                           new cells with every start cell locked, then routes the
-                           changed nets globally and incrementally
-   ``flow/eco_route.tcl``  routes the changed nets in detail and repairs antennas
-   ``flow/finish.tcl``     fills the rows and writes the final database, as in the
-                           base flow
-   ======================  ==========================================================
-
-The hand-off views of release 1.2 are built from ``build/eco1/pnr/final.odb``
-by the same rules as those of release 1.1.
+The hand-off views of release 1.2 were built from the ECO's database by the
+same rules as those of release 1.1.
 
 ECO 1 is a functional ECO, not a metal-only one, because it places 37 new
 cells and the base has no spare cells. The new cells change the device layers

@@ -77,6 +77,7 @@ package wtrs_model_pkg;
     int           first;
     int           last;
     bit           ended;
+    int           windows;
     wtrs_config_t configuration;
   } wtrs_swath_t;
 
@@ -372,7 +373,9 @@ package wtrs_model_pkg;
     int out_lines;
     int rec_lines;
     int flag_line;
+    int window_last;
     int window_lines;
+    int twice_flagged_swaths;
     int shift_lines;
     int cor_applied;
     int cor_discarded;
@@ -443,11 +446,13 @@ package wtrs_model_pkg;
       in_lines = 0;
       out_lines = 0;
       rec_lines = 0;
-      flag_line = 0;
+      window_last = 0;
     endfunction
 
+    // FLAG_LINE clears with WINDOW
     function void clear_status();
       status_window = 1'b0;
+      flag_line = 0;
       status_shift = 1'b0;
       status_divide = 1'b0;
       status_discard = 1'b0;
@@ -504,7 +509,7 @@ package wtrs_model_pkg;
       n = in_line;
       if (!in_open) begin
         if (new_swath) begin
-          swaths[n] = '{first: n, last: 0, ended: 1'b0, configuration: held};
+          swaths[n] = '{first: n, last: 0, ended: 1'b0, windows: 0, configuration: held};
           swath_first = n;
           new_swath = 1'b0;
         end
@@ -819,9 +824,16 @@ package wtrs_model_pkg;
         out_queue_group.push_back(g);
       end
       if (window) begin
+        if (!status_window) begin
+          flag_line = m;
+        end
         status_window = 1'b1;
-        flag_line = m;
+        window_last = m;
         window_lines++;
+        swaths[first].windows++;
+        if (swaths[first].windows == 2) begin
+          twice_flagged_swaths++;
+        end
       end
       out_lines++;
 

@@ -160,7 +160,7 @@ def main():
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--changed", nargs="+", required=True, help="instance patterns of the changed registers")
-    parser.add_argument("--prefix", default="eco1_", help="prefix of new cell and net names")
+    parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
     parser.add_argument("--tcl", required=True, help="edit script to write")
     parser.add_argument("--plan", required=True, help="plan to write")
     args = parser.parse_args()

@@ -303,7 +303,7 @@ module wtrs_model_check;
         "flag_line": begin
           int value;
           void'($sscanf(text, "%s %d", keyword, value));
-          expect_word("last flagged line", model.flag_line, value);
+          expect_word("FLAG_LINE", model.flag_line, value);
         end
         "counts": begin
           int in_lines;

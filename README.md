@@ -9,24 +9,31 @@ pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 at
 125 MHz with eight 512x64 line-buffer banks and two 256x64 trajectory-store
 banks, on a die of 2776 x 1735 um.
 
-The design is release 1.2, commit a00bb3a, tagged `v1.2`, and it is signed
-off. It is the routed layout of release 1.1 with ECO 1 applied, in which
-`FLAG_LINE` follows the sticky `WINDOW` bit of `STATUS` (it loads the first
-flagged output line of a swath and is cleared with `WINDOW`). From a clean
-checkout of a00bb3a, `make signoff` gives SIGNOFF PASS for the whole
-sign-off run of release 1.1 (30 checks) and of the ECO configuration (31
-checks), with all 11 own checks of the base and all 13 of the ECO layout
-passing, and the ECO's release run `signoff run
-signoff/wainscot_trs_eco1.toml --release` gives SIGNOFF PASS
+Work towards release 1.3 (power recovery on a new layout, with spare cells)
+has begun. Its first step is on the main line: the RTL, the reference model
+and the testbench now carry ECO 1 (`FLAG_LINE` follows the sticky `WINDOW`
+bit of `STATUS`), so main has the function of release 1.2, and the ECO 1
+patches, configuration and rules have left it. The testbench and the model
+are locked as they stand after ECO 1. No layout of release 1.3 is built yet,
+and nothing on main after tag `v1.2` is signed off; the table below still
+gives the figures of release 1.2.
+
+The last signed-off release is 1.2, commit a00bb3a, tag `v1.2`: the routed
+layout of release 1.1 with ECO 1 applied. From a clean checkout of a00bb3a,
+`make signoff` gave SIGNOFF PASS for the whole sign-off run of release 1.1
+(30 checks) and of the ECO configuration (31 checks), with all 11 own checks
+of the base and all 13 of the ECO layout passing, and the ECO's release run
+`signoff run signoff/wainscot_trs_eco1.toml --release` gave SIGNOFF PASS
 ([runs/14_release_1_2.rst](runs/14_release_1_2.rst)).
-The release run of the base configuration on the same checkout also gives
-SIGNOFF PASS. Release 1.1 (commit 9a34c23, tag `v1.1`) stays buildable and signed off:
-`make` still rebuilds its database from the frozen RTL and scripts. ECO 1
-stands as patches in [eco/eco1/](eco/eco1/) and as a scripted stage on that
-database ([eco/eco.mk](eco/eco.mk), `flow/eco_*.tcl`,
-`scripts/eco_cones.py`), with its own sign-off configuration
-`signoff/wainscot_trs_eco1.toml` ([runs/13_eco1.rst](runs/13_eco1.rst),
-[doc/integration.rst](doc/integration.rst)).
+
+Releases 1.1 and 1.2 stay buildable from their tags: `git checkout v1.1`
+(or `v1.2`), then `make signoff` (release 1.2's `make eco1` builds the ECO
+on release 1.1's database). A rebuild at those tags now meets the locked
+testbench and model, which carry ECO 1: the lock check fails there, in both
+configurations, because the tags' `tb/wtrs_bench_pkg.sv` and
+`model/wtrs_model_pkg.sv` differ from the locked copies. At `v1.2` the
+configuration `signoff/wainscot_trs_eco1.toml` names the patched copies, but
+its lock check compares the project's own files and fails the same way.
 
 ![Routed layout of run 11](doc/images/layout.png)
 
