@@ -98,7 +98,7 @@ CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negativ
   gate-proof-negative floorplan place grt check-layout early \
   cts route finish check-routed check-feed-points check-pending-negative skew equivalence reset-sim reset-sim-negative \
   scan-shift scan-shift-negative \
-  eco-synth eco-route eco-equivalence
+  eco-synth eco-route eco-final eco-equivalence
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \

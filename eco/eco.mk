@@ -61,7 +61,7 @@ ECO_SYNTH = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH)/wainscot_trs.v
 ECO_PNR = $(ECO_DIR)/pnr
 
-.PHONY: eco-synth eco-plan eco-place eco-route eco-finish eco
+.PHONY: eco-synth eco-plan eco-place eco-route eco-final eco-finish eco
 
 eco-synth: $(ECO_NETLIST)
 
@@ -95,6 +95,8 @@ eco_stage = echo "eco: $(1), log in $(ECO_PNR)/$(1).log"; start=$$(date +%s); \
 
 eco-place: $(ECO_PNR)/eco_place.odb
 eco-route: $(ECO_PNR)/5_route.odb
+# The finishing stage alone, which writes the routed netlist that the equivalence reads
+eco-final: $(ECO_PNR)/final.odb
 eco-finish: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds $(ECO_PNR)/routed.png $(ECO_PNR)/eco_cells.png
 eco: eco-finish
 
