@@ -111,6 +111,16 @@ if {[llength $estimator_cells] == 0} {
 set estimator_named [get_cells u_estimator*]
 puts "power: estimator, [llength $estimator_cells] cells, [llength $estimator_named] of them named"
 
+# Read the unit of every cell for the breakdown of the full load
+# Each corner writes its breakdown beside its power report.
+source [file join [file dirname [info script]] power_breakdown.tcl]
+if {![info exists ::env(POWER_UNIT_MAP)]} {
+  puts "power: FAIL: POWER_UNIT_MAP names no unit listing"
+  exit 1
+}
+set units [breakdown_units $::env(POWER_UNIT_MAP)]
+set core_period_ns [get_property [get_clocks core_clk] period]
+
 # Measure each load from its own activity
 # Every activity file annotates the same pins, so each read overwrites all
 # of the previous one. The count that the conversion wrote beside each file
@@ -197,6 +207,19 @@ foreach {load run} $loads {
   if {!($total > 0.0)} {
     puts "power: FAIL: no power for the $load load"
     exit 1
+  }
+
+  # Break the full load down, and check that the cells add up to the groups
+  if {$load eq "full"} {
+    set breakdown_report [file rootname $::env(POWER_REPORT)]_breakdown.rpt
+    set summed [power_breakdown $scene $units $core_period_ns $load $corner $breakdown_report]
+    set cells_only [expr {$total - $macro}]
+    puts [format "power: breakdown sums to %.3f mW, the groups give %.3f mW without the banks" \
+      [expr {1e3 * $summed}] [expr {1e3 * $cells_only}]]
+    if {abs($summed - $cells_only) > 0.005 * $cells_only} {
+      puts "power: FAIL: the breakdown misses the cells' power by over 0.5%"
+      exit 1
+    }
   }
   set total [expr {$total + $clock_port_power}]
   set power($load,total) $total

@@ -118,20 +118,20 @@ gated_share_check = failed=0; for netlist in $(GATED_SHARE_NETLISTS); do \
 $(POWER_DIR)/estimator_cells.txt: $(PNR_DIR)/$(POWER_STAGE).odb scripts/unit_cells.py scripts/flatten_vcd.py
 	@mkdir -p $(POWER_DIR)
 	@python3 scripts/unit_cells.py --netlist $(POWER_NETLIST) --unit u_estimator \
-	  $(addprefix --liberty ,$(POWER_LIBERTY)) --output $@ || { rm -f $@; exit 1; }
+	  $(addprefix --liberty ,$(POWER_LIBERTY)) --output $@ --map $(POWER_DIR)/unit_map.txt || { rm -f $@; exit 1; }
 
 # The tables are measured on every call, because a missed limit must fail again.
 # Each corner runs in a session of its own.
 POWER_CORNERS ?= typ slow
 power: activity $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/$(POWER_STAGE).odb flow/power.tcl \
-    flow/gated_share.tcl
+    flow/power_breakdown.tcl flow/gated_share.tcl
 	@failed=0; for corner in $(POWER_CORNERS); do \
 	  log=$(POWER_DIR)/power_$$corner.log; \
 	  echo "power: $(PNR_DIR)/$(POWER_STAGE).def, $$corner corner, $(POWER_WIRES) wires, $(POWER_ACTIVITY)-level activity, log in $$log"; \
 	  start=$$(date +%s); \
 	  $(POWER_ENV) DEF_FILE=$(PNR_DIR)/$(POWER_STAGE).def POWER_WIRES=$(POWER_WIRES) POWER_CORNER=$$corner \
 	    SDC_FILE=$(PNR_REPORT_SDC) ACTIVITY_DIR=$(POWER_DIR) ACTIVITY_FORMAT=$(POWER_FORMAT) \
-	    ESTIMATOR_CELLS=$(POWER_DIR)/estimator_cells.txt \
+	    ESTIMATOR_CELLS=$(POWER_DIR)/estimator_cells.txt POWER_UNIT_MAP=$(POWER_DIR)/unit_map.txt \
 	    POWER_REPORT=$(POWER_DIR)/power_$$corner.rpt POWER_SPEF=$(POWER_DIR)/$(POWER_STAGE)_$$corner.spef \
 	    $(POWER_TOOL) -threads $(POWER_THREADS) -exit -no_init flow/power.tcl > $$log 2>&1; \
 	  status=$$?; \
