@@ -62,6 +62,8 @@ proc power_breakdown {scene units period_ns load corner report_name} {
   set leakage_total 0.0
   set unit_names {}
   set missing 0
+  set repair_count [dict create]
+  set repair_power [dict create]
   array set cell_power {}
   array set family_power {}
   array set family_count {}
@@ -94,6 +96,12 @@ proc power_breakdown {scene units period_ns load corner report_name} {
       incr cell_count($key)
     }
     set leakage_total [expr {$leakage_total + $leakage}]
+
+    # Buffers of the repairs, named by the placer and the resizer
+    if {$group eq "comb" && [regexp {^(rebuffer|hold|fanout|split)} $name -> kind]} {
+      dict incr repair_count $kind
+      dict set repair_power $kind [expr {([dict exists $repair_power $kind] ? [dict get $repair_power $kind] : 0.0) + $total}]
+    }
 
     # Register families, with their clock-pin and output activity
     if {$group eq "flops" || $group eq "clock_gates"} {
@@ -148,6 +156,10 @@ proc power_breakdown {scene units period_ns load corner report_name} {
     lappend fields [format "%8.1f%%" [expr {100.0 * $value / $all_total}]]
   }
   lappend lines [join $fields " "]
+  dict for {kind count} $repair_count {
+    lappend lines [format "repair buffers %-9s %7d cells %9.3f mW, within comb" $kind $count \
+      [expr {1e3 * [dict get $repair_power $kind]}]]
+  }
   lappend lines [format "leakage of the standard cells %.3f mW; %d cells not in the unit listing (fill, taps)" \
     [expr {1e3 * $leakage_total}] $missing]
 

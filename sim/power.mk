@@ -102,7 +102,9 @@ $(POWER_FLAT): $(POWER_DIR)/%.flat.vcd: $(POWER_DIR)/%.vcd $(PNR_DIR)/$(POWER_ST
 # The loads run side by side, each on one thread
 POWER_ACTIVITY_FILES = $(if $(filter gate,$(POWER_ACTIVITY)),$(POWER_PIN_SAIFS),$(POWER_FLAT))
 POWER_FORMAT = $(if $(filter gate,$(POWER_ACTIVITY)),saif,vcd)
-activity:
+# The layout is brought up to date first, so that the netlist simulated is
+# the one measured
+activity: $(PNR_DIR)/$(POWER_STAGE).odb
 	@echo "activity: $(POWER_ACTIVITY) level, $(POWER_RUNS), into $(POWER_DIR)"
 	@$(MAKE) --no-print-directory -j $(POWER_THREADS) $(POWER_ACTIVITY_FILES)
 
