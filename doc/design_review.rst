@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. A second set of cases was found later by reading
 the plan against the requirements, and a third by the release bars and the
-power budgets on the frozen outline. Each row gives the failing case, its
+power budgets on the frozen outline. The power plan of release 1.3 was
+given with the requirements to a reviewer who had no part in it. Each row gives the failing case, its
 severity, the fix (or the reason for none) and the test or run that covers it.
 Test names are runs of the testbench (``+test=NAME``) unless a flow stage is
 named.
@@ -163,7 +164,7 @@ named.
         - A swath flags output lines 2 and 10. Software reads ``FLAG_LINE`` once a swath and rescans from it, but release 1.1 gives 10, the last flagged line, and keeps it into later swaths until a core reset. No run told the first flagged line from the last.
         - serious
         - ECO 1: ``FLAG_LINE`` loads only the line that sets ``WINDOW`` and is cleared with it. Every run that sees two or more flagged lines in a swath checks ``FLAG_LINE`` against the first while ``WINDOW`` is set, and after ``START`` checks it reads 0.
-        - ``window``, ``rounding``, ``make eco1-bench-negative``, ``runs/13_eco1.rst``
+        - ``window``, ``rounding``, the negative bench of release 1.2 (tag ``v1.2``), ``runs/13_eco1.rst``
       * - E2
         - A flagged output line ends in the core cycle in which a transfer carrying ``START`` is accepted. ``WINDOW`` drops the flag there, and release 1.1 loaded ``FLAG_LINE`` with the line, so it read a line while ``WINDOW`` was clear.
         - serious
@@ -179,3 +180,67 @@ named.
         - minor
         - None needed. The read gets ERROR, as every ``R core`` read does until the core is seen out of reset. After a fabric reset, ``WINDOW`` and ``FLAG_LINE`` keep their values.
         - ``core_reset``, ``fabric_reset``
+
+   .. list-table:: Release 1.3, power plan
+      :header-rows: 1
+
+      * - id
+        - failing case
+        - severity
+        - fix
+        - covered by
+      * - P1
+        - The estimator's share rises as the other units' power falls. At run 15 it is 12.0% of the cells, and the window change alone gives 12.7%. At 49.7 mW of cells the estimator may draw 5.96 mW, and no change of the plan lowers it.
+        - serious
+        - None in release 1.3. Measured at 13.1% typical and 13.3% slow on run 17, with the estimator's own power unchanged at 6.3 mW. Listed in ``signoff/pending`` with the attempts of ``runs/15_power_recovery.rst``. The sequencer's scheduling window is the next candidate.
+        - ``make power`` on runs 15 to 17, ``runs/15_power_recovery.rst``
+      * - P2
+        - The window saving of 2.8 mW is a straight share of 4.03 mW. Only a gate of its own for groups 0 to 6 saves the clock-pin power, a load enable behind the present gate saves about 0.6 mW, and the span multiplexer's inputs are not counted.
+        - moderate
+        - The low groups have a gate of their own (``u_window_low_gate``). Measured, the cross-scan unit fell from 15.44 to 11.63 mW and the cells by 3.55 mW at the typical corner, the span multiplexer's quieter inputs included.
+        - ``make power``, run 17
+      * - P3
+        - The held groups take other values than the frozen RTL, so the gate proofs cannot pair the window, and a comparison at the ports needs an invariant beyond the proofs' depth. Invisibility rests on the clamp to the first pixel.
+        - serious
+        - The gate proofs take the change into their reference (``tests/cases/gate_hold/frozen_window.patch``), so they prove the unit gates alone. ``make window-diff`` compares the unit's ports with its earlier form over 200,000 cycles of random legal traffic with offsets from -40 to +40 pixels (763 lines below -4 pixels), and ``make window-diff-negative`` fails when the low groups never shift. No proof at the ports was made, so the equality rests on that comparison and the locked testbench (its ``shift_limit`` runs take offsets of -32 pixels).
+        - ``make gate-hold-proof``, ``make window-diff``, ``make window-diff-negative``, the testbench
+      * - P4
+        - Mutants have no slack at the release bar (26 of 30), and a mutant that never holds the low groups changes no output.
+        - moderate
+        - None in the RTL. The whole sign-off run of release 1.3 judges the mutants on the changed RTL.
+        - whole sign-off run, ``runs/16_release_1_3.rst``
+      * - P5
+        - The placer's buffers mostly serve fanout, slew and load limits, and their area counts towards the routed utilization.
+        - moderate
+        - Placement without them was tried (runs 16c and 16f). It lowered the cells by 0.4 mW on release 1.2's netlist but raised the clock trees by 3.1 mW on the changed one, so the placer keeps its buffering.
+        - ``runs/15_power_recovery.rst``
+      * - P6
+        - Giving spare slack to power, laxer slew aims and tighter clusters trade margin, skew or latency.
+        - serious
+        - None of them is kept. The slew aims and clusters raised the clock trees' power (runs 16a and 16b), and power recovery left setup at -0.018 ns (run 16d). Run 17 keeps the tree's skew bound, the uncertainties and the hold margin, with setup +0.196 ns and hold +0.062 ns at the flow's final timing.
+        - ``runs/15_power_recovery.rst``, whole sign-off run
+      * - P7
+        - Judging a change by power, setup and hold alone leaves out overflow, the ratios, gated share, port budgets, skew, electrical limits, IR drop, DRC and the record.
+        - moderate
+        - The candidate layout gets the whole sign-off run, ``make power`` and every own check before release.
+        - ``make signoff``, ``runs/16_release_1_3.rst``
+      * - P8
+        - Nothing in the plan aims at the global-route overflow at the estimator's register file.
+        - serious
+        - Two attempts of this release aimed at it: placement without the placer's buffering (0 tracks on release 1.2's netlist, 2 on the changed one) and padding the register file's registers (3 tracks). It stays listed.
+        - ``runs/15_power_recovery.rst``, ``make check-layout``
+      * - P9
+        - ``power_mw`` of run 15 is not given, so the 85.1 mW goal has no anchor and the record check will fail once the figure moves.
+        - moderate
+        - The goal stands in ``signoff/wainscot_trs.toml``. The release run's figure is recorded with ``--record``.
+        - whole sign-off run (``goals``, ``record``)
+      * - P10
+        - The new gate's enable comes from ``line_cross`` through a subtraction, a shift and a comparison, and meets an early gate clock.
+        - minor
+        - None needed. Sign-off's slack check passes all 42 items on run 17, clock-gating checks included.
+        - ``signoff run --only slack``, whole sign-off run
+      * - P11
+        - 51.46 mW in the text and 51.44 mW in the table, no slow-corner breakdown, no half-width figure.
+        - minor
+        - The text's figure includes the clock ports' nets (0.018 mW), which no unit owns. ``make power`` writes the breakdown at both corners and every ratio, and the records give both.
+        - ``make power``, ``runs/15_power_recovery.rst``
