@@ -16,6 +16,7 @@ include tools/views.mk
 include tools/sim.mk
 include sim/sim.mk
 include sim/power.mk
+include sim/window/window.mk
 include tools/power_sim.mk
 include tools/mutant_proof.mk
 include formal/formal.mk
@@ -39,6 +40,8 @@ help:
 	@echo "make gate-proof-negative   the proof must fail on a unit gate that closes too early"
 	@echo "make gate-hold-proof       hold behind a closed unit gate, for the resamplers and the estimator"
 	@echo "make gate-hold-proof-negative   the hold proof must fail on an enable that drops a term"
+	@echo "make window-diff            the cross-scan resampler against its form before the window's low gate"
+	@echo "make window-diff-negative   the comparison must fail on low groups that never shift"
 	@echo "make mutant-proofs         each surviving mutant against the RTL at the ports"
 	@echo "make early                 constraints and taps on the placed design"
 	@echo "make signoff-function      sign-off checks lock, design, bench, mutants and coverage"
@@ -94,7 +97,8 @@ check-pending-negative:
 	else echo "check-pending-negative: the unlisted faults failed, as they must"; fi
 
 # Every CI step runs, and the summary line counts them
-CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negative synth gate-proof-units \
+CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negative window-diff window-diff-negative \
+  synth gate-proof-units \
   gate-proof-negative floorplan place grt check-layout early \
   cts route finish check-routed check-feed-points check-pending-negative skew equivalence reset-sim reset-sim-negative \
   scan-shift scan-shift-negative \
@@ -117,7 +121,7 @@ ci:
 # The run's verdict is its own. Each own check runs even after one fails,
 # and the summary counts them.
 OWN_CHECKS := check-layout check-routed check-feed-points skew power reset-sim scan-shift equivalence \
-  gate-proof-units gate-hold-proof views
+  gate-proof-units gate-hold-proof window-diff views
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status

@@ -2,6 +2,7 @@
 
 GATE_HOLD_UNITS ?= wtrs_is_resampler wtrs_xs_resampler wtrs_estimator
 GATE_HOLD_BASE ?= 2563088
+GATE_HOLD_PATCHES ?= tests/cases/gate_hold/frozen_window.patch
 GATE_HOLD_DIR ?= build/gate_hold
 GATE_HOLD_BUDGET_S ?= 900
 GATE_HOLD_DEPTH ?= 4
@@ -25,7 +26,10 @@ gate-hold-proof:
 	  git cat-file -e $(GATE_HOLD_BASE)^{commit} 2>/dev/null || git fetch -q --unshallow 2>/dev/null || true; \
 	  git archive $(GATE_HOLD_BASE) rtl design.json | tar -x -C $(GATE_HOLD_DIR)/frozen \
 	    || { echo "gate-hold-proof: FAILED, no RTL at $(GATE_HOLD_BASE)"; exit 1; }
-	@echo "gate-hold-proof: $(GATE_HOLD_UNITS), $(GATE_HOLD_BUDGET_S) s wall a unit, k-induction depth $(GATE_HOLD_DEPTH)"
+	@for patch in $(GATE_HOLD_PATCHES); do \
+	  patch --no-backup-if-mismatch -s -p1 -d $(GATE_HOLD_DIR)/frozen < $$patch \
+	    || { echo "gate-hold-proof: FAILED, $$patch does not apply to the RTL of $(GATE_HOLD_BASE)"; exit 1; }; done
+	@echo "gate-hold-proof: $(GATE_HOLD_UNITS), $(GATE_HOLD_BUDGET_S) s wall a unit, k-induction depth $(GATE_HOLD_DEPTH), reference $(GATE_HOLD_BASE) with $(or $(GATE_HOLD_PATCHES),no patch)"
 	@printf '%s\n' $(GATE_HOLD_UNITS) | xargs -P $(GATE_HOLD_JOBS) -I UNIT \
 	  bash formal/prove_unit.sh UNIT . $(GATE_HOLD_DIR)/UNIT $(GATE_HOLD_BUDGET_S) $(GATE_HOLD_DEPTH) \
 	    $(GATE_HOLD_DIR)/frozen || true

@@ -121,7 +121,10 @@ module wtrs_xs_resampler
   logic                 in_eol;
   logic                 in_clk;
   logic [639:0]         window;
+  logic [191:0]         window_high;
+  logic [447:0]         window_low;
   logic                 window_clk;
+  logic                 window_low_clk;
 
   // Steps through the window
   logic                 step_real;
@@ -522,9 +525,30 @@ module wtrs_xs_resampler
 
   always_ff @(posedge window_clk) begin
     if (step) begin
-      window <= {in_data, window[639:64]};
+      window_high <= {in_data, window_high[191:64]};
     end
   end
+
+  // A line reads only the span and the groups above it, so the seven groups
+  // below span base 7 hold while its offset is above -4 pixels. A group of
+  // the line still reaches every place that the span can take, because the
+  // span base is fixed from the line's first group to its last step, and
+  // what the held groups keep from earlier lines lies before the line's
+  // start, where the taps take the first pixel.
+  wtrs_clock_gate u_window_low_gate (
+    .clk         (unit_clk),
+    .enable      ((step & (span_base != 3'd7)) | gate_force),
+    .test_enable (scan_en),
+    .gated_clk   (window_low_clk)
+  );
+
+  always_ff @(posedge window_low_clk) begin
+    if (step) begin
+      window_low <= {window_high[63:0], window_low[447:64]};
+    end
+  end
+
+  assign window = {window_high, window_low};
 
   wtrs_clock_gate u_emit_gate (
     .clk         (unit_clk),

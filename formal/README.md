@@ -15,6 +15,14 @@ The proofs here decide both facts for `wtrs_is_resampler`,
 `wtrs_xs_resampler` and `wtrs_estimator`, each with its sub-units. They use
 Yosys with `read_slang`, SBY, ABC and Yices.
 
+Since release 1.3 the cross-scan window's seven low groups have a gate of
+their own and hold while the line's span base is 7, so they keep other
+values than the frozen RTL. The reference of the equivalence takes that
+change too (`tests/cases/gate_hold/frozen_window.patch`, `GATE_HOLD_PATCHES`
+in `formal.mk`), so the proofs still judge the unit gates alone. The change
+itself is compared at the unit's ports with its earlier form by
+`make window-diff`, a random simulation, and not proven.
+
 ## Running the proofs
 
 You run the proofs from the project root:
