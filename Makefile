@@ -88,6 +88,13 @@ check-feed-points: $(PNR_DIR)/final.odb scripts/feed_points.py
 	  && echo "check-feed-points: signoff/feed_points.toml matches the layout" \
 	  || { echo "check-feed-points: FAILED, run scripts/feed_points.py $(PNR_DIR)/final.def --output signoff/feed_points.toml"; exit 1; }
 
+# The committed spare-cell table must be that of the placed layout
+check-spare-table: $(PNR_DIR)/2_place.odb scripts/spare_table.py
+	@python3 scripts/spare_table.py $(PNR_DIR)/spare_cells.txt --output $(PNR_DIR)/spare_cells.rst
+	@diff -q $(PNR_DIR)/spare_cells.rst doc/spare_cells.rst \
+	  && echo "check-spare-table: doc/spare_cells.rst matches the layout" \
+	  || { echo "check-spare-table: FAILED, run scripts/spare_table.py $(PNR_DIR)/spare_cells.txt --output doc/spare_cells.rst"; exit 1; }
+
 # The pending check must fail on logs with faults that no row lists
 check-pending-negative:
 	@if python3 scripts/check_pending.py --pending tests/cases/pending/empty_pending \
@@ -100,7 +107,7 @@ check-pending-negative:
 CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negative window-diff window-diff-negative \
   synth gate-proof-units \
   gate-proof-negative floorplan place grt check-layout early \
-  cts route finish check-routed check-feed-points check-pending-negative skew equivalence reset-sim reset-sim-negative \
+  cts route finish check-routed check-feed-points check-spare-table check-pending-negative skew equivalence reset-sim reset-sim-negative \
   scan-shift scan-shift-negative \
   eco-synth eco-route eco-final eco-equivalence
 ci:
@@ -120,7 +127,7 @@ ci:
 # The whole sign-off run on the routed layout, then the project's own checks
 # The run's verdict is its own. Each own check runs even after one fails,
 # and the summary counts them.
-OWN_CHECKS := check-layout check-routed check-feed-points skew power reset-sim scan-shift equivalence \
+OWN_CHECKS := check-layout check-routed check-feed-points check-spare-table skew power reset-sim scan-shift equivalence \
   gate-proof-units gate-hold-proof window-diff views
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)

@@ -212,6 +212,56 @@ every scan enable through a buffer tree of fanout 8 at most, and each
 ``scan_in`` and ``scan_out`` port has a buffer of its own. The stage writes
 the order to ``build/pnr/scan_chains.txt``.
 
+Spare cells
+-----------
+
+The layout carries 80 groups of spare cells, so that the next ECO can
+connect cells by wiring alone. ``flow/spare_cells.tcl`` places them after
+detailed placement, once the logic is legal. It cuts the core into 12 x 8
+tiles of 228 x 211 um, counts the placed logic in each tile and shares the
+groups out in proportion, so a tile over the banks gets none and the
+densest tiles of the resamplers get three. Each group is put at the mean
+place of its share of the tile's logic, and each of its cells takes the
+free site nearest that point, found by searching the rows outward from it.
+The groups end up within 40 um of their points.
+
+The size of a group follows ECO 1, the one functional change since the RTL
+freeze. It added 37 cells near one register group: 24 AND and NOR gates,
+an OR4, a NOR2B, three inverters, a NOR2, a NAND3, a NAND2B and five
+buffers. A group holds twelve gates and two flip-flops, so a change of
+ECO 1's size reaches three groups, which the spacing of the groups puts
+within about 300 um of any logic. The gates are the functions that
+synthesis uses most and that ECO 1 needed, and a multiplexer and an XNOR
+serve data-path fixes.
+
+.. table:: One spare group
+
+   ===================  =====  ==========================================
+   cell                 count  use
+   ===================  =====  ==========================================
+   ``sg13g2_nand2_1``   2      logic
+   ``sg13g2_nor2_1``    2      logic
+   ``sg13g2_inv_2``     2      logic, inversion of a clear
+   ``sg13g2_a21oi_1``   1      AND-OR of a load enable
+   ``sg13g2_o21ai_1``   1      OR-AND
+   ``sg13g2_and2_1``    1      qualifying a clear
+   ``sg13g2_xnor2_1``   1      comparators, parity
+   ``sg13g2_mux2_1``    1      data-path selection
+   ``sg13g2_buf_2``     1      driving a net across the group's reach
+   ``sg13g2_dfrbpq_1``  2      a new register bit
+   ``sg13g2_tielo``     4      ties, eight inputs each
+   ===================  =====  ==========================================
+
+Every input is tied low through the group's own tie cells, eight inputs a
+tie because the kit's fanout limit of 8 binds tie nets too, and the outputs
+stay open. The flip-flops are plain ones without a scan input, placed
+after the chains are stitched, so no chain takes them, and with the clock
+and reset tied low they never switch. The cells and their tie nets are
+dont-touch, so no later repair moves, resizes or removes them, and their
+placement is firm. The 1,120 spare cells and 320 ties take 19,160 um2, 0.4%
+of the core, and draw only leakage. They are counted in every area and power
+figure.
+
 Layout settings
 ---------------
 

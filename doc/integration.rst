@@ -501,12 +501,23 @@ The hand-off views of release 1.2 were built from the ECO's database by the
 same rules as those of release 1.1.
 
 ECO 1 is a functional ECO, not a metal-only one, because it places 37 new
-cells and the base has no spare cells. The new cells change the device layers
-and the cells' own Metal1 where they sit. A metal-only ECO of this
-block would need spare cells placed with the base layout: a spread of
-inverters, two-input NAND and NOR gates, AND-OR gates, multiplexers and
-scan flip-flops, with their inputs tied and a dont-touch attribute, strewn
-through the standard-cell area after global placement and denser beside the
-register clusters that software sees (the AHB-Lite core and the status
-logic). Such an ECO then connects spares by wiring alone, and its sign-off
-configuration keeps ``base_layers`` frozen as well.
+cells and the layout of release 1.1 has no spare cells. The new cells change
+the device layers and the cells' own Metal1 where they sit.
+
+Spare cells
+~~~~~~~~~~~
+
+Since release 1.3 the layout carries 80 groups of spare cells for a
+metal-only ECO, each of twelve gates and two flip-flops with four tie cells
+(the mix and the spacing are derived in *WAINSCOT-TRS floorplan*, Spare
+cells). Their names tell the group and the function, as in
+``spare_07_nand2_1_0`` (group 7, the first of its NAND2 gates), and the tie
+nets are ``spare_07_low_0`` to ``spare_07_low_3``. Every input sits on a tie
+net and every output is open. A metal-only ECO disconnects the inputs that
+it needs from their tie net, connects them and the output to its nets, and
+routes those nets again. The spare flip-flops have no scan input and belong
+to no chain, and their clock and reset are tied low until an ECO connects
+them to a gated clock and to the core reset. The placement stage writes
+every spare cell with its master and place to ``build/pnr/spare_cells.txt``.
+
+.. include:: spare_cells.rst

@@ -90,6 +90,10 @@ repair_design
 detailed_placement
 check_placement
 
+# Spread the spare cells over the legal placement
+source [file join $flow_dir spare_cells.tcl]
+check_placement
+
 # Report placed timing with ideal clocks
 source [file join $flow_dir timing_report.tcl]
 report_stage_timing place
