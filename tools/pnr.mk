@@ -54,7 +54,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_FLOW)/floorplan.tcl 
 	@mkdir -p $(PNR_DIR)
 	@$(call pnr_stage,1_floorplan,$(PNR_RUN) $(PNR_FLOW)/floorplan.tcl)
 
-$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_FLOW)/place.tcl \
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_FLOW)/place.tcl $(PNR_FLOW)/spare_cells.tcl \
     $(PNR_FLOW)/scan_stitch.tcl $(PNR_FLOW)/scan_procs.tcl $(PNR_FLOW)/timing_report.tcl \
     $(PNR_REPORT_SDC)
 	@$(call pnr_stage,2_place,$(PNR_RUN) $(PNR_FLOW)/place.tcl)
