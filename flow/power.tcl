@@ -273,8 +273,42 @@ lappend lines [verdict "idle standard cells / full" $power(idle,cells_ratio) 0.1
 lappend lines [verdict "idle standard cells / full" $power(idle,cells_ratio) 0.08 budget]
 lappend lines [verdict "half width standard cells / full" $power(half,cells_ratio) 0.65 limit]
 lappend lines [verdict "half width total / full" $power(half,total_ratio) 0.65 limit]
-lappend lines [verdict "estimator share of full-load cells" \
-  [expr {$power(full,estimator) / $power(full,cells)}] 0.12 budget]
+
+# Judge the targets of release 1.3
+# A target that signoff/pending lists is reported as listed and does not
+# fail, and a listed target that is met fails, so that its row is removed.
+set pending_keys {}
+if {[info exists ::env(POWER_PENDING)]} {
+  set pending_file [open $::env(POWER_PENDING)]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^([A-Za-z0-9_:*.-]+)\s} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $pending_file
+}
+proc target {name value bound unit key} {
+  upvar failures failures pending_keys pending_keys
+  set listed [expr {[lsearch -exact $pending_keys $key] >= 0}]
+  set shown [format "%-40s %7.2f%s against target %.2f%s" $name $value $unit $bound $unit]
+  if {$value <= $bound} {
+    if {$listed} {
+      incr failures
+      return "FAIL  $shown, met but still listed as $key in signoff/pending"
+    }
+    return "pass  $shown"
+  }
+  if {$listed} {
+    return "over  $shown, listed as $key"
+  }
+  incr failures
+  return "FAIL  $shown"
+}
+set cell_targets {typ 49.7 slow 40.3}
+lappend lines [target "full-load standard cells" [expr {1e3 * $power(full,cells)}] \
+  [dict get $cell_targets $corner] " mW" cell_power_$corner]
+lappend lines [target "estimator share of full-load cells" \
+  [expr {100.0 * $power(full,estimator) / $power(full,cells)}] 12.0 % estimator_power_budget]
 
 set report [open $::env(POWER_REPORT) w]
 foreach line $lines {

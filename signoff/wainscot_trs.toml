@@ -89,6 +89,12 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "AHB-Lite burst and protection signals carry nothing the slave needs, and NONSEQ and SEQ are served alike"
 
+# Release 1.3: full-load power of the block at most 85.1 mW, 6% under
+# release 1.2's 90.67 mW
+[[goal]]
+figure = "power_mw"
+max = 85.1
+
 # Power from the workload's steady window
 [power]
 workload = "test=workload"

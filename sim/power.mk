@@ -109,12 +109,12 @@ activity: $(PNR_DIR)/$(POWER_STAGE).odb
 	@$(MAKE) --no-print-directory -j $(POWER_THREADS) $(POWER_ACTIVITY_FILES)
 
 # Check the share of flip-flops behind clock gates in each netlist
-gated_share_check = failed=0; for netlist in $(GATED_SHARE_NETLISTS); do \
+gated_share_check = gated_failed=0; for netlist in $(GATED_SHARE_NETLISTS); do \
   log=$(POWER_DIR)/gated_share_$$(basename $$netlist .v).log; \
   $(POWER_ENV) NETLIST=$$netlist $(POWER_TOOL) -threads $(POWER_THREADS) -exit -no_init \
-    flow/gated_share.tcl > $$log 2>&1 || failed=1; \
+    flow/gated_share.tcl > $$log 2>&1 || gated_failed=1; \
   grep '^gated_share:' $$log || tail -n 5 $$log; \
-  done; test $$failed -eq 0
+  done; test $$gated_failed -eq 0
 
 # List the estimator's cells, with the unnamed logic that feeds them
 $(POWER_DIR)/estimator_cells.txt: $(PNR_DIR)/$(POWER_STAGE).odb scripts/unit_cells.py scripts/flatten_vcd.py
@@ -125,6 +125,7 @@ $(POWER_DIR)/estimator_cells.txt: $(PNR_DIR)/$(POWER_STAGE).odb scripts/unit_cel
 # The tables are measured on every call, because a missed limit must fail again.
 # Each corner runs in a session of its own.
 POWER_CORNERS ?= typ slow
+POWER_PENDING_FILE ?= signoff/pending
 power: activity $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/$(POWER_STAGE).odb flow/power.tcl \
     flow/power_breakdown.tcl flow/gated_share.tcl
 	@failed=0; for corner in $(POWER_CORNERS); do \
@@ -133,7 +134,7 @@ power: activity $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/$(POWER_STAGE).odb f
 	  start=$$(date +%s); \
 	  $(POWER_ENV) DEF_FILE=$(PNR_DIR)/$(POWER_STAGE).def POWER_WIRES=$(POWER_WIRES) POWER_CORNER=$$corner \
 	    SDC_FILE=$(PNR_REPORT_SDC) ACTIVITY_DIR=$(POWER_DIR) ACTIVITY_FORMAT=$(POWER_FORMAT) \
-	    ESTIMATOR_CELLS=$(POWER_DIR)/estimator_cells.txt POWER_UNIT_MAP=$(POWER_DIR)/unit_map.txt \
+	    ESTIMATOR_CELLS=$(POWER_DIR)/estimator_cells.txt POWER_UNIT_MAP=$(POWER_DIR)/unit_map.txt POWER_PENDING=$(POWER_PENDING_FILE) \
 	    POWER_REPORT=$(POWER_DIR)/power_$$corner.rpt POWER_SPEF=$(POWER_DIR)/$(POWER_STAGE)_$$corner.spef \
 	    $(POWER_TOOL) -threads $(POWER_THREADS) -exit -no_init flow/power.tcl > $$log 2>&1; \
 	  status=$$?; \
