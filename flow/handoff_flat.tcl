@@ -5,6 +5,7 @@ set_thread_count $thread_count
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] handoff_corner.tcl]
 source [file join [file dirname [info script]] handoff_ports.tcl]
+source [file join [file dirname [info script]] handoff_annotation.tcl]
 
 # Read the netlist and SPEF views and the mode as signed off
 read_verilog $::env(VIEW_NETLIST)
@@ -12,11 +13,7 @@ link_design $design_name
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found 0 unannotated drivers} $annotation]} {
-  puts $annotation
-  error "the SPEF view leaves drivers unannotated"
-}
+check_view_annotation
 puts [format "flat: %s %s worst setup %.3f, worst hold %.3f ns" $::env(VIEW_MODE) $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

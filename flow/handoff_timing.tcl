@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] handoff_corner.tcl]
+source [file join [file dirname [info script]] handoff_annotation.tcl]
 
 # Time the routed design on the parasitics of the SPEF view
 # The extraction rules hold one nominal model, so the one file serves both
@@ -12,11 +13,7 @@ read_db $::env(VIEWS_DB)
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found 0 unannotated drivers} $annotation]} {
-  puts $annotation
-  error "the SPEF view leaves drivers unannotated"
-}
+check_view_annotation
 puts [format "timing: %s %s worst setup %.3f, worst hold %.3f ns" $::env(VIEW_MODE) $corner \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
