@@ -132,8 +132,50 @@ netlist with ``scripts/flatten_vcd.py`` (16,094 pins) and lets the analysis
 propagate activity through the logic by the cells' functions. It takes about
 four minutes, and its figures stand in the comparison below.
 
-Results
--------
+Results of release 1.3
+----------------------
+
+These figures come from ``make power`` on run 17 in ``runs/`` (commit
+``2a4c854``), the layout of release 1.3 with its spare cells, measured as
+described above.
+
+.. table:: Power of run 17 (mW)
+
+   ======  ======  ==========  =============  =====  ==========  =====  =====  ==========  ==========  ============
+   corner  load    sequential  combinational  clock  std. cells  banks  total  cells/full  total/full  estimator
+   ======  ======  ==========  =============  =====  ==========  =====  =====  ==========  ==========  ============
+   typ     full    22.35       15.02          10.53  47.91       35.83  83.74  100%        100%        6.30 (13.1%)
+   typ     half    13.38       8.15           7.52   29.06       18.66  47.71  60.7%       57.0%       6.28 (21.6%)
+   typ     idle    0.06        0.01           0.91   0.98        0.44   1.42   2.1%        1.7%        0.08 (7.9%)
+   slow    full    18.80       11.84          8.21   38.86       28.89  67.75  100%        100%        5.15 (13.3%)
+   slow    half    11.29       6.44           5.88   23.60       15.19  38.80  60.7%       57.3%       5.14 (21.8%)
+   slow    idle    0.08        0.04           0.73   0.85        0.62   1.47   2.2%        2.2%        0.08 (9.5%)
+   ======  ======  ==========  =============  =====  ==========  =====  =====  ==========  ==========  ============
+
+Release 1.3 adds targets to the ratios below: at most 49.7 mW of full-load
+standard cells at the typical corner and 40.3 mW at the slow one, and an
+estimator share of at most 12% at both corners. ``make power`` judges them
+and reads a missed target as listed only if ``signoff/pending`` holds its
+row (``cell_power_typ``, ``cell_power_slow``, ``estimator_power_budget``),
+and it fails on a listed target that is met. Run 17 meets both cell targets
+and lists the estimator share.
+
+For the full load, ``make power`` also writes
+``build/power/power_CORNER_breakdown.rpt``, the standard-cell power of each
+unit in four groups (flip-flops with their clock pins, clock gates, the
+clock-tree builder's buffers, other logic), the repair buffers' share, and
+the largest register and clock-gate families with their clock edges and
+output toggles a cycle. ``scripts/unit_cells.py`` gives each cell its unit:
+named cells by their names, unnamed logic by the nearest named cell that it
+feeds, and clock-tree buffers by the registers below them, where a buffer
+above several units counts as the shared tree. The estimator's share keeps
+the listing of earlier releases, in which a clock-tree buffer counts with
+the first unit reached, so it can differ from the estimator's row of the
+breakdown by up to 0.1 mW. The breakdown's cells must add up to the
+groups' total within 0.5%.
+
+Results of release 1.1
+----------------------
 
 These figures come from ``make power`` on the routed database of run 11 in
 ``runs/`` (the layout of commit ``ded6e53``, 92,353 cells), with extracted
@@ -249,7 +291,14 @@ input. Each of these was made to fail once on a bad input:
   nets carry no wire capacitance (the script without the SPEF read-back),
   when the extraction finds no wire (the placed DEF read as routed), and when
   a limit is missed (the idle file replaced by the full-load one gave 100%
-  against 15%).
+  against 15%). Until release 1.3 the make rule lost that last failure,
+  because the count of gated flip-flops that follows it reset the same
+  flag, so ``make power`` passed. Release 1.3 mended it, and an empty
+  pending list then failed ``make power`` on the estimator share.
+* ``make power`` simulates the netlist only after the layout is brought up
+  to date. Before release 1.3 it could simulate a netlist older than the
+  layout that it measured, which the annotation check refused (97% of the
+  pins annotated).
 * With ``POWER_ACTIVITY=rtl``, ``flatten_vcd.py`` fails on a dump in which no
   name matches the netlist, on a scope with no variables, and on a missing
   netlist.

@@ -182,3 +182,36 @@ from ``make power``).
      - 0
      - 2,904,267
      - *Release 1.2*
+   * - 15
+     - release 1.2's function rebuilt from main
+     - 670140c
+     - GDS, power at both corners
+     - +0.161
+     - 0.00
+     - +0.034
+     - 0
+     - 0
+     - 2,863,868
+     - *Power recovery of release 1.3*
+   * - 16
+     - power trials 16a to 16i on run 15
+     - 670140c
+     - global route to power, by trial
+     - see record
+     - --
+     - see record
+     - 0 to 3
+     - --
+     - --
+     - *Power recovery of release 1.3*
+   * - 17
+     - window change and spare cells (RTL freeze of 1.3)
+     - 2a4c854
+     - GDS, power, whole sign-off run
+     - +0.196
+     - 0.00
+     - +0.062
+     - 2
+     - 0
+     - 2,891,376
+     - *Power recovery of release 1.3*
