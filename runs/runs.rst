@@ -215,3 +215,14 @@ from ``make power``).
      - 0
      - 2,891,376
      - *Power recovery of release 1.3*
+   * - 18
+     - release 1.3, run 17 rebuilt from a clean checkout
+     - 3f4c8b3
+     - GDS, whole sign-off run, own checks, release run
+     - +0.196
+     - 0.00
+     - +0.062
+     - 2
+     - 0
+     - 2,891,376
+     - *Release 1.3*

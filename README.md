@@ -13,10 +13,12 @@ Release 1.3 is a new layout of release 1.2's function from RTL, with less
 power at the same clocks and outline and with spare cells for metal-only
 ECOs. The cross-scan resampler's window now holds its seven low groups
 while a line's span sits at the top, which takes the full-load cell power
-from 51.46 to 47.91 mW at the typical corner. This commit is the release
-candidate of 1.3: `make signoff` and the release run from a clean checkout
-of it had not ended when it was written, so nothing after tag `v1.2` is
-signed off yet. The figures below come from run 17 (layout of commit 2a4c854, the
+from 51.46 to 47.91 mW at the typical corner. Release 1.3 is commit
+3f4c8b3, tag `v1.3`. From a clean checkout of it, `make signoff` gave
+SIGNOFF PASS for the whole sign-off run (30 checks) with all 13 own checks
+passing, the release run `signoff run signoff/wainscot_trs.toml --release`
+gave SIGNOFF PASS, and CI passed 31 of 31 steps
+([runs/16_release_1_3.rst](runs/16_release_1_3.rst)). The figures below come from run 17 (layout of commit 2a4c854, the
 RTL freeze of release 1.3 being e6efe37) and from its whole sign-off run,
 which gave SIGNOFF PASS with 29 checks passing
 ([runs/15_power_recovery.rst](runs/15_power_recovery.rst)).
@@ -65,7 +67,7 @@ typical and the slow corner (`make power`, [doc/power.rst](doc/power.rst)).
 | coverage | 90% of lines and branches | 98.99% of lines, 98.09% of branches | `signoff run` |
 | mutants | 85% caught, the main bench alone at a release | 26 of 30 (86.7%) over all modules, 19 of 20 in control logic | `signoff run` |
 | DRC, LVS | clean, no waiver | clean (density not checked, no metal fill) | `signoff run` |
-| sign-off | SIGNOFF PASS, and the release bars | run 17: SIGNOFF PASS (29 checks); release 1.2 (a00bb3a): SIGNOFF PASS for both configurations and its release run | `make signoff`, `signoff run --release` |
+| sign-off | SIGNOFF PASS, and the release bars | release 1.3 (3f4c8b3): whole run SIGNOFF PASS (30 checks), own checks 13 of 13, release run SIGNOFF PASS; release 1.2 (a00bb3a): SIGNOFF PASS for both configurations and its release run | `make signoff`, `signoff run --release` |
 
 ## Status
 
@@ -105,8 +107,8 @@ routed database) both passed their whole sign-off runs and release runs
   The comparison with the earlier form covers 200,000 cycles of random
   legal traffic and the locked testbench covers offsets to -32 pixels, but
   no proof at the ports was made.
-* Survivors of the main bench: 4 of 30 mutants over all modules and 1 of 20
-  in control logic.
+* Survivors of the main bench: mutants 15, 23, 27 and 28 over all modules
+  and 111 in control logic, the same as in release 1.2.
 * `make gate-proof-contexts`, the equivalence checker's proof of the same
   unit gates, still gives no answer and is not an own check.
 * Not done: metal fill (so the DRC deck's density rules are not checked).
