@@ -21,6 +21,7 @@ include tools/power_sim.mk
 include tools/mutant_proof.mk
 include formal/formal.mk
 include eco/eco.mk
+include eco/eco2_bench.mk
 include tools/eco.mk
 
 .PHONY: help signoff-function early check-layout check-routed check-feed-points check-pending-negative power ci \
@@ -55,6 +56,7 @@ help:
 	@echo "make signoff               the whole sign-off run and the own checks"
 	@echo "make eco ECO_CASE=DIR      a functional ECO on the routed layout: patches, synthesis, edits, placement, routing, GDS"
 	@echo "make eco-own-checks        the own checks on the layout of the ECO"
+	@echo "make eco2-bench-negative   the ECO 2 testbench must fail on the RTL of release 1.3"
 	@echo "make ci                    what CI runs"
 
 # Sign-off of the function alone
