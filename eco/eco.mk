@@ -71,6 +71,7 @@ $(ECO_NETLIST): $(ECO_DIR)/design.json
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_SYNTH)
 endif
 
+ifeq ($(wildcard $(ECO_CASE)/spares.txt),)
 # Plan: the changed registers' fan-in cones, as edits of the routed database
 ECO_LEF_VIEWS = $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -110,6 +111,42 @@ $(ECO_PNR)/5_route.odb: $(ECO_PNR)/eco_place.odb $(PNR_FLOW)/eco_route.tcl $(PNR
 # Fill and outputs as the base flow makes them
 $(ECO_PNR)/final.odb: $(ECO_PNR)/5_route.odb $(PNR_FLOW)/finish.tcl $(PNR_LATE_COMMON)
 	@$(call eco_stage,6_finish,$(PNR_FLOW)/finish.tcl)
+
+else
+# Metal-only ECO: spare gates rewired on the routed database
+# The case's spares.txt names the gates and the pins that move. Every cell
+# keeps its place and master, the nets whose pins change are routed at or
+# below ECO_TOP_LAYER, and every other net keeps its wires exactly.
+ECO_SPARE_EDITS = $(ECO_CASE)/spares.txt
+ECO_SPARE_REACH_UM ?= 400
+ECO_TOP_LAYER ?= Metal3
+ECO_METAL_RUN = $(PNR_LATE_ENV) RESULTS_DIR=$(ECO_PNR) ECO_START_DB=$(PNR_DIR)/final.odb \
+  ECO_SPARE_EDITS=$(ECO_SPARE_EDITS) ECO_SPARE_REACH_UM=$(ECO_SPARE_REACH_UM) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+  $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init
+eco_metal_stage = echo "eco: $(1), log in $(ECO_PNR)/$(1).log"; start=$$(date +%s); \
+  $(ECO_METAL_RUN) $(2) > $(ECO_PNR)/$(1).log 2>&1; status=$$?; \
+  grep -E '^(eco|route|finish|timing):' $(ECO_PNR)/$(1).log; \
+  test $$status -eq 0 || tail -n 25 $(ECO_PNR)/$(1).log; \
+  echo "eco: $(1) took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+.PHONY: eco-spare-edit
+eco-spare-edit: $(ECO_PNR)/eco_edit.odb
+eco-route: $(ECO_PNR)/5_route.odb
+eco-final: $(ECO_PNR)/final.odb
+eco-finish: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds $(ECO_PNR)/routed.png
+eco: eco-finish
+
+$(ECO_PNR)/eco_edit.odb: $(PNR_DIR)/final.odb $(ECO_SPARE_EDITS) $(PNR_FLOW)/eco_spares.tcl $(PNR_LATE_COMMON)
+	@mkdir -p $(ECO_PNR)
+	@$(call eco_metal_stage,eco_spares,$(PNR_FLOW)/eco_spares.tcl)
+
+$(ECO_PNR)/5_route.odb: $(ECO_PNR)/eco_edit.odb $(PNR_FLOW)/eco_metal_route.tcl $(PNR_LATE_COMMON)
+	@$(call eco_metal_stage,eco_route,$(PNR_FLOW)/eco_metal_route.tcl)
+
+$(ECO_PNR)/final.odb: $(ECO_PNR)/5_route.odb $(PNR_FLOW)/eco_metal_finish.tcl $(PNR_LATE_COMMON)
+	@$(call eco_metal_stage,6_finish,$(PNR_FLOW)/eco_metal_finish.tcl)
+
+endif
 
 $(ECO_PNR)/routed.png: $(ECO_PNR)/final.odb $(PNR_FLOW)/final_picture.tcl $(PNR_FLOW)/views.tcl
 	@echo "eco: picture, log in $(ECO_PNR)/final_picture.log"
