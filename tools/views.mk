@@ -251,3 +251,36 @@ view-check-timing-negative: $(VIEWS_CHECK_DIR)/flat_func_slow.txt $(VIEWS_DIR)/$
 	  echo "view-check-timing-negative: FAILED, the unreadable file passed"; exit 1; \
 	else tail -n 1 $(VIEWS_NEGATIVE_DIR)/unreadable.log; \
 	  echo "view-check-timing-negative: the check failed on the unreadable file, as it must"; fi
+
+# Show that the annotation check fails on the SPEF view with one ordinary
+# net taken out, after the whole view passed it in the replay
+# The replay session runs as in the views, on a copy of the SPEF. Every
+# driver that the check lists other than the spare outputs must be the net's.
+VIEWS_UNANNOTATED_NET ?= u_estimator.u_divider.quotient_q[13]
+VIEWS_ANNOTATION_DIR = $(VIEWS_DIR)/annotation_negative
+VIEWS_ANNOTATION_LOG = $(VIEWS_ANNOTATION_DIR)/replay.log
+.PHONY: view-annotation-negative
+view-annotation-negative: $(VIEWS_REPLAY) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_DIR)/$(VIEWS_TOP)_func.sdc \
+    $(PNR_FLOW)/handoff_replay.tcl $(PNR_FLOW)/handoff_annotation.tcl scripts/unannotate_net.py
+	@echo "view-annotation-negative: the whole SPEF view passed, $(VIEWS_DIR)/replay.log"
+	@grep -E '^(views|replay):' $(VIEWS_DIR)/replay.log
+	@mkdir -p $(VIEWS_ANNOTATION_DIR)
+	@python3 scripts/unannotate_net.py --spef $(VIEWS_SPEF) --net '$(VIEWS_UNANNOTATED_NET)' \
+	  --output $(VIEWS_ANNOTATION_DIR)/$(VIEWS_TOP).spef --driver $(VIEWS_ANNOTATION_DIR)/driver.txt
+	@rm -f $(VIEWS_ANNOTATION_DIR)/replay.txt
+	@echo "view-annotation-negative: replay on the copy, log in $(VIEWS_ANNOTATION_LOG)"
+	@start=$$(date +%s); \
+	  env VIEWS_DB=$(VIEWS_DB) VIEW_NETLIST=$(VIEWS_NETLIST) VIEW_SPEF=$(VIEWS_ANNOTATION_DIR)/$(VIEWS_TOP).spef \
+	    VIEW_SDC_FILE=$(VIEWS_DIR)/$(VIEWS_TOP)_func.sdc VIEW_FILE=$(VIEWS_ANNOTATION_DIR)/replay.txt \
+	    $(PNR_RUN) $(PNR_FLOW)/handoff_replay.tcl > $(VIEWS_ANNOTATION_LOG) 2>&1; status=$$?; \
+	  echo "view-annotation-negative: replay took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  driver=$$(cat $(VIEWS_ANNOTATION_DIR)/driver.txt); \
+	  listed=$$(awk '/^Found [0-9]+ unannotated drivers/ {listed = 1; next} /^Found / {listed = 0} \
+	    listed && NF == 1 && $$1 !~ /^spare_/ {print $$1}' $(VIEWS_ANNOTATION_LOG)); \
+	  others=$$(echo "$$listed" | sed 's/\\//g'); \
+	  grep -E '^Found |^(\[ERROR|Error)|^views:' $(VIEWS_ANNOTATION_LOG); \
+	  echo "view-annotation-negative: listed besides the spare outputs: $${listed:-none}"; \
+	  if test $$status -ne 0 && test "$$others" = "$$driver" && ! test -e $(VIEWS_ANNOTATION_DIR)/replay.txt \
+	    && grep -q 'leaves drivers unannotated' $(VIEWS_ANNOTATION_LOG); \
+	  then echo "view-annotation-negative: the check failed on $$driver, as it must"; \
+	  else echo "view-annotation-negative: FAILED, the check gave exit $$status and did not name $$driver alone"; exit 1; fi
