@@ -123,8 +123,8 @@ Every register is 32 bits wide. Only 32-bit, aligned accesses (``HSIZE`` =
         - ``FLAG_LINE``
         - R core
         - 0
-        - output line that set ``WINDOW``, 0 while ``WINDOW`` is clear (in release 1.1, the last output
-          line with a window flag)
+        - bits 23:0 the output line that set ``WINDOW``, 0 while ``WINDOW`` is clear (in release 1.1, the
+          last output line with a window flag); bit 31 ``WINDOW`` from release 1.4, 0 before; bits 30:24 read 0
       * - 0x01C
         - ``XFER``
         - R
@@ -175,13 +175,44 @@ which ``START`` is accepted is dropped.
 From release 1.2 (ECO 1), ``FLAG_LINE`` follows ``WINDOW``. It loads the
 number of the output line that sets ``WINDOW``, keeps it while later lines of
 the swath are flagged, and is cleared whenever ``WINDOW`` is cleared, so it
-reads 0 while ``WINDOW`` is clear. Output line 0 reads 0 as well, so read
-``STATUS`` first. If you read ``STATUS`` and ``FLAG_LINE`` once a swath and
-then write ``START``, ``FLAG_LINE`` gives the first line of that swath that
-left the window, which is where a rescan starts. In release 1.1, ``FLAG_LINE``
-held the last output line with a window flag and was cleared only by a core
-reset. It could therefore hold a line of an earlier swath while ``WINDOW`` was
-clear.
+reads 0 while ``WINDOW`` is clear. If you read ``STATUS`` and ``FLAG_LINE``
+once a swath and then write ``START``, ``FLAG_LINE`` gives the first line of
+that swath that left the window, which is where a rescan starts. In release
+1.1, ``FLAG_LINE`` held the last output line with a window flag and was
+cleared only by a core reset. It could therefore hold a line of an earlier
+swath while ``WINDOW`` was clear.
+
+From release 1.4 (ECO 2), bit 31 of ``FLAG_LINE`` reads ``WINDOW``. Bits 23:0
+keep the line number and bits 30:24 read 0. One read of ``FLAG_LINE`` then
+gives the flag and its line together, so you no longer need ``STATUS`` for it.
+In releases 1.2 and 1.3 bit 31 reads 0, and output line 0 reads 0 both while
+``WINDOW`` is clear and when line 0 set it, so there you must read ``STATUS``
+first. A line can be flagged between those two reads, and you can then read
+``WINDOW`` clear and a nonzero ``FLAG_LINE``. Bit 31 clears with ``WINDOW``:
+on a core reset and when a transfer carrying ``START`` is accepted. A fabric
+reset alone leaves ``WINDOW`` and ``FLAG_LINE`` in the core as they are, so
+bit 31 follows the core's state. ``STATUS`` and every other register are as in
+release 1.3.
+
+.. list-table:: ``FLAG_LINE`` by release
+   :header-rows: 1
+
+   * - Release
+     - Bit 31
+     - Bits 30:24
+     - Bits 23:0
+   * - 1.1
+     - 0
+     - 0
+     - last output line with a window flag, cleared by a core reset
+   * - 1.2, 1.3
+     - 0
+     - 0
+     - output line that set ``WINDOW``, 0 while ``WINDOW`` is clear
+   * - 1.4
+     - ``WINDOW``
+     - 0
+     - output line that set ``WINDOW``, 0 while ``WINDOW`` is clear
 
 Record word ``w`` of a ``TRAJ`` entry is record bits ``32w+31:32w``. An entry
 that was never written since power-up reads undefined data.
