@@ -24,7 +24,7 @@ include eco/eco.mk
 include eco/eco2_bench.mk
 include tools/eco.mk
 
-.PHONY: help signoff-function early check-layout check-routed check-feed-points check-pending-negative power ci \
+.PHONY: readme-picture help signoff-function early check-layout check-routed check-feed-points check-pending-negative power ci \
   signoff own-checks
 
 help:
@@ -57,6 +57,8 @@ help:
 	@echo "make eco ECO_CASE=DIR      a functional ECO on the routed layout: patches, synthesis, edits, placement, routing, GDS"
 	@echo "make eco-own-checks        the own checks on the layout of the ECO"
 	@echo "make eco2-bench-negative   the ECO 2 testbench must fail on the RTL of release 1.3"
+	@echo "make eco2 eco2-own-checks  ECO 2 on the spare cells of release 1.3, and the own checks on its layout"
+	@echo "make eco2-frozen           ECO 2 against release 1.3: cells, pins and every layer above Metal3"
 	@echo "make ci                    what CI runs"
 
 # Sign-off of the function alone
@@ -111,7 +113,8 @@ CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negativ
   gate-proof-negative floorplan place grt check-layout early \
   cts route finish check-routed check-feed-points check-spare-table check-pending-negative skew equivalence reset-sim reset-sim-negative \
   scan-shift scan-shift-negative \
-  eco-synth eco-route eco-final eco-equivalence
+  eco-synth eco-route eco-final eco-equivalence \
+  eco2-signoff-function eco2-bench-negative eco2-synth eco2-route eco2-final eco2-frozen eco2-equivalence
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \
@@ -135,8 +138,32 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
 	-@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own.status
-	@for run in full own; do echo "signoff: $$run exit $$(cat $(SIGNOFF_OUT)/$$run.status)"; done
-	@for run in full own; do test "$$(cat $(SIGNOFF_OUT)/$$run.status)" = 0 || exit 1; done
+	-@$(MAKE) --no-print-directory eco2; echo $$? > $(SIGNOFF_OUT)/eco2_build.status
+	-signoff run $(ECO2_CONFIG) --out $(SIGNOFF_OUT)/eco2; echo $$? > $(SIGNOFF_OUT)/eco2.status
+	-@$(MAKE) --no-print-directory eco2-own-checks; echo $$? > $(SIGNOFF_OUT)/eco2_own.status
+	@for run in full own eco2_build eco2 eco2_own; do echo "signoff: $$run exit $$(cat $(SIGNOFF_OUT)/$$run.status)"; done
+	@for run in full own eco2_build eco2 eco2_own; do test "$$(cat $(SIGNOFF_OUT)/$$run.status)" = 0 || exit 1; done
+
+# Small picture of the released layout for the README
+# ImageMagick scales the full picture down and cuts it to 64 colours, which
+# keeps the file well under 1 MB.
+README_PICTURE := doc/images/layout_small.png
+readme-picture: build/eco/eco2/pnr/routed.png
+	convert $< -resize 1000x -colors 64 PNG8:$(README_PICTURE)
+	@identify $(README_PICTURE); ls -l $(README_PICTURE)
+
+# ECO 2, the metal-only ECO of release 1.4, on the layout of release 1.3
+ECO2_CONFIG := signoff/wainscot_trs_eco2.toml
+ECO2_STEPS := eco2 eco2-synth eco2-route eco2-final eco2-equivalence eco2-own-checks eco2-endpoints eco2-design
+.PHONY: $(ECO2_STEPS) eco2-signoff-function eco2-frozen
+$(ECO2_STEPS):
+	@$(MAKE) --no-print-directory $(@:eco2%=eco%) ECO_CASE=$(ECO2_CASE)
+
+eco2-signoff-function: eco2-design
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_function
+
+eco2-frozen: eco2-final
+	signoff run $(ECO2_CONFIG) --only frozen --out $(SIGNOFF_OUT)/eco2_frozen
 
 own-checks:
 	@passed=0; failed=0; failures=""; \

@@ -292,7 +292,8 @@ eco-own-checks:
 
 # Slack at the changed registers, on the base and on the ECO
 .PHONY: eco-endpoints
-ECO_ENDPOINTS_ENV = $(PNR_LATE_ENV) RESULTS_DIR=$(ECO_PNR) ECO_REGISTERS="$$(grep -v '^\#' $(ECO_REGISTERS))"
+ECO_ENDPOINTS_ENV = $(PNR_LATE_ENV) RESULTS_DIR=$(ECO_PNR) ECO_REGISTERS="$$(grep -v '^\#' $(ECO_REGISTERS))" \
+  ECO_NETS_FILE=$(ECO_PNR)/eco_nets.txt
 eco-endpoints: $(ECO_PNR)/final.odb $(PNR_DIR)/final.odb $(PNR_FLOW)/eco_endpoints.tcl
 	@$(ECO_ENDPOINTS_ENV) ECO_LABEL=base ECO_DB=$(PNR_DIR)/final.odb $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init \
 	  $(PNR_FLOW)/eco_endpoints.tcl \
