@@ -279,6 +279,12 @@ eco-view-check-timing-negative:
 ECO_OWN_CHECKS := eco-check-layout eco-check-routed eco-check-feed-points eco-skew eco-power \
   eco-reset-sim eco-reset-sim-negative eco-scan-shift eco-scan-shift-negative eco-equivalence \
   eco-views eco-view-check-timing-negative
+
+# A metal-only ECO places nothing, so its plan and masks are checked instead
+ifneq ($(wildcard $(ECO_CASE)/spares.txt),)
+ECO_OWN_CHECKS := $(filter-out eco-check-layout,$(ECO_OWN_CHECKS)) eco-plan-report eco-plan-negative
+endif
+
 eco-own-checks:
 	@echo "eco-own-checks: layout in $(ECO_PNR), final.odb of $$(date -r $(ECO_PNR)/final.odb '+%F %T' 2>/dev/null)"
 	@passed=0; failed=0; failures=""; \
