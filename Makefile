@@ -20,6 +20,7 @@ include sim/window/window.mk
 include tools/power_sim.mk
 include tools/mutant_proof.mk
 include formal/formal.mk
+include scripts/gds_xor.mk
 include eco/eco.mk
 include eco/plan.mk
 include eco/eco2_bench.mk
@@ -116,7 +117,7 @@ CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negativ
   scan-shift scan-shift-negative \
   eco-synth eco-route eco-final eco-equivalence \
   eco2-signoff-function eco2-bench-negative eco2-synth eco2-route eco2-final eco2-plan-report eco2-plan-negative \
-  eco2-frozen eco2-equivalence
+  eco2-frozen eco2-equivalence eco2-mask-layers eco2-mask-layers-negative
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \
@@ -157,7 +158,7 @@ readme-picture: build/eco/eco2/pnr/routed.png
 # ECO 2, the metal-only ECO of release 1.4, on the layout of release 1.3
 ECO2_CONFIG := signoff/wainscot_trs_eco2.toml
 ECO2_STEPS := eco2 eco2-synth eco2-route eco2-final eco2-equivalence eco2-own-checks eco2-endpoints eco2-design \
-  eco2-plan-report eco2-plan-negative
+  eco2-plan-report eco2-plan-negative eco2-mask-layers eco2-mask-layers-negative eco2-check-spare-table
 .PHONY: $(ECO2_STEPS) eco2-signoff-function eco2-frozen
 $(ECO2_STEPS):
 	@$(MAKE) --no-print-directory $(@:eco2%=eco%) ECO_CASE=$(ECO2_CASE)

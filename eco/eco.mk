@@ -71,10 +71,11 @@ $(ECO_NETLIST): $(ECO_DIR)/design.json
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_SYNTH)
 endif
 
-ifeq ($(wildcard $(ECO_CASE)/spares.txt),)
-# Plan: the changed registers' fan-in cones, as edits of the routed database
 ECO_LEF_VIEWS = $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+ifeq ($(wildcard $(ECO_CASE)/spares.txt),)
+# Plan: the changed registers' fan-in cones, as edits of the routed database
 
 eco-plan: $(ECO_PNR)/eco_edits.tcl
 
@@ -146,6 +147,41 @@ $(ECO_PNR)/5_route.odb: $(ECO_PNR)/eco_edit.odb $(PNR_FLOW)/eco_metal_route.tcl 
 $(ECO_PNR)/final.odb: $(ECO_PNR)/5_route.odb $(PNR_FLOW)/eco_metal_finish.tcl $(PNR_LATE_COMMON)
 	@$(call eco_metal_stage,6_finish,$(PNR_FLOW)/eco_metal_finish.tcl)
 
+# Mask layers that differ from the start's GDS, by a layer-by-layer XOR
+# Only the layers named may differ. The negative case names fewer layers
+# than the ECO changes, on the same XOR table, and must fail.
+ECO_MASK_LAYERS ?= Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing
+ECO_XOR = $(ECO_DIR)/layers/xor.txt
+eco_mask_check = differing=$$(sed -n 's/^Summary: [0-9]* of [0-9]* layers differ: //p' $(ECO_XOR) \
+    | tr ',' '\n' | sed 's/ *(.*//; s/^ *//' | grep -v '^$$'); \
+  test -n "$$(grep '^Summary:' $(ECO_XOR))" || { echo "$@: FAILED, no summary in $(ECO_XOR)"; exit 1; }; \
+  outside=""; for layer in $$differing; do \
+    case " $(1) " in *" $$layer "*) ;; *) outside="$$outside $$layer";; esac; done; \
+  echo "$@: layers that differ: $$(echo $$differing)"; \
+  test -z "$$outside" || { echo "$@: FAILED, layers beyond $(1) differ:$$outside"; exit 1; }; \
+  echo "$@: only $(1) may differ, and no other does"
+
+.PHONY: eco-mask-layers eco-mask-layers-negative eco-check-spare-table
+$(ECO_XOR): $(PNR_DIR)/final.gds $(ECO_PNR)/final.gds scripts/gds_xor.py
+	@$(MAKE) --no-print-directory gds-xor BASE_GDS=$(PNR_DIR)/final.gds ECO_GDS=$(ECO_PNR)/final.gds XOR_OUT=$@
+
+eco-mask-layers: $(ECO_XOR)
+	@$(call eco_mask_check,$(ECO_MASK_LAYERS))
+
+eco-mask-layers-negative: $(ECO_XOR)
+	@if $(MAKE) --no-print-directory eco-mask-layers ECO_MASK_LAYERS="Metal1.drawing Via1.drawing"; then \
+	  echo "$@: FAILED, Metal2 and Metal3 passed unlisted"; exit 1; \
+	else echo "$@: the check failed with Metal2 and Metal3 unlisted, as it must"; fi
+
+# The committed table of used and free spares must be that of the ECO layout
+eco-check-spare-table: scripts/spare_table.py
+	@$(call eco_need,$(ECO_PNR)/final.def $(PNR_DIR)/spare_cells.txt)
+	@python3 scripts/spare_table.py $(PNR_DIR)/spare_cells.txt --layout $(ECO_PNR)/final.def \
+	  --output $(ECO_PNR)/spare_cells.rst
+	@diff -q $(ECO_PNR)/spare_cells.rst doc/spare_cells_$(ECO_NAME).rst \
+	  && echo "$@: doc/spare_cells_$(ECO_NAME).rst matches the ECO layout" \
+	  || { echo "$@: FAILED, run scripts/spare_table.py $(PNR_DIR)/spare_cells.txt --layout $(ECO_PNR)/final.def --output doc/spare_cells_$(ECO_NAME).rst"; exit 1; }
+
 endif
 
 $(ECO_PNR)/routed.png: $(ECO_PNR)/final.odb $(PNR_FLOW)/final_picture.tcl $(PNR_FLOW)/views.tcl
@@ -170,6 +206,8 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.odb $(PNR_FLOW)/gds_merge.py
 	  -rd lef_files="$(PNR_PLATFORM)/lef/sg13g2_tech.lef $(ECO_LEF_VIEWS)" \
 	  -rd gds_files="$(PNR_KIT_GDS)" -rd out_file=$@ > $(ECO_PNR)/7_gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_PNR)/7_gds.log; exit 1; }
+	@! grep -m 3 'not found in LEF' $(ECO_PNR)/7_gds.log \
+	  || { rm -f $@; echo "eco: FAILED, the GDS merge lacked a LEF view, see $(ECO_PNR)/7_gds.log"; exit 1; }
 	@tail -n 1 $(ECO_PNR)/7_gds.log
 
 # Own checks on the ECO layout
@@ -282,7 +320,8 @@ ECO_OWN_CHECKS := eco-check-layout eco-check-routed eco-check-feed-points eco-sk
 
 # A metal-only ECO places nothing, so its plan and masks are checked instead
 ifneq ($(wildcard $(ECO_CASE)/spares.txt),)
-ECO_OWN_CHECKS := $(filter-out eco-check-layout,$(ECO_OWN_CHECKS)) eco-plan-report eco-plan-negative
+ECO_OWN_CHECKS := $(filter-out eco-check-layout,$(ECO_OWN_CHECKS)) eco-plan-report eco-plan-negative \
+  eco-mask-layers eco-mask-layers-negative eco-check-spare-table
 endif
 
 eco-own-checks:
