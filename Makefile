@@ -17,9 +17,11 @@ include tools/sim.mk
 include sim/sim.mk
 include sim/power.mk
 include sim/window/window.mk
+include sim/assertions/assertions.mk
 include tools/power_sim.mk
 include tools/mutant_proof.mk
 include formal/formal.mk
+include formal/window_ports.mk
 include scripts/gds_xor.mk
 include eco/eco.mk
 include eco/plan.mk
@@ -45,6 +47,9 @@ help:
 	@echo "make gate-hold-proof-negative   the hold proof must fail on an enable that drops a term"
 	@echo "make window-diff            the cross-scan resampler against its form before the window's low gate"
 	@echo "make window-diff-negative   the comparison must fail on low groups that never shift"
+	@echo "make window-port-proof      the cross-scan resampler's ports against its form before the window's low gate"
+	@echo "make window-port-proof-negative   the proof must fail on low groups that never shift"
+	@echo "make group-first-assert-negative   the group_first check must fire inside a line"
 	@echo "make mutant-proofs         each surviving mutant against the RTL at the ports"
 	@echo "make early                 constraints and taps on the placed design"
 	@echo "make signoff-function      sign-off checks lock, design, bench, mutants and coverage"
@@ -111,6 +116,7 @@ check-pending-negative:
 
 # Every CI step runs, and the summary line counts them
 CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negative window-diff window-diff-negative \
+  window-port-proof window-port-proof-negative group-first-assert group-first-assert-negative \
   synth gate-proof-units \
   gate-proof-negative floorplan place grt check-layout early \
   cts route finish check-routed check-feed-points check-spare-table check-pending-negative skew equivalence reset-sim reset-sim-negative \
@@ -136,7 +142,7 @@ ci:
 # The run's verdict is its own. Each own check runs even after one fails,
 # and the summary counts them.
 OWN_CHECKS := check-layout check-routed check-feed-points check-spare-table skew power reset-sim scan-shift equivalence \
-  gate-proof-units gate-hold-proof window-diff views
+  gate-proof-units gate-hold-proof window-diff window-port-proof views
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status

@@ -59,7 +59,8 @@
       "model/wtrs_model_pkg.sv",
       "tb/wtrs_tb_if.sv",
       "tb/wtrs_bench_pkg.sv",
-      "tb/wainscot_trs_tb.sv"
+      "tb/wainscot_trs_tb.sv",
+      "sim/assertions/wtrs_pix_in_assert.sv"
     ],
     "inc": [],
     "data": [],

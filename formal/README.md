@@ -19,9 +19,26 @@ Since release 1.3 the cross-scan window's seven low groups have a gate of
 their own and hold while the line's span base is 7, so they keep other
 values than the frozen RTL. The reference of the equivalence takes that
 change too (`tests/cases/gate_hold/frozen_window.patch`, `GATE_HOLD_PATCHES`
-in `formal.mk`), so the proofs still judge the unit gates alone. The change
-itself is compared at the unit's ports with its earlier form by
-`make window-diff`, a random simulation, and not proven.
+in `formal.mk`), so the proofs still judge the unit gates alone.
+
+`make window-port-proof` proves the change itself at the unit's ports: the
+resampler of release 1.3 against its form at commit cb91014, from the same
+reset state, every output equal in every cycle. It builds both forms as unit
+models with `gate_model.py` (every clock gate an enable sampled at the
+rising edge), pairs their 59 registers by name and lets the earlier form
+read the present form's partner of each pair, which is sound because every
+pair is asserted equal in every cycle. k-induction at depth 1 decides it in
+about 15 s of solver time, helped by invariants on the window groups
+(`formal/window_ports/window_ports.sv`). The one input rule it assumes is
+that `group_first` comes with `group_valid` only at a line's first group,
+which `wtrs_pix_in` guarantees. The testbench checks that rule where the
+signal is made (`sim/assertions/wtrs_pix_in_assert.sv`, bound into
+`wtrs_pix_in`), and `make group-first-assert-negative` shows the check
+firing on a group that claims to be first inside a line. Without the
+assumption the proof fails. `make window-port-proof-negative` requires the
+proof to fail on a copy whose low groups never shift, and it fails the
+induction step and then a search from reset at step 7. `make window-diff`,
+a random simulation of the same comparison, stays as a second check.
 
 ## Running the proofs
 
