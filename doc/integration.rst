@@ -475,6 +475,15 @@ slow corner, and the tightest is ``pix_in_valid`` in hold, 0.036 ns at the
 slow corner. On run 11 they were ``ahb_haddr[5]`` at 0.018 ns and
 ``pix_in_valid`` at 0.040 ns.
 
+The annotation check accepts the 1,120 open spare outputs as unannotated
+drivers and nothing else. ``make view-annotation-negative`` times the
+netlist view on a copy of the SPEF view that leaves out the net
+``u_estimator.u_divider.quotient_q[13]``, and requires the annotation check
+to fail on it after the whole view has passed. On the layout of release 1.3
+the check lists 1,121 unannotated drivers, the 1,120 open spare outputs and
+``u_estimator.u_divider.quotient_q\[13\]$_DFF_P_/Q``, and stops with "the
+SPEF view leaves drivers unannotated".
+
 ``make view-check-timing-negative`` relabels the fast functional view as the
 slow one and requires the check to fail on it. On the layout of run 11 it
 fails on 308 of 318 ports, which it reads up to 2.5 ns looser in setup and
@@ -483,6 +492,77 @@ slacks with a line that it cannot read (``tests/cases/views/``).
 
 Engineering change orders
 -------------------------
+
+Release 1.4 is the routed layout of release 1.3 with ECO 2 applied in metal
+alone. Every cell of release 1.3, spares, ties, fill and taps included,
+stands in its place with its master, and only Metal1 to Metal3 with Via1
+and Via2 differ. The outline, the pins, the power grid, the clock trees and
+the scan chains are those of release 1.3. ECO 2 makes bit 31 of
+``FLAG_LINE`` read ``WINDOW`` (see *WAINSCOT-TRS interface*, Registers). No
+port, pin or timing budget changes, and the hand-off views of release 1.4
+are built from the ECO's database by the same rules as those of release 1.3.
+
+ECO 2
+~~~~~
+
+``make eco2`` applies the patches in ``eco/eco2/`` to a copy of the sources
+in ``build/eco/eco2/src/``, synthesizes the copy with the base's settings,
+and then rewires spare gates on ``build/pnr/final.odb``. The gates and the
+pin that moves are written in ``eco/eco2/spares.txt``.
+``flow/eco_spares.tcl`` takes, for each gate, the nearest free spare of its
+cell (every input on a tie net, output open) to the cells that its nets
+join, lifts its inputs off the tie nets and connects them.
+``flow/eco_metal_route.tcl`` routes the nets whose pins changed at or below
+Metal3 while every other net is held as fixed metal, and puts the held
+wires back unchanged. A net that only gained a pin keeps its wire and gets a
+branch to the new pin. ``make eco2-plan-report`` writes the plan with the
+fan-in cone of the changed register in the resynthesized, start and ECO
+netlists.
+
+.. table:: Spares used by ECO 2
+
+   ======================  ==================  ===================================================  =====================
+   spare                   cell                inputs                                               output
+   ======================  ==================  ===================================================  =====================
+   ``spare_34_nand2_1_0``  ``sg13g2_nand2_1``  ``_011545_`` (FLAG_LINE served), ``sticky_q[0]``     ``eco2_window_n``
+   ``spare_35_nand2_1_0``  ``sg13g2_nand2_1``  ``_019968_`` (store word select), ``eco2_window_n``  ``eco2_store_gated_n``
+   ``spare_35_inv_2_1``    ``sg13g2_inv_2``    ``eco2_store_gated_n``                               ``eco2_store_select``
+   ======================  ==================  ===================================================  =====================
+
+Pin ``B`` of ``_081577_``, the NAND whose output is the data input of
+``u_ahb_regs.u_core.read_data_q[31]``, moves from ``_019968_`` to
+``eco2_store_select``. Nine nets change: the three new ones, ``_019968_``,
+the branch nets ``_011545_`` and ``u_ahb_regs.u_core.sticky_q[0]``, and the
+tie nets ``spare_34_low_0``, ``spare_35_low_0`` and ``spare_35_low_1``, which
+lost the spares' inputs. The store's read NAND stands in a channel between
+the banks, and the nearest spare group lies about 300 um from it, so
+``_019968_`` runs there and back. The read data's bit 31 then has 0.110 ns
+of setup slack at the slow corner in the flow's report, which is the worst
+path of the block. Every spare that ECO 2 uses and every one left free is in
+the table at the end of *Spare cells* below, generated from the ECO's
+layout (``make eco2-check-spare-table`` compares it).
+
+.. table:: Mask layers of release 1.4 against release 1.3, by XOR of the two GDS files
+
+   ====================  ============  ==================
+   layer                 XOR, um2      verdict
+   ====================  ============  ==================
+   Metal1 (8/0)          2.0           differs
+   Via1 (19/0)           0.6           differs
+   Metal2 (10/0)         141.2         differs
+   Via2 (29/0)           1.8           differs
+   Metal3 (30/0)         237.4         differs
+   every other layer     0             same
+   ====================  ============  ==================
+
+``make eco2-mask-layers`` makes the XOR (``scripts/gds_xor.py``) and fails if
+a layer other than Metal1 to Metal3, Via1 and Via2 differs. The device layers,
+Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are unchanged, so a chip
+with release 1.3's masks needs new Metal1, Via1, Metal2, Via2 and Metal3
+masks alone.
+
+Earlier ECOs
+~~~~~~~~~~~~
 
 Release 1.2 is the routed layout of release 1.1 with ECO 1 applied, so the
 outline, the pins, the power grid, the clock trees and the scan chains are
@@ -499,7 +579,7 @@ copy with the base's settings, carries the fan-in cones of the changed
 registers (listed in ``DIR/registers.txt``) into the routed database with
 ``scripts/eco_cones.py``, and then runs the layout stages of the ECO on
 ``build/pnr/final.odb``. CI runs them with the trial case
-``tests/cases/eco_trial``, which undoes ECO 1 (a change of known size):
+``tests/cases/eco_trial``, which undoes ECO 1 (a change of known size).
 
 The hand-off views of release 1.2 were built from the ECO's database by the
 same rules as those of release 1.1.
@@ -523,5 +603,9 @@ routes those nets again. The spare flip-flops have no scan input and belong
 to no chain, and their clock and reset are tied low until an ECO connects
 them to a gated clock and to the core reset. The placement stage writes
 every spare cell with its master and place to ``build/pnr/spare_cells.txt``.
+The table below is made from that listing and the layout of release 1.4,
+and marks the spares that ECO 2 uses. The same table without the ECO's
+columns, from the placement alone, is ``doc/spare_cells.rst`` (``make
+check-spare-table``).
 
-.. include:: spare_cells.rst
+.. include:: spare_cells_eco2.rst
