@@ -142,7 +142,7 @@ ci:
 # The run's verdict is its own. Each own check runs even after one fails,
 # and the summary counts them.
 OWN_CHECKS := check-layout check-routed check-feed-points check-spare-table skew power reset-sim scan-shift equivalence \
-  gate-proof-units gate-hold-proof window-diff window-port-proof views
+  gate-proof-units gate-hold-proof window-diff window-port-proof views view-annotation-negative
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status

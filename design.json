@@ -59,8 +59,7 @@
       "model/wtrs_model_pkg.sv",
       "tb/wtrs_tb_if.sv",
       "tb/wtrs_bench_pkg.sv",
-      "tb/wainscot_trs_tb.sv",
-      "sim/assertions/wtrs_pix_in_assert.sv"
+      "tb/wainscot_trs_tb.sv"
     ],
     "inc": [],
     "data": [],

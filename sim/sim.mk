@@ -18,7 +18,12 @@ SIM_MODELS = sim/models/sg13g2_slgcp_1.sv \
 design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 DESIGN_FILES = $(call design_list,d["files"])
 BENCH_FILES = $(call design_list,d["bench"]["files"])
-BENCH_SOURCES = $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES)
+
+# Checks bound into the design for the project's own bench runs
+# They stay out of design.json, because the sign-off bench may not reach
+# inside the design.
+BENCH_CHECKS := sim/assertions/wtrs_pix_in_assert.sv
+BENCH_SOURCES = $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKS)
 BENCH_BIN := $(SIM_BUILD)/obj/Vwainscot_trs_tb
 
 MODEL_CHECK_BIN := $(SIM_BUILD)/model_check/Vwtrs_model_check

@@ -7,10 +7,12 @@ ASSERT_NEGATIVE := tests/cases/window/group_first_inside_line.sv
 
 .PHONY: group-first-assert group-first-assert-negative
 
-# Run the locked testbench with the check bound into the pixel input
+# Run the locked testbench as the project builds it, with the check bound into the pixel input
 group-first-assert:
 	@dir=$(ASSERT_DIR)/bench; mkdir -p $$dir; \
-	  printf '%s\n' $(BENCH_SOURCES) $(ASSERT_FILES) > $$dir/files.txt; \
+	  printf '%s\n' $(BENCH_SOURCES) > $$dir/files.txt; \
+	  for file in $(ASSERT_FILES); do grep -qx $$file $$dir/files.txt \
+	    || { echo "group-first-assert: FAILED, the bench sources lack $$file"; exit 1; }; done; \
 	  echo "group-first-assert: building the testbench with $(ASSERT_FILES), log in $$dir/build.log"; \
 	  $(VERILATOR) $(VERILATOR_FLAGS) -DFUNCTIONAL --top-module wainscot_trs_tb -Mdir $$dir/obj \
 	    $$(cat $$dir/files.txt) > $$dir/build.log 2>&1 || { tail -n 20 $$dir/build.log; echo "group-first-assert: FAILED, no build"; exit 1; }; \

@@ -33,8 +33,12 @@ about 15 s of solver time, helped by invariants on the window groups
 that `group_first` comes with `group_valid` only at a line's first group,
 which `wtrs_pix_in` guarantees. The testbench checks that rule where the
 signal is made (`sim/assertions/wtrs_pix_in_assert.sv`, bound into
-`wtrs_pix_in`), and `make group-first-assert-negative` shows the check
-firing on a group that claims to be first inside a line. Without the
+`wtrs_pix_in`) in every run that `make bench` and `make bench-all` build.
+The sign-off bench leaves it out, because the sign-off design check refuses
+a bench that reaches inside the design (`bench/inside`), so the check is
+listed in `sim/sim.mk` and not in `design.json`. `make
+group-first-assert-negative` shows the check firing on a group that claims
+to be first inside a line. Without the
 assumption the proof fails. `make window-port-proof-negative` requires the
 proof to fail on a copy whose low groups never shift, and it fails the
 induction step and then a search from reset at step 7. `make window-diff`,
