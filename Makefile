@@ -122,7 +122,7 @@ CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negativ
   cts route finish check-routed check-feed-points check-spare-table check-pending-negative skew equivalence reset-sim reset-sim-negative \
   scan-shift scan-shift-negative \
   eco-synth eco-route eco-final eco-equivalence \
-  eco2-signoff-function eco2-bench-negative eco2-synth eco2-route eco2-final eco2-plan-report eco2-plan-negative \
+  eco2-signoff-function eco2-bench eco2-bench-negative eco2-synth eco2-route eco2-final eco2-plan-report eco2-plan-negative \
   eco2-frozen eco2-equivalence eco2-mask-layers eco2-mask-layers-negative
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -12,9 +12,12 @@ ECO2_NEGATIVE_RUNS := flag_line core_reset fabric_reset window workload half_wid
 
 .PHONY: eco2-bench eco2-model-check eco2-bench-negative
 
-# Every testbench run on the copy with all of ECO 2's patches
+# Every testbench run on the copy with all of ECO 2's patches, then the flag_line run
+# The flag_line run stands beside design.json's list, which holds the most
+# runs that sign-off allows, as the ECO's sign-off configuration has it.
 eco2-bench:
 	@$(MAKE) --no-print-directory eco-bench-all ECO_CASE=$(ECO2_CASE) ECO_DIR=$(ECO2_PATCHED)
+	@$(MAKE) --no-print-directory -C $(ECO2_PATCHED)/src bench TEST=flag_line
 
 # Reference model on the hand-worked cases of the same copy
 eco2-model-check:

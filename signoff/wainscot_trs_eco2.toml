@@ -109,6 +109,12 @@ top = "wainscot_trs_tb"
 files = ["$eco/src/model/wtrs_model_pkg.sv", "$eco/src/tb/wtrs_tb_if.sv", "$eco/src/tb/wtrs_bench_pkg.sv", "$eco/src/tb/wainscot_trs_tb.sv", "$eco/src/tb/wtrs_bank_watch.sv"]
 plusargs = ["+test=idle +bank_watch"]
 
+# ECO 2's own run of FLAG_LINE cases, beside design.json's twelve runs
+[[extra_bench]]
+top = "wainscot_trs_tb"
+files = ["$eco/src/model/wtrs_model_pkg.sv", "$eco/src/tb/wtrs_tb_if.sv", "$eco/src/tb/wtrs_bench_pkg.sv", "$eco/src/tb/wainscot_trs_tb.sv"]
+plusargs = ["+test=flag_line"]
+
 # ECO 2 on the routed database of release 1.3, in metal alone
 # Every cell of the start stands in its place with its master, and the
 # layers above Metal3 keep every shape.
@@ -117,8 +123,8 @@ start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# Targets of the ECO, from its plan (eco_nets.txt of the spare edit): three
-# spare gates rewired, nine nets with changed pins
+# Targets of the ECO, from its plan (eco_nets.txt of the spare edit): five
+# spare gates rewired, seventeen nets with changed pins
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -137,4 +143,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9
+max = 17

@@ -1,15 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -76,7 +76,8 @@
-       "+test=random +seed=1",
-       "+test=ahb",
-       "+test=rounding",
--      "+test=correlation"
-+      "+test=correlation",
-+      "+test=flag_line"
-     ]
-   },
-   "spec": "doc/specification.rst",
 --- a/tb/wtrs_bench_pkg.sv
 +++ b/tb/wtrs_bench_pkg.sv
 @@ -142,6 +142,10 @@
