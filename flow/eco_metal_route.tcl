@@ -14,11 +14,13 @@ set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 
 set kinds [dict create]
 set gained [dict create]
+set anchors [dict create]
 set change_file [open $results/eco_nets.txt]
 while {[gets $change_file line] >= 0} {
-  lassign [regexp -all -inline {\S+} $line] kind name pins
+  lassign [regexp -all -inline {\S+} $line] kind name pins anchor
   dict set kinds $name $kind
   dict set gained $name [split $pins ,]
+  dict set anchors $name $anchor
 }
 close $change_file
 
@@ -96,10 +98,11 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held] nets held as fixed metal in [expr {[clock milliseconds] - $start}] ms"
 
-# Route each branch from its new pins to the nearest old pin
+# Route each branch from its new pins to the nearest old pin, or to the one that the ECO names
 # The net's old wire stays as fixed metal of the net, and its other pins
 # leave it for the route, so the router draws only the branch.
 set branches {}
+set branch_reach [dict create]
 dict for {name kind} $kinds {
   if {$kind ne "branch"} {
     continue
@@ -126,10 +129,19 @@ dict for {name kind} $kinds {
   foreach iterm $old_pins {
     set pin_box [$iterm getBBox]
     set distance [expr {abs([$pin_box xCenter] - [$box xCenter]) + abs([$pin_box yCenter] - [$box yCenter])}]
-    if {$distance < $anchor_distance} {
+    set path "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict get $anchors $name] ne ""} {
+      if {[string map {\\ {}} $path] eq [string map {\\ {}} [dict get $anchors $name]]} {
+        set anchor $iterm
+        set anchor_distance $distance
+      }
+    } elseif {$distance < $anchor_distance} {
       set anchor $iterm
       set anchor_distance $distance
     }
+  }
+  if {$anchor eq ""} {
+    error "eco: no anchor pin [dict get $anchors $name] on $name"
   }
   set parked {}
   foreach iterm $old_pins {
@@ -138,10 +150,28 @@ dict for {name kind} $kinds {
       lappend parked $iterm
     }
   }
-  puts "eco: branch of $name to [[$anchor getInst] getName]/[[$anchor getMTerm] getName],\
-    [format %.1f [expr {$anchor_distance / double([$block getDbUnitsPerMicron])}]] um"
+  set reach [expr {$anchor_distance / double([$block getDbUnitsPerMicron])}]
+  dict set branch_reach $name $reach
+  puts "eco: branch of $name to [[$anchor getInst] getName]/[[$anchor getMTerm] getName], [format %.1f $reach] um"
   lappend branches [list $net $wire $parked]
 }
+
+# Space the long new wires
+# The nearest spares can lie some hundred microns from the logic, and a weak
+# driver then sees mostly the coupling to its neighbours, which double
+# spacing halves. A branch net takes the rule only for a long branch, since
+# short branches with it left loops where they met the held wire. Tie nets
+# stay short and keep the default rule.
+create_ndr -name eco_spaced -spacing *2
+dict for {name kind} $kinds {
+  if {[string match spare_*_low_* $name]} {
+    continue
+  }
+  if {$kind ne "branch" || [dict get $branch_reach $name] > 100.0} {
+    assign_ndr -ndr eco_spaced -net $name
+  }
+}
+
 
 # Route the changed nets at or below the top layer
 set_routing_layers -signal Metal2-$top_layer

@@ -40,6 +40,8 @@ proc inst_center {inst} {
 # Read the edit file
 set gates {}
 set moves {}
+set anchors {}
+set reroutes {}
 set edit_file [open $::env(ECO_SPARE_EDITS)]
 while {[gets $edit_file line] >= 0} {
   set line [string trim $line]
@@ -58,6 +60,12 @@ while {[gets $edit_file line] >= 0} {
     }
     move {
       lappend moves [lrange $words 1 2]
+    }
+    anchor {
+      lappend anchors [lrange $words 1 2]
+    }
+    reroute {
+      lappend reroutes [lindex $words 1]
     }
     default {
       error "eco: cannot read '$line'"
@@ -114,11 +122,15 @@ dict for {master insts} $free_spares {
 
 # Aim each gate at the cells that its existing nets join
 # A gate's point is the mean place of the drivers of its input nets and of
-# the cells whose pins move to its output.
+# the cells whose pins move to its output. An input from another gate counts
+# at that gate's spare, so the file lists the driving gate first.
 proc gate_point {name pins} {
   set places {}
   dict for {pin net_name} $pins {
     if {$net_name in $::gate_names} {
+      if {[dict exists $::chosen $net_name]} {
+        lappend places [inst_center [dict get $::chosen $net_name]]
+      }
       continue
     }
     set driver [[find_net $net_name] getFirstOutput]
@@ -259,6 +271,11 @@ foreach net [$block getNets] {
       }
     }
     set kind [expr {$lost > 0 ? "reroute" : "branch"}]
+    foreach reroute $reroutes {
+      if {$name eq [[find_net $reroute] getName]} {
+        set kind reroute
+      }
+    }
   }
   set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
   set gained {}
@@ -267,7 +284,14 @@ foreach net [$block getNets] {
       lappend gained $pin
     }
   }
-  puts $changes "$kind $name [join $gained ,]"
+  set anchor ""
+  foreach entry $anchors {
+    lassign $entry anchor_net anchor_pin
+    if {[$net getName] eq [[find_net $anchor_net] getName]} {
+      set anchor $anchor_pin
+    }
+  }
+  puts $changes "$kind $name [join $gained ,] $anchor"
   puts "eco: $kind net $name, new pins [join $gained { }]"
   incr changed
 }
