@@ -436,8 +436,9 @@ def main():
     report += ["", "Spares chosen", ""] + table([words[:6] for words in spares],
                                                ["gate", "cell", "spare", "x_um", "y_um", "reach_um"])
     report += ["", f"Nets that change ({len(nets)}, the bound on rerouted nets)", ""]
-    report += table([[words[0], words[1].replace("\\", ""), ",".join(words[2:]) or "(none left)"]
-                     for words in nets], ["kind", "net", "pins"])
+    report += table([[words[0], words[1].replace("\\", ""), words[2] if len(words) > 2 else "(none left)",
+                      words[3].replace("\\", "") if len(words) > 3 else ""]
+                     for words in nets], ["kind", "net", "new pins", "branch from"])
     say(f"{len(gates)} gates, {len(moves)} moved pins, {len(spares)} spares, {len(nets)} nets to reroute")
     if len(spares) != len(gates):
         problems.append(f"{len(gates)} gates but {len(spares)} spares chosen")
