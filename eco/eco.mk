@@ -75,6 +75,7 @@ ECO_LEF_VIEWS = $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(PNR_PLATFORM)/lef/RM_IH
   $(PNR_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 ifeq ($(wildcard $(ECO_CASE)/spares.txt),)
+ECO_PICTURE_CELLS = ECO_PREFIX=$(ECO_PREFIX)
 # Plan: the changed registers' fan-in cones, as edits of the routed database
 
 eco-plan: $(ECO_PNR)/eco_edits.tcl
@@ -134,7 +135,7 @@ eco_metal_stage = echo "eco: $(1), log in $(ECO_PNR)/$(1).log"; start=$$(date +%
 eco-spare-edit: $(ECO_PNR)/eco_edit.odb
 eco-route: $(ECO_PNR)/5_route.odb
 eco-final: $(ECO_PNR)/final.odb
-eco-finish: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds $(ECO_PNR)/routed.png
+eco-finish: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds $(ECO_PNR)/routed.png $(ECO_PNR)/eco_cells.png
 eco: eco-finish
 
 $(ECO_PNR)/eco_edit.odb: $(PNR_DIR)/final.odb $(ECO_SPARE_EDITS) $(PNR_FLOW)/eco_spares.tcl $(PNR_LATE_COMMON)
@@ -146,6 +147,9 @@ $(ECO_PNR)/5_route.odb: $(ECO_PNR)/eco_edit.odb $(PNR_FLOW)/eco_metal_route.tcl 
 
 $(ECO_PNR)/final.odb: $(ECO_PNR)/5_route.odb $(PNR_FLOW)/eco_metal_finish.tcl $(PNR_LATE_COMMON)
 	@$(call eco_metal_stage,6_finish,$(PNR_FLOW)/eco_metal_finish.tcl)
+
+# The picture highlights the spares that the ECO used
+ECO_PICTURE_CELLS = ECO_CELLS="$$(awk 'NR > 1 {print $$3}' $(ECO_PNR)/eco_spares.txt)"
 
 # Mask layers that differ from the start's GDS, by a layer-by-layer XOR
 # Only the layers named may differ. The negative case names fewer layers
@@ -189,12 +193,12 @@ $(ECO_PNR)/routed.png: $(ECO_PNR)/final.odb $(PNR_FLOW)/final_picture.tcl $(PNR_
 	@$(PNR_ENV) RESULTS_DIR=$(ECO_PNR) QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) -threads $(PNR_THREADS) -exit -no_init \
 	  -gui $(PNR_FLOW)/final_picture.tcl > $(ECO_PNR)/final_picture.log 2>&1 || { tail -n 20 $(ECO_PNR)/final_picture.log; exit 1; }
 
-# OpenROAD draws the new cells, highlighted among their neighbours
+# OpenROAD draws the new cells, or the spares used, highlighted among their neighbours
 .PHONY: eco-picture
 eco-picture: $(ECO_PNR)/eco_cells.png
 $(ECO_PNR)/eco_cells.png: $(ECO_PNR)/final.odb $(PNR_FLOW)/eco_picture.tcl $(PNR_FLOW)/views.tcl
 	@echo "eco: picture of the new cells, log in $(ECO_PNR)/eco_picture.log"
-	@$(PNR_ENV) RESULTS_DIR=$(ECO_PNR) ECO_PREFIX=$(ECO_PREFIX) QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) \
+	@$(PNR_ENV) RESULTS_DIR=$(ECO_PNR) $(ECO_PICTURE_CELLS) QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) \
 	  -threads $(PNR_THREADS) -exit -no_init -gui $(PNR_FLOW)/eco_picture.tcl > $(ECO_PNR)/eco_picture.log 2>&1 \
 	  || { tail -n 20 $(ECO_PNR)/eco_picture.log; exit 1; }
 	@grep '^picture:' $(ECO_PNR)/eco_picture.log

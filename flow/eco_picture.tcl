@@ -10,17 +10,21 @@ read_def $results/final.def
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Frame the new cells with a margin
-set prefix $::env(ECO_PREFIX)
+# Frame the new cells, or the spares that a metal-only ECO used, with a margin
+set patterns [expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "$::env(ECO_PREFIX)*"}]
 set boxes {}
+set names {}
 foreach inst [$block getInsts] {
-  if {[string match ${prefix}* [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend names [$inst getName]
+    }
   }
 }
 if {[llength $boxes] == 0} {
-  error "no cell named ${prefix}*"
+  error "no cell named $patterns"
 }
 set margin [expr {20 * $units}]
 set x0 [expr {([::tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin) / double($units)}]
@@ -33,5 +37,7 @@ puts "picture: [llength $boxes] cells in $x0 $y0 $x1 $y1 um"
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
-select -type Inst -name ${prefix}* -highlight 0
+foreach name $names {
+  select -type Inst -name $name -highlight 0
+}
 save_image -area [list $x0 $y0 $x1 $y1] -width 1200 $results/eco_cells.png
