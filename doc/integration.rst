@@ -475,8 +475,10 @@ slow corner, and the tightest is ``pix_in_valid`` in hold, 0.036 ns at the
 slow corner. On run 11 they were ``ahb_haddr[5]`` at 0.018 ns and
 ``pix_in_valid`` at 0.040 ns.
 
-The annotation check accepts the 1,120 open spare outputs as unannotated
-drivers and nothing else. ``make view-annotation-negative`` times the
+The annotation check accepts as unannotated drivers only outputs that
+drive nothing: the open spare outputs (1,120 on the layout of release 1.3,
+1,115 on that of release 1.4) and, on release 1.4, ``_081575_/Y``, the AOI
+whose load ECO 2 moved to the spares' copy. ``make view-annotation-negative`` times the
 netlist view on a copy of the SPEF view that leaves out the net
 ``u_estimator.u_divider.quotient_q[13]``, and requires the annotation check
 to fail on it after the whole view has passed. On the layout of release 1.3
@@ -521,37 +523,47 @@ netlists.
 
 .. table:: Spares used by ECO 2
 
-   ======================  ==================  ===================================================  =====================
-   spare                   cell                inputs                                               output
-   ======================  ==================  ===================================================  =====================
-   ``spare_34_nand2_1_0``  ``sg13g2_nand2_1``  ``_011545_`` (FLAG_LINE served), ``sticky_q[0]``     ``eco2_window_n``
-   ``spare_35_nand2_1_0``  ``sg13g2_nand2_1``  ``_019968_`` (store word select), ``eco2_window_n``  ``eco2_store_gated_n``
-   ``spare_35_inv_2_1``    ``sg13g2_inv_2``    ``eco2_store_gated_n``                               ``eco2_store_select``
-   ======================  ==================  ===================================================  =====================
+   ======================  ==================  ======================================================  =========================
+   spare                   cell                inputs                                                  output
+   ======================  ==================  ======================================================  =========================
+   ``spare_34_nand2_1_0``  ``sg13g2_nand2_1``  ``_011545_`` (FLAG_LINE served), ``sticky_q[0]``         ``eco2_window_n``
+   ``spare_34_inv_2_0``    ``sg13g2_inv_2``    ``eco2_window_n``                                       ``eco2_window``
+   ``spare_35_a21oi_1_0``  ``sg13g2_a21oi_1``  ``capture[63]`` of bank 0, ``net8794`` (word 1 select),  ``eco2_high_n``
+                                               ``eco2_window``
+   ``spare_35_nand2_1_1``  ``sg13g2_nand2_1``  ``capture[31]`` of bank 0, ``net8798`` (word 0 select)   ``eco2_low_n``
+   ``spare_35_and2_1_0``   ``sg13g2_and2_1``   ``eco2_high_n``, ``eco2_low_n``                         ``eco2_store_select``
+   ======================  ==================  ======================================================  =========================
 
-Pin ``B`` of ``_081577_``, the NAND whose output is the data input of
-``u_ahb_regs.u_core.read_data_q[31]``, moves from ``_019968_`` to
-``eco2_store_select``. Nine nets change: the three new ones, ``_019968_``,
-the branch nets ``_011545_`` and ``u_ahb_regs.u_core.sticky_q[0]``, and the
-tie nets ``spare_34_low_0``, ``spare_35_low_0`` and ``spare_35_low_1``, which
-lost the spares' inputs. The store's read NAND stands in a channel between
-the banks, and the nearest spare group lies about 300 um from it, so
-``_019968_`` runs there and back. The read data's bit 31 then has 0.110 ns
-of setup slack at the slow corner in the flow's report, which is the worst
-path of the block. Every spare that ECO 2 uses and every one left free is in
-the table at the end of *Spare cells* below, generated from the ECO's
-layout (``make eco2-check-spare-table`` compares it).
+Bit 31 of the read data (``u_ahb_regs.u_core.read_data_q[31]``) loads
+``_081577_``, the NAND of two AOIs that select the bit from the capture
+registers of the two trajectory-store banks. The five spares build a copy
+of bank 0's AOI (``_081575_``) with the window term added, and pin ``B`` of
+``_081577_`` moves from the AOI to the copy (``eco2_store_select``). The AOI
+stands in a channel between the banks, about 300 um from the nearest spare
+group, but its word selects are made beside group 35, so the copy starts
+from those selects and only the capture bits and the copy's output cross
+the distance. The original AOI is left driving nothing. Seventeen nets
+change: the five new ones, ``_019968_`` (the AOI's output), the tie nets
+``spare_34_low_0``, ``spare_34_low_1`` and ``spare_35_low_0`` to
+``spare_35_low_2``, which lost the spares' inputs, ``net8794`` (routed
+afresh in Metal1 to Metal3), and the branch nets ``_011545_``,
+``sticky_q[0]``, ``net8798`` and the two capture bits, whose wires stay and
+reach the new pins by a branch. ``read_data_q[31]`` keeps 1.725 ns of setup
+slack at the slow corner in the flow's report (2.000 ns in release 1.3).
+Every spare that ECO 2 uses and every one left free is in the table at the
+end of *Spare cells* below, generated from the ECO's layout (``make
+eco2-check-spare-table`` compares it).
 
 .. table:: Mask layers of release 1.4 against release 1.3, by XOR of the two GDS files
 
    ====================  ============  ==================
    layer                 XOR, um2      verdict
    ====================  ============  ==================
-   Metal1 (8/0)          2.0           differs
-   Via1 (19/0)           0.6           differs
-   Metal2 (10/0)         141.2         differs
-   Via2 (29/0)           1.8           differs
-   Metal3 (30/0)         237.4         differs
+   Metal1 (8/0)          200.5         differs
+   Via1 (19/0)           3.4           differs
+   Metal2 (10/0)         209.2         differs
+   Via2 (29/0)           5.8           differs
+   Metal3 (30/0)         193.8         differs
    every other layer     0             same
    ====================  ============  ==================
 
