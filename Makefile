@@ -143,15 +143,21 @@ ci:
 # and the summary counts them.
 OWN_CHECKS := check-layout check-routed check-feed-points check-spare-table skew power reset-sim scan-shift equivalence \
   gate-proof-units gate-hold-proof window-diff window-port-proof views view-annotation-negative
+# The own checks of both layouts run beside the first whole run, since only
+# one whole run may run at a time. Their logs are printed when they end.
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status
-	-@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own.status
 	-@$(MAKE) --no-print-directory eco2; echo $$? > $(SIGNOFF_OUT)/eco2_build.status
+	@echo "signoff: own checks of both layouts in $(SIGNOFF_OUT)/own.log and $(SIGNOFF_OUT)/eco2_own.log"
+	-@{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/own.status; } & \
+	  { $(MAKE) --no-print-directory eco2-own-checks > $(SIGNOFF_OUT)/eco2_own.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/eco2_own.status; } & \
+	  signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status; wait
 	-signoff run $(ECO2_CONFIG) --out $(SIGNOFF_OUT)/eco2; echo $$? > $(SIGNOFF_OUT)/eco2.status
-	-@$(MAKE) --no-print-directory eco2-own-checks; echo $$? > $(SIGNOFF_OUT)/eco2_own.status
-	@for run in full own eco2_build eco2 eco2_own; do echo "signoff: $$run exit $$(cat $(SIGNOFF_OUT)/$$run.status)"; done
-	@for run in full own eco2_build eco2 eco2_own; do test "$$(cat $(SIGNOFF_OUT)/$$run.status)" = 0 || exit 1; done
+	@grep -E '^[a-z0-9-]+: (FAILED|PASS)|^(own-checks|eco-own-checks): ' $(SIGNOFF_OUT)/own.log $(SIGNOFF_OUT)/eco2_own.log
+	@for run in eco2_build full own eco2_own eco2; do echo "signoff: $$run exit $$(cat $(SIGNOFF_OUT)/$$run.status)"; done
+	@for run in eco2_build full own eco2_own eco2; do test "$$(cat $(SIGNOFF_OUT)/$$run.status)" = 0 || exit 1; done
 
 # Small picture of the released layout for the README
 # ImageMagick scales the full picture down and cuts it to 64 colours, which
