@@ -226,3 +226,25 @@ from ``make power``).
      - 0
      - 2,891,376
      - *Release 1.3*
+   * - 19
+     - ECO 2 trials A to D, a gate in series with a store AOI (see record)
+     - working copy of 11bb393 to abbd2a8
+     - ECO route, GDS, whole sign-off run (trial C)
+     - -0.973 to +0.372
+     - --
+     - +0.062
+     - --
+     - 0
+     - 2,891,376
+     - *ECO 2, FLAG_LINE bit 31 reads WINDOW, in metal alone*
+   * - 20
+     - ECO 2 trial E, a copy of the AOI in five spares
+     - abbd2a8
+     - ECO route, GDS, whole sign-off run
+     - +0.196
+     - 0.00
+     - +0.062
+     - --
+     - 0
+     - 2,891,376
+     - *ECO 2, FLAG_LINE bit 31 reads WINDOW, in metal alone*

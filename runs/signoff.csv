@@ -15,3 +15,19 @@ wainscot_trs,setup_slack_ns,0.295378
 wainscot_trs,synth_cells,73286
 wainscot_trs,timed_endpoints,51737
 wainscot_trs,wire_length_um,6.37796e+06
+wainscot_trs_eco2,bench_line_cycles,320
+wainscot_trs_eco2,bench_power_end_ns,71172
+wainscot_trs_eco2,bench_power_start_ns,17412
+wainscot_trs_eco2,cell_area_um2,1.5042e+06
+wainscot_trs_eco2,core_area_um2,4.6221e+06
+wainscot_trs_eco2,die_area_um2,4.81636e+06
+wainscot_trs_eco2,excepted_endpoints,1272
+wainscot_trs_eco2,exceptions,14
+wainscot_trs_eco2,hold_slack_ns,0.094159
+wainscot_trs_eco2,max_delays_ns,28
+wainscot_trs_eco2,period_ns,8
+wainscot_trs_eco2,power_mw,83.2206
+wainscot_trs_eco2,setup_slack_ns,0.295378
+wainscot_trs_eco2,synth_cells,73125
+wainscot_trs_eco2,timed_endpoints,51737
+wainscot_trs_eco2,wire_length_um,6.38094e+06
