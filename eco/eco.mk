@@ -138,7 +138,10 @@ eco-final: $(ECO_PNR)/final.odb
 eco-finish: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds $(ECO_PNR)/routed.png $(ECO_PNR)/eco_cells.png
 eco: eco-finish
 
-$(ECO_PNR)/eco_edit.odb: $(PNR_DIR)/final.odb $(ECO_SPARE_EDITS) $(PNR_FLOW)/eco_spares.tcl $(PNR_LATE_COMMON)
+# The edit follows the synthesis of the patched copy, whose netlist and
+# design description the plan, the checks and the sign-off run read
+$(ECO_PNR)/eco_edit.odb: $(ECO_NETLIST) $(PNR_DIR)/final.odb $(ECO_SPARE_EDITS) $(PNR_FLOW)/eco_spares.tcl \
+    $(PNR_LATE_COMMON)
 	@mkdir -p $(ECO_PNR)
 	@$(call eco_metal_stage,eco_spares,$(PNR_FLOW)/eco_spares.tcl)
 
