@@ -248,3 +248,14 @@ from ``make power``).
      - 0
      - 2,891,376
      - *ECO 2, FLAG_LINE bit 31 reads WINDOW, in metal alone*
+   * - 21
+     - release 1.4, runs 17 and 20 rebuilt from clean checkouts
+     - bc6575a, ec172e1
+     - GDS, whole sign-off run (1.3), own checks, both release runs
+     - +0.196
+     - 0.00
+     - +0.062
+     - 2
+     - 0
+     - 2,891,376
+     - *Release 1.4*

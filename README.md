@@ -24,8 +24,11 @@ frozen check against release 1.3 (no cell added, removed, moved or resized,
 17 nets rerouted against a bound of 17, Via3 to TopMetal2 unchanged) and
 the equivalence of the routed netlist with the resynthesized patched RTL.
 The figures below are those of run 20 and of release 1.3's run 17, whose
-cells release 1.4 keeps. The verdicts of the clean checkout of the release
-commit are in [runs/18_release_1_4.rst](runs/18_release_1_4.rst).
+cells release 1.4 keeps. Release 1.4 is commit ec172e1, tag `v1.4`. From a clean checkout of it,
+both release runs gave SIGNOFF PASS and the ECO's 16 own checks passed;
+`make signoff` as a whole ran on the first release commit, bc6575a, where
+the release 1.3 part passed and the ECO part failed on a missing synthesis
+step that ec172e1 adds ([runs/18_release_1_4.rst](runs/18_release_1_4.rst)).
 
 The layout picture above is scaled down for this page by `make
 readme-picture`. The full picture of release 1.3, whose cells and upper
@@ -70,7 +73,7 @@ typical and the slow corner (`make power`, [doc/power.rst](doc/power.rst)).
 | coverage | 90% of lines and branches | 98.99% of lines, 98.09% of branches | `signoff run` |
 | mutants | 85% caught, the main bench alone at a release | 26 of 30 (86.7%) over all modules, 19 of 20 in control logic | `signoff run` |
 | DRC, LVS | clean, no waiver | clean (density not checked, no metal fill) | `signoff run` |
-| sign-off | SIGNOFF PASS, and the release bars | release 1.4: ECO configuration SIGNOFF PASS (30 checks, run 20); release 1.3 (3f4c8b3): whole run SIGNOFF PASS (30 checks), own checks 13 of 13, release run SIGNOFF PASS; release 1.2 (a00bb3a): SIGNOFF PASS for both configurations and its release run | `make signoff`, `signoff run --release` |
+| sign-off | SIGNOFF PASS, and the release bars | release 1.4 (ec172e1): ECO configuration whole run SIGNOFF PASS (30 checks, run 20) and release run SIGNOFF PASS, release 1.3 configuration release run SIGNOFF PASS; release 1.3 (3f4c8b3): whole run SIGNOFF PASS (30 checks), own checks 13 of 13, release run SIGNOFF PASS; release 1.2 (a00bb3a): SIGNOFF PASS for both configurations and its release run | `make signoff`, `signoff run --release` |
 
 ## Status
 
@@ -87,7 +90,7 @@ main's RTL is still that of the 1.3 freeze.
 | 1.1 | 9a34c23, `v1.1` | release 1.0's layout, a stronger core-reset run and proven unit gates | whole run and release run SIGNOFF PASS ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)) |
 | 1.2 | a00bb3a, `v1.2` | ECO 1 on release 1.1's routed database, 37 cells added | both configurations and the release run SIGNOFF PASS ([runs/14_release_1_2.rst](runs/14_release_1_2.rst)) |
 | 1.3 | 3f4c8b3, `v1.3` | new layout with less power and spare cells | whole run SIGNOFF PASS (30 checks), own checks 13 of 13, release run SIGNOFF PASS ([runs/16_release_1_3.rst](runs/16_release_1_3.rst)) |
-| 1.4 | the commit tagged `v1.4` | ECO 2 in metal alone on release 1.3 | ECO configuration SIGNOFF PASS on run 20 (30 checks); clean-checkout verdicts in [runs/18_release_1_4.rst](runs/18_release_1_4.rst) |
+| 1.4 | ec172e1, `v1.4` | ECO 2 in metal alone on release 1.3 | ECO configuration: whole run SIGNOFF PASS (run 20, 30 checks), release run SIGNOFF PASS (31 checks), ECO own checks 16 of 16; release 1.3 configuration on the same tag: release run SIGNOFF PASS; make signoff on the first tag, bc6575a, passed release 1.3 but not ECO 2, fixed in ec172e1 ([runs/18_release_1_4.rst](runs/18_release_1_4.rst)) |
 
 * Closed in release 1.4: ECO 2 with its patches, plan, spare edit and
   held-layer route; its sign-off configuration with the frozen table and the
