@@ -4,7 +4,17 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 CONFIG := signoff/wainscot_trs.toml
+CONFIG_133 := signoff/wainscot_trs_133.toml
 SIGNOFF_OUT := build/signoff
+
+# Core clock period of the layout, in ns. Synthesis, the flow and the views
+# read it through constraints/func.sdc, and each sign-off configuration gives
+# its own grade's period to its functional mode. The stamp file changes only
+# when the period does, so that synthesis and the layout rebuild on a new one.
+CORE_PERIOD_NS ?= 8.0
+export CORE_PERIOD_NS
+PERIOD_STAMP := build/core_period_ns
+$(shell mkdir -p build && { echo $(CORE_PERIOD_NS) | cmp -s - $(PERIOD_STAMP) || echo $(CORE_PERIOD_NS) > $(PERIOD_STAMP); })
 
 # Tool-specific rules
 include tools/synth.mk
@@ -25,10 +35,9 @@ include formal/window_ports.mk
 include scripts/gds_xor.mk
 include eco/eco.mk
 include eco/plan.mk
-include eco/eco2_bench.mk
 include tools/eco.mk
 
-.PHONY: readme-picture help signoff-function early check-layout check-routed check-feed-points check-pending-negative power ci \
+.PHONY: readme-picture help signoff-function signoff-function-133 check-grade-design bench-flag-line early check-layout check-routed check-feed-points check-pending-negative power ci \
   signoff own-checks
 
 help:
@@ -52,7 +61,10 @@ help:
 	@echo "make group-first-assert-negative   the group_first check must fire inside a line"
 	@echo "make mutant-proofs         each surviving mutant against the RTL at the ports"
 	@echo "make early                 constraints and taps on the placed design"
-	@echo "make signoff-function      sign-off checks lock, design, bench, mutants and coverage"
+	@echo "make signoff-function      sign-off checks lock, design, bench, mutants and coverage (125 MHz)"
+	@echo "make signoff-function-133  sign-off checks lock, design and bench of the 133 MHz grade"
+	@echo "make check-grade-design    design_133.json must be design.json at 7.5 ns"
+	@echo "make bench-flag-line       the FLAG_LINE run, beside design.json's runs"
 	@echo "make cts route finish gds  clock trees, routing, fill and the GDS"
 	@echo "make check-routed skew     routed design against signoff/pending, clock skew"
 	@echo "make power                 power at full, half-width and idle load"
@@ -60,17 +72,28 @@ help:
 	@echo "make scan-shift            scan shift simulation through every chain"
 	@echo "make views                 hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, and their checks"
 	@echo "make view-check-timing-negative   the view timing check must fail on a wrong view"
-	@echo "make signoff               the whole sign-off run and the own checks"
+	@echo "make signoff               both grades' whole sign-off runs and the own checks"
 	@echo "make eco ECO_CASE=DIR      a functional ECO on the routed layout: patches, synthesis, edits, placement, routing, GDS"
 	@echo "make eco-own-checks        the own checks on the layout of the ECO"
-	@echo "make eco2-bench-negative   the ECO 2 testbench must fail on the RTL of release 1.3"
-	@echo "make eco2 eco2-own-checks  ECO 2 on the spare cells of release 1.3, and the own checks on its layout"
-	@echo "make eco2-frozen           ECO 2 against release 1.3: cells, pins and every layer above Metal3"
 	@echo "make ci                    what CI runs"
 
 # Sign-off of the function alone
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+# The 133 MHz grade's description and testbench runs at 7.5 ns; mutants and
+# coverage do not depend on the period and run once, in the 125 MHz grade
+signoff-function-133: check-grade-design
+	signoff run $(CONFIG_133) --only lock,design,bench --out $(SIGNOFF_OUT)/function_133
+
+# The 133 MHz grade's description is generated from design.json
+check-grade-design:
+	python3 scripts/grade_design.py design.json 7.5 --check design_133.json
+
+# The FLAG_LINE run stands beside design.json's list, which holds the most
+# runs that sign-off allows; both configurations run it as an extra bench
+bench-flag-line:
+	@$(MAKE) --no-print-directory bench TEST=flag_line
 
 # Constraints on the placed design
 early: $(PNR_DIR)/2_place.odb
@@ -115,15 +138,13 @@ check-pending-negative:
 	else echo "check-pending-negative: the unlisted faults failed, as they must"; fi
 
 # Every CI step runs, and the summary line counts them
-CI_STEPS := model-check signoff-function gate-hold-proof gate-hold-proof-negative window-diff window-diff-negative \
+CI_STEPS := model-check check-grade-design signoff-function signoff-function-133 bench-flag-line gate-hold-proof gate-hold-proof-negative window-diff window-diff-negative \
   window-port-proof window-port-proof-negative group-first-assert group-first-assert-negative \
   synth gate-proof-units \
   gate-proof-negative floorplan place grt check-layout early \
   cts route finish check-routed check-feed-points check-spare-table check-pending-negative skew equivalence reset-sim reset-sim-negative \
   scan-shift scan-shift-negative \
-  eco-synth eco-route eco-final eco-equivalence \
-  eco2-signoff-function eco2-bench eco2-bench-negative eco2-synth eco2-route eco2-final eco2-plan-report eco2-plan-negative \
-  eco2-frozen eco2-equivalence eco2-mask-layers eco2-mask-layers-negative
+  eco-synth eco-route eco-final eco-equivalence
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \
@@ -143,43 +164,27 @@ ci:
 # and the summary counts them.
 OWN_CHECKS := check-layout check-routed check-feed-points check-spare-table skew power reset-sim scan-shift equivalence \
   gate-proof-units gate-hold-proof window-diff window-port-proof views view-annotation-negative
-# The own checks of both layouts run beside the first whole run, since only
-# one whole run may run at a time. Their logs are printed when they end.
+# The own checks run beside the 125 MHz grade's whole run, since only one
+# whole run may run at a time; the 133 MHz grade's whole run follows. Both
+# grades judge the one layout. The own checks' log is printed when they end.
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
-	-@$(MAKE) --no-print-directory eco2; echo $$? > $(SIGNOFF_OUT)/eco2_build.status
-	@echo "signoff: own checks of both layouts in $(SIGNOFF_OUT)/own.log and $(SIGNOFF_OUT)/eco2_own.log"
+	@echo "signoff: own checks in $(SIGNOFF_OUT)/own.log"
 	-@{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/own.status; } & \
-	  { $(MAKE) --no-print-directory eco2-own-checks > $(SIGNOFF_OUT)/eco2_own.log 2>&1; \
-	    echo $$? > $(SIGNOFF_OUT)/eco2_own.status; } & \
 	  signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status; wait
-	-signoff run $(ECO2_CONFIG) --out $(SIGNOFF_OUT)/eco2; echo $$? > $(SIGNOFF_OUT)/eco2.status
-	@grep -E '^[a-z0-9-]+: (FAILED|PASS)|^(own-checks|eco-own-checks): ' $(SIGNOFF_OUT)/own.log $(SIGNOFF_OUT)/eco2_own.log
-	@for run in eco2_build full own eco2_own eco2; do echo "signoff: $$run exit $$(cat $(SIGNOFF_OUT)/$$run.status)"; done
-	@for run in eco2_build full own eco2_own eco2; do test "$$(cat $(SIGNOFF_OUT)/$$run.status)" = 0 || exit 1; done
+	-signoff run $(CONFIG_133) --out $(SIGNOFF_OUT)/full_133; echo $$? > $(SIGNOFF_OUT)/full_133.status
+	@grep -E '^[a-z0-9-]+: (FAILED|PASS)|^own-checks: ' $(SIGNOFF_OUT)/own.log
+	@for run in full own full_133; do echo "signoff: $$run exit $$(cat $(SIGNOFF_OUT)/$$run.status)"; done
+	@for run in full own full_133; do test "$$(cat $(SIGNOFF_OUT)/$$run.status)" = 0 || exit 1; done
 
 # Small picture of the released layout for the README
 # ImageMagick scales the full picture down and cuts it to 64 colours, which
 # keeps the file well under 1 MB.
 README_PICTURE := doc/images/layout_small.png
-readme-picture: build/eco/eco2/pnr/routed.png
+readme-picture: $(PNR_DIR)/routed.png
 	convert $< -resize 1000x -colors 64 PNG8:$(README_PICTURE)
 	@identify $(README_PICTURE); ls -l $(README_PICTURE)
-
-# ECO 2, the metal-only ECO of release 1.4, on the layout of release 1.3
-ECO2_CONFIG := signoff/wainscot_trs_eco2.toml
-ECO2_STEPS := eco2 eco2-synth eco2-route eco2-final eco2-equivalence eco2-own-checks eco2-endpoints eco2-design \
-  eco2-plan-report eco2-plan-negative eco2-mask-layers eco2-mask-layers-negative eco2-check-spare-table
-.PHONY: $(ECO2_STEPS) eco2-signoff-function eco2-frozen
-$(ECO2_STEPS):
-	@$(MAKE) --no-print-directory $(@:eco2%=eco%) ECO_CASE=$(ECO2_CASE)
-
-eco2-signoff-function: eco2-design
-	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_function
-
-eco2-frozen: eco2-final
-	signoff run $(ECO2_CONFIG) --only frozen --out $(SIGNOFF_OUT)/eco2_frozen
 
 own-checks:
 	@passed=0; failed=0; failures=""; \

@@ -3,7 +3,20 @@
 source [file join [file dirname [info script]] ports.tcl]
 
 # Clocks
-set core_period 8.0
+# The core period is the grade's: 8.0 ns for 125 MHz, 7.5 ns for 133 MHz. Each
+# sign-off configuration gives it as a variable of its functional mode, and
+# the flow and the views set it in the environment. Without it the constraints
+# stop, so that no grade is timed at another grade's period.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} elseif {[info exists ::CORE_PERIOD_NS]} {
+  set core_period $::CORE_PERIOD_NS
+} else {
+  error "func.sdc: CORE_PERIOD_NS is not set; give the grade's core period in ns"
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "func.sdc: CORE_PERIOD_NS is '$core_period', not a period in ns"
+}
 set fabric_period 20.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]

@@ -478,7 +478,8 @@ slow corner. On run 11 they were ``ahb_haddr[5]`` at 0.018 ns and
 The annotation check accepts as unannotated drivers only outputs that
 drive nothing: the open spare outputs (1,120 on the layout of release 1.3,
 1,115 on that of release 1.4) and, on release 1.4, ``_081575_/Y``, the AOI
-whose load ECO 2 moved to the spares' copy. ``make view-annotation-negative`` times the
+whose load ECO 2 moved to the spares' copy; on a layout built from the RTL,
+only the open spare outputs. ``make view-annotation-negative`` times the
 netlist view on a copy of the SPEF view that leaves out the net
 ``u_estimator.u_divider.quotient_q[13]``, and requires the annotation check
 to fail on it after the whole view has passed. On the layout of release 1.3
@@ -495,110 +496,39 @@ slacks with a line that it cannot read (``tests/cases/views/``).
 Engineering change orders
 -------------------------
 
-Release 1.4 is the routed layout of release 1.3 with ECO 2 applied in metal
-alone. Every cell of release 1.3, spares, ties, fill and taps included,
-stands in its place with its master, and only Metal1 to Metal3 with Via1
-and Via2 differ. The outline, the pins, the power grid, the clock trees and
-the scan chains are those of release 1.3. ECO 2 makes bit 31 of
-``FLAG_LINE`` read ``WINDOW`` (see *WAINSCOT-TRS interface*, Registers). No
-port, pin or timing budget changes, and the hand-off views of release 1.4
-are built from the ECO's database by the same rules as those of release 1.3.
+Two ECOs have been made on earlier layouts, and both are now in the RTL,
+the reference model and the testbench of the main line. ECO 1 (release 1.2)
+changed what ``FLAG_LINE`` holds; it was a functional ECO, placing 37 new
+cells on the layout of release 1.1, which had no spare cells. ECO 2
+(release 1.4) made bit 31 of ``FLAG_LINE`` read ``WINDOW`` (see
+*WAINSCOT-TRS interface*, Registers); it was a metal-only ECO on the spare
+cells of release 1.3, which changed Metal1 to Metal3 with Via1 and Via2 and
+left every cell, the device layers and every layer from Via3 up as they
+were. Their patches, plans and spare edits are held at tags ``v1.2`` and
+``v1.4``, from which those releases build (see *WAINSCOT-TRS release
+history*).
 
-ECO 2
-~~~~~
+The ECO stages stay, for the next ECO on the present layout. ``make eco
+ECO_CASE=DIR`` applies the patches in ``DIR`` to a copy in
+``build/eco/NAME/src/`` and synthesizes the copy with the base's settings.
 
-``make eco2`` applies the patches in ``eco/eco2/`` to a copy of the sources
-in ``build/eco/eco2/src/``, synthesizes the copy with the base's settings,
-and then rewires spare gates on ``build/pnr/final.odb``. The gates and the
-pin that moves are written in ``eco/eco2/spares.txt``.
-``flow/eco_spares.tcl`` takes, for each gate, the nearest free spare of its
-cell (every input on a tie net, output open) to the cells that its nets
-join, lifts its inputs off the tie nets and connects them.
-``flow/eco_metal_route.tcl`` routes the nets whose pins changed at or below
-Metal3 while every other net is held as fixed metal, and puts the held
-wires back unchanged. A net that only gained a pin keeps its wire and gets a
-branch to the new pin. ``make eco2-plan-report`` writes the plan with the
-fan-in cone of the changed register in the resynthesized, start and ECO
-netlists.
+* Without ``DIR/spares.txt`` the ECO is functional: it carries the fan-in
+  cones of the changed registers (listed in ``DIR/registers.txt``) into the
+  routed database with ``scripts/eco_cones.py``, places the new cells with
+  every start cell locked and routes them (``flow/eco_place.tcl``,
+  ``flow/eco_route.tcl``).
+* With ``DIR/spares.txt`` the ECO is metal-only: ``flow/eco_spares.tcl``
+  takes, for each gate that the file names, the nearest free spare of its
+  cell to the cells that its nets join, lifts its inputs off the tie nets
+  and connects them; ``flow/eco_metal_route.tcl`` routes the nets whose
+  pins changed at or below Metal3 while every other net is held as fixed
+  metal, and puts the held wires back unchanged. ``make eco-plan-report``
+  writes the plan from the fan-in cone of the changed register in the
+  resynthesized, start and ECO netlists, and ``make eco-mask-layers``
+  compares the two GDS files layer by layer.
 
-.. table:: Spares used by ECO 2
-
-   ======================  ==================  ======================================================  =========================
-   spare                   cell                inputs                                                  output
-   ======================  ==================  ======================================================  =========================
-   ``spare_34_nand2_1_0``  ``sg13g2_nand2_1``  ``_011545_`` (FLAG_LINE served), ``sticky_q[0]``         ``eco2_window_n``
-   ``spare_34_inv_2_0``    ``sg13g2_inv_2``    ``eco2_window_n``                                       ``eco2_window``
-   ``spare_35_a21oi_1_0``  ``sg13g2_a21oi_1``  ``capture[63]`` of bank 0, ``net8794`` (word 1 select),  ``eco2_high_n``
-                                               ``eco2_window``
-   ``spare_35_nand2_1_1``  ``sg13g2_nand2_1``  ``capture[31]`` of bank 0, ``net8798`` (word 0 select)   ``eco2_low_n``
-   ``spare_35_and2_1_0``   ``sg13g2_and2_1``   ``eco2_high_n``, ``eco2_low_n``                         ``eco2_store_select``
-   ======================  ==================  ======================================================  =========================
-
-Bit 31 of the read data (``u_ahb_regs.u_core.read_data_q[31]``) loads
-``_081577_``, the NAND of two AOIs that select the bit from the capture
-registers of the two trajectory-store banks. The five spares build a copy
-of bank 0's AOI (``_081575_``) with the window term added, and pin ``B`` of
-``_081577_`` moves from the AOI to the copy (``eco2_store_select``). The AOI
-stands in a channel between the banks, about 300 um from the nearest spare
-group, but its word selects are made beside group 35, so the copy starts
-from those selects and only the capture bits and the copy's output cross
-the distance. The original AOI is left driving nothing. Seventeen nets
-change: the five new ones, ``_019968_`` (the AOI's output), the tie nets
-``spare_34_low_0``, ``spare_34_low_1`` and ``spare_35_low_0`` to
-``spare_35_low_2``, which lost the spares' inputs, ``net8794`` (routed
-afresh in Metal1 to Metal3), and the branch nets ``_011545_``,
-``sticky_q[0]``, ``net8798`` and the two capture bits, whose wires stay and
-reach the new pins by a branch. ``read_data_q[31]`` keeps 1.725 ns of setup
-slack at the slow corner in the flow's report (2.000 ns in release 1.3).
-Every spare that ECO 2 uses and every one left free is in the table at the
-end of *Spare cells* below, generated from the ECO's layout (``make
-eco2-check-spare-table`` compares it).
-
-.. table:: Mask layers of release 1.4 against release 1.3, by XOR of the two GDS files
-
-   ====================  ============  ==================
-   layer                 XOR, um2      verdict
-   ====================  ============  ==================
-   Metal1 (8/0)          200.5         differs
-   Via1 (19/0)           3.4           differs
-   Metal2 (10/0)         209.2         differs
-   Via2 (29/0)           5.8           differs
-   Metal3 (30/0)         193.8         differs
-   every other layer     0             same
-   ====================  ============  ==================
-
-``make eco2-mask-layers`` makes the XOR (``scripts/gds_xor.py``) and fails if
-a layer other than Metal1 to Metal3, Via1 and Via2 differs. The device layers,
-Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are unchanged, so a chip
-with release 1.3's masks needs new Metal1, Via1, Metal2, Via2 and Metal3
-masks alone.
-
-Earlier ECOs
-~~~~~~~~~~~~
-
-Release 1.2 is the routed layout of release 1.1 with ECO 1 applied, so the
-outline, the pins, the power grid, the clock trees and the scan chains are
-those of release 1.1. ECO 1 changes what ``FLAG_LINE`` holds (see
-*WAINSCOT-TRS interface*, Registers). No port, pin or timing budget changes.
-
-Release 1.2 kept the frozen RTL and scripts, with the change as patches
-that were applied to a copy. Since release 1.3 the RTL, the reference model
-and the testbench carry ECO 1, and the patches are gone from the main line;
-tag ``v1.2`` still holds them (see the README). The ECO stages stay, for the
-next ECO on the present layout: ``make eco ECO_CASE=DIR`` applies the
-patches in ``DIR`` to a copy in ``build/eco/NAME/src/``, synthesizes the
-copy with the base's settings, carries the fan-in cones of the changed
-registers (listed in ``DIR/registers.txt``) into the routed database with
-``scripts/eco_cones.py``, and then runs the layout stages of the ECO on
-``build/pnr/final.odb``. CI runs them with the trial case
-``tests/cases/eco_trial``, which undoes ECO 1 (a change of known size).
-
-The hand-off views of release 1.2 were built from the ECO's database by the
-same rules as those of release 1.1.
-
-ECO 1 is a functional ECO, not a metal-only one, because it places 37 new
-cells and the layout of release 1.1 has no spare cells. The new cells change
-the device layers and the cells' own Metal1 where they sit.
+CI runs the functional stages with the trial case ``tests/cases/eco_trial``,
+which undoes ECO 1 (a change of known size).
 
 Spare cells
 ~~~~~~~~~~~
@@ -615,9 +545,7 @@ routes those nets again. The spare flip-flops have no scan input and belong
 to no chain, and their clock and reset are tied low until an ECO connects
 them to a gated clock and to the core reset. The placement stage writes
 every spare cell with its master and place to ``build/pnr/spare_cells.txt``.
-The table below is made from that listing and the layout of release 1.4,
-and marks the spares that ECO 2 uses. The same table without the ECO's
-columns, from the placement alone, is ``doc/spare_cells.rst`` (``make
-check-spare-table``).
+The table below is made from that listing (``make check-spare-table``
+compares it with the placed layout).
 
-.. include:: spare_cells_eco2.rst
+.. include:: spare_cells.rst

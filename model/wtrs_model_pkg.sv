@@ -885,6 +885,11 @@ package wtrs_model_pkg;
     function logic [31:0] status_word(bit running);
       return {27'd0, status_discard, status_divide, status_shift, status_window, running};
     endfunction
+
+    // FLAG_LINE carries WINDOW in bit 31 above the line
+    function logic [31:0] flag_line_word();
+      return {status_window, 7'd0, 24'(flag_line)};
+    endfunction
   endclass
 
 endpackage

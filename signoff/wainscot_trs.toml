@@ -1,6 +1,6 @@
-# WAINSCOT-TRS sign-off configuration
+# WAINSCOT-TRS sign-off configuration, 125 MHz grade
 
-include = ["signoff/wainscot_trs.limits.toml", "signoff/feed_points.toml"]
+include = ["signoff/wainscot_trs.limits.toml", "signoff/feed_points.toml", "signoff/wainscot_trs_common.toml"]
 design = "design.json"
 patience = 3
 
@@ -12,98 +12,18 @@ synth = "build/synth/wainscot_trs.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
+# The functional constraints read the grade's core period from CORE_PERIOD_NS
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Scan flip-flops, chains and lockup latches come with the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are swapped in and stitched by the layout flow"
-
-# Crossings between core_clk and fabric_clk
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.settled"]
-modes = ["func"]
-reason = "the core reset is asserted at once and released through the core reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req_q", "u_ahb_regs.read_req_q", "u_ahb_regs.u_core.cfg_ack_q", "u_ahb_regs.u_core.needed_q", "u_ahb_regs.u_core.read_ack_q", "u_ahb_regs.u_core.alive_q"]
-reason = "request, acknowledge and level signals of the configuration and read-back handshakes, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.g_word[*].value_q", "u_ahb_regs.start_q", "u_ahb_regs.cor_enable_q", "u_ahb_regs.gate_force_q"]
-to = ["u_ahb_regs.u_core.holding_q"]
-reason = "configuration words stay stable while the synchronized request is high; the holding register loads on that request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.target_q"]
-reason = "the read address stays stable while the synchronized read request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.u_core.read_data_q"]
-to = ["u_ahb_regs.hrdata_q"]
-reason = "the read answer stays stable while the synchronized acknowledge is high; the AHB read register loads on that acknowledge"
-
-# A chain that ends in the fabric domain drives its core-timed scan output
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "in the functional mode a scan output only repeats the last flip-flop of its chain and carries no data; the constraints bound that path to the core period"
-
-# Scan shift drives the core reset straight from its port
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in scan shift test_mode selects the reset port in place of the synchronizer"
-
-# Structure
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from core_clk to fabric_clk"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
-reason = "AHB-Lite burst and protection signals carry nothing the slave needs, and NONSEQ and SEQ are served alike"
-
-# Release 1.3: full-load power of the block at most 85.1 mW, 6% under
-# release 1.2's 90.67 mW
+# Full-load power of the block at most 85.1 mW, release 1.3's target, 6%
+# under release 1.2's 90.67 mW
 [[goal]]
 figure = "power_mw"
 max = 85.1
-
-# Power from the workload's steady window
-[power]
-workload = "test=workload"
-from_ns = "power_start_ns"
-to_ns = "power_end_ns"
-
-# White-box bench: the idle run with a watch on every bank macro, for the
-# rule that a bank is selected only in a cycle that reads or writes it
-[[extra_bench]]
-top = "wainscot_trs_tb"
-files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", "tb/wainscot_trs_tb.sv", "tb/wtrs_bank_watch.sv"]
-plusargs = ["+test=idle +bank_watch"]

@@ -305,6 +305,11 @@ module wtrs_model_check;
           void'($sscanf(text, "%s %d", keyword, value));
           expect_word("FLAG_LINE", model.flag_line, value);
         end
+        "flag_word": begin
+          logic [31:0] value;
+          void'($sscanf(text, "%s %h", keyword, value));
+          expect_word("FLAG_LINE word", model.flag_line_word(), value);
+        end
         "counts": begin
           int in_lines;
           int out_lines;

@@ -1,32 +1,14 @@
-# WAINSCOT-TRS ECO 2 sign-off configuration
-
-include = ["signoff/wainscot_trs.limits.toml", "signoff/feed_points.toml"]
-design = "$eco/design.json"
-patience = 3
-
-[vars]
-eco = "build/eco/eco2"
-layout = "build/eco/eco2/pnr"
-base = "build/pnr"
-
-[files]
-synth = "$eco/synth/wainscot_trs.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+# WAINSCOT-TRS sign-off configuration: the part that both grades share
+#
+# signoff/wainscot_trs.toml (125 MHz) and signoff/wainscot_trs_133.toml
+# (133 MHz) include this file beside their own locked limits. Each grade keeps
+# its own design description, functional-mode period and power goal.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Scan flip-flops, chains and lockup latches come with the layout
 [[inserted]]
@@ -91,11 +73,6 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "AHB-Lite burst and protection signals carry nothing the slave needs, and NONSEQ and SEQ are served alike"
 
-# Full-load power of the block at most 85.1 mW, the target of release 1.3
-[[goal]]
-figure = "power_mw"
-max = 85.1
-
 # Power from the workload's steady window
 [power]
 workload = "test=workload"
@@ -106,41 +83,12 @@ to_ns = "power_end_ns"
 # rule that a bank is selected only in a cycle that reads or writes it
 [[extra_bench]]
 top = "wainscot_trs_tb"
-files = ["$eco/src/model/wtrs_model_pkg.sv", "$eco/src/tb/wtrs_tb_if.sv", "$eco/src/tb/wtrs_bench_pkg.sv", "$eco/src/tb/wainscot_trs_tb.sv", "$eco/src/tb/wtrs_bank_watch.sv"]
+files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", "tb/wainscot_trs_tb.sv", "tb/wtrs_bank_watch.sv"]
 plusargs = ["+test=idle +bank_watch"]
 
-# ECO 2's own run of FLAG_LINE cases, beside design.json's twelve runs
+# The FLAG_LINE run of the testbench, beside the design description's twelve
+# runs, which are the most that sign-off allows
 [[extra_bench]]
 top = "wainscot_trs_tb"
-files = ["$eco/src/model/wtrs_model_pkg.sv", "$eco/src/tb/wtrs_tb_if.sv", "$eco/src/tb/wtrs_bench_pkg.sv", "$eco/src/tb/wainscot_trs_tb.sv"]
+files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", "tb/wainscot_trs_tb.sv"]
 plusargs = ["+test=flag_line"]
-
-# ECO 2 on the routed database of release 1.3, in metal alone
-# Every cell of the start stands in its place with its master, and the
-# layers above Metal3 keep every shape.
-[frozen]
-start = "$base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# Targets of the ECO, from its plan (eco_nets.txt of the spare edit): five
-# spare gates rewired, seventeen nets with changed pins
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 17

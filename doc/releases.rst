@@ -1,0 +1,61 @@
+WAINSCOT-TRS release history
+============================
+
+Each release is a commit with a tag. ``git checkout TAG`` and ``make
+signoff`` rebuild a release and its sign-off from that commit, beside the
+locked files, with an empty ``build/``. The lock check compares the
+project's testbench and model with the locked copies of the present main
+line, so at a tag whose testbench or model differs from them the lock check
+fails while every other check judges the release as it was.
+
+.. table:: Releases
+
+   =======  ===============  ==============================================  ====================================================================
+   release  commit, tag      what                                            verdict
+   =======  ===============  ==============================================  ====================================================================
+   1.0      b5d7368, v1.0    first release layout (run 11)                   whole run SIGNOFF OPEN, release run SIGNOFF FAIL on mutants alone
+   1.1      9a34c23, v1.1    release 1.0's layout, a stronger core-reset     whole run and release run SIGNOFF PASS (runs/12_release_1_1.rst)
+                             run and proven unit gates
+   1.2      a00bb3a, v1.2    ECO 1 on release 1.1's routed database,         both configurations and the release run SIGNOFF PASS
+                             37 cells added                                  (runs/14_release_1_2.rst)
+   1.3      3f4c8b3, v1.3    new layout with less power and spare cells      whole run SIGNOFF PASS (30 checks), own checks 13 of 13, release
+                                                                             run SIGNOFF PASS (runs/16_release_1_3.rst)
+   1.4      ec172e1, v1.4    ECO 2 in metal alone on release 1.3             ECO configuration: whole run SIGNOFF PASS (run 20, 30 checks),
+                                                                             release run SIGNOFF PASS (31 checks), ECO own checks 16 of 16;
+                                                                             release 1.3 configuration on the same tag: release run SIGNOFF
+                                                                             PASS (runs/18_release_1_4.rst)
+   =======  ===============  ==============================================  ====================================================================
+
+How each release builds
+-----------------------
+
+* 1.0 to 1.3: ``make signoff`` at the tag builds the layout and runs the
+  whole sign-off and the own checks.
+* 1.2: ``make eco1`` at ``v1.2`` builds ECO 1 on release 1.1's database
+  from the patches that the tag holds.
+* 1.4: ``make signoff`` at ``v1.4`` builds release 1.3's layout, applies
+  ECO 2's patches in ``eco/eco2/`` to a copy, makes the metal-only edit on
+  the spare cells and runs the sign-off of both configurations, release
+  1.3's and ECO 2's (``signoff/wainscot_trs_eco2.toml``). The first commit
+  tagged ``v1.4``, bc6575a, built the ECO layout without synthesizing the
+  patched copy; ec172e1 adds that step, and the tag moved to it.
+
+Lock check at the tags
+----------------------
+
+The locked testbench and model now carry ECO 2, so the lock check fails at
+``v1.1``, ``v1.2``, ``v1.3`` and ``v1.4``: at ``v1.1`` because their
+testbench and model carry neither ECO, at ``v1.2`` and ``v1.3`` because
+they carry ECO 1 alone, and at ``v1.4`` because ECO 2 stands there as
+patches in ``eco/eco2/`` and not in ``tb/wtrs_bench_pkg.sv`` and
+``model/wtrs_model_pkg.sv``. Every other check of those releases is
+unaffected.
+
+The RTL since the freeze
+------------------------
+
+The RTL was frozen at commit 2563088 and has changed four times since: the
+unit clock gates for idle power (release 1.0), ECO 1 (release 1.2, on the
+main line since release 1.3), the cross-scan window's low gate, whose
+commit e6efe37 is the RTL freeze of release 1.3, and ECO 2 (release 1.4, on
+the main line since release 1.5).

@@ -11,39 +11,29 @@ pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 at
 125 MHz with eight 512x64 line-buffer banks and two 256x64 trajectory-store
 banks, on a die of 2776 x 1735 um.
 
-Release 1.4 is release 1.3's routed layout with ECO 2 made in metal alone:
-`FLAG_LINE` bit 31 now reads `WINDOW`, so one read gives the flag and its
-line together (*WAINSCOT-TRS interface*, Registers). Five of the 1,120
-spare cells were rewired, no cell was added, removed, moved or resized,
-and only Metal1 to Metal3 with Via1 and Via2 differ from release 1.3
-([runs/17_eco2.rst](runs/17_eco2.rst)).
+The main line is on its way to release 1.5, a 133 MHz grade (7.5 ns core
+clock) on a new layout, signed off at 133 and 125 MHz. It carries ECO 2
+(`FLAG_LINE` bit 31 reads `WINDOW`, *WAINSCOT-TRS interface*, Registers) in
+its RTL, model and testbench, and both grades have a sign-off
+configuration: `signoff/wainscot_trs.toml` (125 MHz, `design.json`) and
+`signoff/wainscot_trs_133.toml` (133 MHz, `design_133.json`). The layout
+that the main line builds is still made at 8.0 ns with release 1.3's flow
+and is not signed off; the 7.5 ns layout is not built yet.
 
-The whole sign-off run of the ECO's configuration on the layout of this
-release (run 20) gave SIGNOFF PASS with 30 checks passing, among them the
-frozen check against release 1.3 (no cell added, removed, moved or resized,
-17 nets rerouted against a bound of 17, Via3 to TopMetal2 unchanged) and
-the equivalence of the routed netlist with the resynthesized patched RTL.
-The figures below are those of run 20 and of release 1.3's run 17, whose
-cells release 1.4 keeps. Release 1.4 is commit ec172e1, tag `v1.4`. From a clean checkout of it,
-both release runs gave SIGNOFF PASS and the ECO's 16 own checks passed;
-`make signoff` as a whole ran on the first release commit, bc6575a, where
-the release 1.3 part passed and the ECO part failed on a missing synthesis
-step that ec172e1 adds ([runs/18_release_1_4.rst](runs/18_release_1_4.rst)).
+The last release is 1.4 (commit ec172e1, tag `v1.4`): release 1.3's routed
+layout with ECO 2 made in metal alone, signed off at 125 MHz. It builds from
+its tag, where its lock check now fails, as those of releases 1.1 to 1.3 do,
+because the locked testbench and model carry ECO 2 in place of the tag's
+patches. Every release's commit, tag, verdict and how to build it are in
+[doc/releases.rst](doc/releases.rst).
 
-The layout picture above is scaled down for this page by `make
-readme-picture`. The full picture of release 1.3, whose cells and upper
+The layout picture above is release 1.4's, scaled down by `make
+readme-picture`; the full picture of release 1.3, whose cells and upper
 layers release 1.4 keeps, is [doc/images/layout.png](doc/images/layout.png).
-
-Releases 1.1, 1.2 and 1.3 stay buildable from their tags. `git checkout
-v1.3` and `make signoff` rebuild release 1.3 and its sign-off. At `v1.1` and
-`v1.2` (whose `make eco1` builds ECO 1 on release 1.1's database) the same
-commands rebuild those releases, but their lock check now fails in both
-configurations, because the tags' `tb/wtrs_bench_pkg.sv` and
-`model/wtrs_model_pkg.sv` differ from the locked copies, which carry ECO 1.
 
 ## Targets and results
 
-Figures are those of run 20 (release 1.4) and its whole sign-off run, or of run 17 (release 1.3), whose cells and upper layers release 1.4 keeps, unless the table names another release. Power is measured on the routed database from
+The figures are release 1.4's (tag `v1.4`), signed off at 125 MHz: those of run 20 and its whole sign-off run, or of run 17 (release 1.3), whose cells and upper layers release 1.4 keeps, unless the table names another release. The main line's layout has no signed-off figures yet. Power is measured on the routed database from
 gate-level activity of the routed netlist, with extracted wires, at the
 typical and the slow corner (`make power`, [doc/power.rst](doc/power.rst)).
 
@@ -77,37 +67,20 @@ typical and the slow corner (`make power`, [doc/power.rst](doc/power.rst)).
 
 ## Status
 
-The RTL was frozen at commit 2563088 and has changed three times since:
-the unit clock gates for idle power (release 1.0), ECO 1 (release 1.2, on
-the main line since release 1.3) and the cross-scan window's low gate,
-whose commit e6efe37 is the RTL freeze of release 1.3. ECO 2 (release 1.4)
-is carried as patches in `eco/eco2/`, which make applies to a copy, so
-main's RTL is still that of the 1.3 freeze.
-
-| release | commit, tag | what | verdict |
-| --- | --- | --- | --- |
-| 1.0 | b5d7368, `v1.0` | first release layout (run 11) | whole run SIGNOFF OPEN, release run SIGNOFF FAIL on mutants alone |
-| 1.1 | 9a34c23, `v1.1` | release 1.0's layout, a stronger core-reset run and proven unit gates | whole run and release run SIGNOFF PASS ([runs/12_release_1_1.rst](runs/12_release_1_1.rst)) |
-| 1.2 | a00bb3a, `v1.2` | ECO 1 on release 1.1's routed database, 37 cells added | both configurations and the release run SIGNOFF PASS ([runs/14_release_1_2.rst](runs/14_release_1_2.rst)) |
-| 1.3 | 3f4c8b3, `v1.3` | new layout with less power and spare cells | whole run SIGNOFF PASS (30 checks), own checks 13 of 13, release run SIGNOFF PASS ([runs/16_release_1_3.rst](runs/16_release_1_3.rst)) |
-| 1.4 | ec172e1, `v1.4` | ECO 2 in metal alone on release 1.3 | ECO configuration: whole run SIGNOFF PASS (run 20, 30 checks), release run SIGNOFF PASS (31 checks), ECO own checks 16 of 16; release 1.3 configuration on the same tag: release run SIGNOFF PASS; make signoff on the first tag, bc6575a, passed release 1.3 but not ECO 2, fixed in ec172e1 ([runs/18_release_1_4.rst](runs/18_release_1_4.rst)) |
-
-* Closed in release 1.4: ECO 2 with its patches, plan, spare edit and
-  held-layer route; its sign-off configuration with the frozen table and the
-  goals of no cell added, removed, moved or resized and at most the plan's
-  17 rerouted nets; the slack at the changed register and through the
-  changed nets at both corners in both modes; equivalence of the ECO's
-  routed netlist with the resynthesized patched RTL by sign-off and by the
-  equivalence checker; scan shift and the hand-off views on the ECO layout;
-  the spare table marked with the spares used and the masks that differ by
-  a layer-by-layer XOR ([doc/integration.rst](doc/integration.rst)); a
-  proof that the cross-scan window change keeps the resampler's ports
-  unchanged (`make window-port-proof`), with its input rule checked where
-  `group_first` is made in every run of the project's bench builds; and the
-  view annotation check seen to fail on a driver that is not a spare output.
+* Closed on the main line: ECO 2 in the RTL, model, testbench and model
+  cases, with the lock, design and bench groups of both grades'
+  configurations; the core period as a variable of each configuration's
+  functional mode, read by the functional and the flow constraints; the
+  133 MHz grade's design description, generated from `design.json`.
+* Not done yet for release 1.5: the timing study of release 1.4's routed
+  database at 7.5 ns, any RTL change it calls for, the 7.5 ns layout with
+  the line-buffer banks clocked ahead of their capture registers, both
+  grades' sign-off on it, the hand-off views of both grades and the trial
+  metal-only ECO on the new layout.
 * Open, each in [signoff/pending](signoff/pending) with its figure, cause
   and attempts. The project's own checks judge both, and the sign-off
-  command judges neither. ECO 2 changes neither figure.
+  command judges neither. Both figures are release 1.3's (run 17); the
+  new layout measures them again.
   * the estimator takes 13.1% of full-load standard-cell power (13.3% slow)
     against its 12% target. Its own power stayed at 6.3 mW while the other
     units fell. Three attempts did not lower it (placement without the
@@ -118,17 +91,14 @@ main's RTL is still that of the 1.3 freeze.
     estimator's register file. Placement without the placer's buffering,
     spare cells kept off other cells or off the register file, and padding
     the file's registers left 0 to 3 tracks. Detailed routing clears it.
-* ECO 2's `flag_line` run is not one of sign-off's bench runs, because
+* The `flag_line` run is not one of sign-off's bench runs, because
   `design.json` already lists the twelve runs that sign-off allows. It runs
-  as an extra bench of the ECO configuration (for coverage and mutants) and
-  in `make eco2-bench`, which CI runs. The other twelve runs check bit 31 on
-  every `FLAG_LINE` read.
+  as an extra bench of both configurations (for coverage and mutants) and
+  in `make bench-flag-line`, which CI runs. The other twelve runs check bit
+  31 on every `FLAG_LINE` read.
 * The `group_first` check is bound into the design only in the project's
   own bench builds, because sign-off's design check refuses a bench that
   reaches inside the design.
-* The goal on rerouted nets was raised from 9 to 17 when a new ECO plan
-  replaced the one that failed sign-off's slack check
-  ([runs/17_eco2.rst](runs/17_eco2.rst)).
 * Survivors of the main bench: mutants 15, 23, 27 and 28 over all modules
   and 111 in control logic, the same as in release 1.2.
 * `make gate-proof-contexts`, the equivalence checker's proof of the same
@@ -155,22 +125,18 @@ layout, early sign-off on the placed design, the skew check, the equivalence
 check of the routed netlist, the four-state reset simulation and the scan
 shift simulation with their negative cases, a trial functional ECO on the
 routed layout (`tests/cases/eco_trial`, which undoes ECO 1's change) through
-detailed routing and equivalence, and ECO 2: its function sign-off, its
-testbench runs and their negative case, synthesis of the patched copy, the
-metal-only edit, route and finish, the plan report and its negative case,
-the frozen check, the equivalence check of its routed netlist and the mask
-XOR with its negative case. It ends with a count of passed and failed steps.
-`make signoff` builds release 1.3's GDS and ECO 2's, runs the whole sign-off
-command on release 1.3 with the project's own checks of both layouts beside
-it, and then the ECO's sign-off configuration on the ECO layout. `make views`
-writes the hand-off views (GDS, LEF, Liberty of the functional and the shift
-mode at the slow and fast corners, each corner in a session of its own,
-netlist, SPEF and SDC) to `build/pnr/views/` and checks them (`make
-eco2-own-checks` builds those of release 1.4 from the ECO layout in
-`build/eco/eco2/views/`), and [doc/integration.rst](doc/integration.rst)
-tells the chip how to use them, where the spare cells are and which ECO 2
-used. `make eco ECO_CASE=DIR` runs an ECO on the routed layout: a functional
-one, or a metal-only one when `DIR` holds a `spares.txt`.
+detailed routing and equivalence. It ends with a count of passed and
+failed steps. `make signoff` builds the GDS, runs the 125 MHz grade's whole
+sign-off run with the project's own checks beside it, and then the 133 MHz
+grade's whole run on the same layout. `make views` writes the hand-off
+views (GDS, LEF, Liberty of the functional and the shift mode at the slow
+and fast corners, each corner in a session of its own, netlist, SPEF and
+SDC) to `build/pnr/views/` and checks them, and
+[doc/integration.rst](doc/integration.rst) tells the chip how to use them
+and where the spare cells are. `make eco ECO_CASE=DIR` runs an ECO on the
+routed layout: a functional one, or a metal-only one when `DIR` holds a
+`spares.txt`. `CORE_PERIOD_NS` (8.0 unless given) is the core period at
+which synthesis and the flow build the layout.
 `make help` lists the single steps.
 
 | folder | contents |
@@ -183,8 +149,8 @@ one, or a metal-only one when `DIR` holds a `spares.txt`.
 | `flow/` | floorplan, pins, power grid, scan, placement, clock trees, routing, fill, checks, power, hand-off views |
 | `scripts/` | the project's own checks and file converters |
 | `formal/` | hold and equivalence proofs of the unit clock gates, the window port proof |
-| `eco/` | make rules of functional and metal-only ECOs on the routed layout, ECO 2's patches and spare edit in `eco/eco2/`; the trial case is in `tests/cases/eco_trial` |
+| `eco/` | make rules of functional and metal-only ECOs on the routed layout; the trial case is in `tests/cases/eco_trial` |
 | `tools/` | tool-specific make rules and scripts |
-| `signoff/` | sign-off configuration, locked limits, feed points and the pending list |
-| `doc/` | specification, interface, review, floorplan, power and integration notes |
+| `signoff/` | sign-off configurations of both grades and their shared part, locked limits, feed points and the pending list |
+| `doc/` | specification, interface, review, floorplan, power and integration notes, release history |
 | `runs/` | table of runs and a record of each run that decided something |
