@@ -8,6 +8,9 @@ SYNTH_DIR := build/synth
 EQCHECK_DIR := build/eqcheck
 SYNTH_THREADS ?= 4
 SYNTH_SDC := constraints/func.sdc
+# The core period that func.sdc reads (CORE_PERIOD_NS) is kept in a stamp file
+# that changes only with the period, so that a new period resynthesizes
+PERIOD_STAMP ?=
 EQCHECK_BUDGET_S ?= 900
 
 # Top, sources and clock ports come from the design description
@@ -30,7 +33,7 @@ synth: $(SYNTH_NETLIST)
 	@cat $(SYNTH_DIR)/cells.rpt
 
 # A lock keeps two make runs from writing the same results at once
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC) constraints/ports.tcl tools/synth.tcl tools/synth.mk
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC) constraints/ports.tcl tools/synth.tcl tools/synth.mk $(PERIOD_STAMP)
 	@test -n "$(SYNTH_RTL)" || { echo "synth: no sources, $(DESIGN_JSON) is missing or empty"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(SYNTH_TOP) on $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/synth.log"
