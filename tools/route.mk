@@ -31,14 +31,15 @@ PNR_LATE_RUN = $(PNR_LATE_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init
 PNR_LATE_COMMON = $(PNR_FLOW)/route_procs.tcl $(PNR_FLOW)/settings.tcl $(PNR_FLOW)/views.tcl \
   $(PNR_FLOW)/timing_report.tcl $(PNR_SDC) $(PNR_REPORT_SDC) $(PNR_SHIFT_SDC)
 
-.PHONY: cts route finish gds skew
+.PHONY: cts route timing-eco finish gds skew
 
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
+timing-eco: $(PNR_DIR)/5_eco.odb
 finish: $(PNR_DIR)/final.odb $(PNR_DIR)/routed.png
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_grt.odb $(PNR_FLOW)/cts.tcl $(PNR_LATE_COMMON)
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_grt.odb $(PNR_FLOW)/cts.tcl $(PNR_FLOW)/bank_clocks.tcl $(PNR_FLOW)/gate_skew.tcl $(PNR_LATE_COMMON)
 	@$(call pnr_stage,4_cts,$(PNR_LATE_RUN) $(PNR_FLOW)/cts.tcl)
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(PNR_FLOW)/route.tcl $(PNR_FLOW)/grt_layers.tcl \
@@ -46,7 +47,12 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(PNR_FLOW)/route.tcl $(PNR_FLOW)/g
 	@rm -f $(PNR_ROUTE_STOP)
 	@$(call pnr_stage,5_route,$(PNR_LATE_RUN) $(PNR_FLOW)/route.tcl)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/5_route.odb $(PNR_FLOW)/finish.tcl $(PNR_LATE_COMMON)
+# The timing ECO repairs what the extracted wires still fail and routes
+# the changed nets again (flow/timing_eco.tcl)
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(PNR_FLOW)/timing_eco.tcl $(PNR_LATE_COMMON)
+	@$(call pnr_stage,5_eco,$(PNR_LATE_RUN) $(PNR_FLOW)/timing_eco.tcl)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_eco.odb $(PNR_FLOW)/finish.tcl $(PNR_LATE_COMMON)
 	@$(call pnr_stage,6_finish,$(PNR_LATE_RUN) $(PNR_FLOW)/finish.tcl)
 
 # OpenROAD draws the routed layout from the DEF
@@ -79,3 +85,26 @@ skew: $(SKEW_DB) $(PNR_FLOW)/skew.tcl
 # (23 of them clock nets) beside the 75 that ECO 1 changed; without it 58
 # moved (6 clock nets).
 PNR_ECO_DETAIL_OPTIONS ?= $(PNR_DETAIL_OPTIONS) -no_timing
+
+# Timing study of a routed database at a core period of its own: every
+# failing endpoint's worst path, sorted into path classes, and the worst
+# path of each of the three worst classes stage by stage
+# (flow/timing_study.tcl, scripts/timing_classes.py). STUDY_DB names the
+# database, by default this layout's.
+STUDY_DB ?= $(PNR_DIR)/final.odb
+STUDY_PERIOD_NS ?= 7.5
+STUDY_DIR ?= build/study
+STUDY_ENV = $(PNR_LATE_ENV) CORE_PERIOD_NS=$(STUDY_PERIOD_NS) STUDY_DB=$(STUDY_DB) STUDY_OUT=$(STUDY_DIR)
+.PHONY: timing-study
+timing-study: $(STUDY_DB) $(PNR_FLOW)/timing_study.tcl scripts/timing_classes.py $(PNR_LATE_COMMON)
+	@mkdir -p $(STUDY_DIR)
+	@echo "timing-study: $(STUDY_DB) at $(STUDY_PERIOD_NS) ns, log in $(STUDY_DIR)/ends.log"
+	@$(STUDY_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init $(PNR_FLOW)/timing_study.tcl \
+	  > $(STUDY_DIR)/ends.log 2>&1 || { tail -n 20 $(STUDY_DIR)/ends.log; echo "timing-study: FAILED"; exit 1; }
+	@grep '^study:' $(STUDY_DIR)/ends.log
+	python3 scripts/timing_classes.py $(STUDY_DIR)/ends.tsv --output $(STUDY_DIR)/classes.rpt \
+	  --worst $(STUDY_DIR)/worst_paths.txt
+	@$(STUDY_ENV) STUDY_PATHS=$(STUDY_DIR)/worst_paths.txt $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init \
+	  $(PNR_FLOW)/timing_study.tcl > $(STUDY_DIR)/paths.log 2>&1 \
+	  || { tail -n 20 $(STUDY_DIR)/paths.log; echo "timing-study: FAILED"; exit 1; }
+	@echo "timing-study: classes in $(STUDY_DIR)/classes.rpt, worst paths in $(STUDY_DIR)/paths.rpt"

@@ -19,7 +19,9 @@ VIEWS_NETLIST = $(VIEWS_DIR)/$(VIEWS_TOP).v
 VIEWS_PG_NETLIST = $(VIEWS_DIR)/$(VIEWS_TOP)_pg.v
 VIEWS_NETLISTS = $(VIEWS_NETLIST) $(VIEWS_PG_NETLIST)
 VIEWS_SPEF = $(VIEWS_DIR)/$(VIEWS_TOP).spef
-VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_TOP)_$(mode).sdc)
+# The functional SDC view of each grade: _func.sdc at the layout's 7.5 ns
+# (133 MHz), _func_125.sdc at 8.0 ns (125 MHz)
+VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_TOP)_$(mode).sdc) $(VIEWS_DIR)/$(VIEWS_TOP)_func_125.sdc
 VIEWS_GDS = $(VIEWS_DIR)/$(VIEWS_TOP).gds
 VIEWS_LIBERTY_PINS = $(VIEWS_DIR)/liberty_pins.txt
 VIEWS_REPLAY = $(VIEWS_DIR)/replay.txt
@@ -111,9 +113,22 @@ $(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/$(VIEWS_TOP)_shift_%.lib: $(VIEWS_TIMING_SDC_D
 	@$(call views_session,lib_shift_$*,VIEW_MODE=shift VIEW_CORNER=$* VIEW_LIBRARY=$(VIEWS_TOP)_shift_$* \
 	  VIEW_SDC_FILE=$< VIEW_SPEF=$(VIEWS_SPEF) VIEW_FILE=$@,handoff_timing.tcl,$@)
 
+# The core clock's period in an SDC view must be its grade's
+# $(1) view, $(2) period in ns
+views_period = period=$$(awk '$$1 == "create_clock" && /core_clk/ { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) }' $(1)); \
+  awk -v p="$$period" -v want=$(2) 'BEGIN { exit !(p != "" && p - want < 1e-6 && want - p < 1e-6) }' \
+  || { echo "views: FAILED, $(1) gives core_clk a period of '$$period', not $(2) ns"; rm -f $(1); exit 1; }; \
+  echo "views: $(1) times core_clk at $$period ns"
+
 $(VIEWS_DIR)/$(VIEWS_TOP)_func.sdc: $(VIEWS_DB) $(PNR_REPORT_SDC) $(VIEWS_PORTS) $(PNR_FLOW)/handoff_sdc.tcl \
     $(PNR_FLOW)/route_procs.tcl $(PNR_FLOW)/settings.tcl $(PNR_FLOW)/views.tcl
-	@$(call views_session,sdc_func,VIEW_SDC_FILE=$(PNR_REPORT_SDC) VIEW_FILE=$@,handoff_sdc.tcl,$@)
+	@$(call views_session,sdc_func,CORE_PERIOD_NS=7.5 VIEW_SDC_FILE=$(PNR_REPORT_SDC) VIEW_FILE=$@,handoff_sdc.tcl,$@)
+	@$(call views_period,$@,7.5)
+
+$(VIEWS_DIR)/$(VIEWS_TOP)_func_125.sdc: $(VIEWS_DB) $(PNR_REPORT_SDC) $(VIEWS_PORTS) $(PNR_FLOW)/handoff_sdc.tcl \
+    $(PNR_FLOW)/route_procs.tcl $(PNR_FLOW)/settings.tcl $(PNR_FLOW)/views.tcl
+	@$(call views_session,sdc_func_125,CORE_PERIOD_NS=8.0 VIEW_SDC_FILE=$(PNR_REPORT_SDC) VIEW_FILE=$@,handoff_sdc.tcl,$@)
+	@$(call views_period,$@,8.0)
 
 $(VIEWS_DIR)/$(VIEWS_TOP)_shift.sdc: $(VIEWS_DB) $(PNR_SHIFT_SDC) $(VIEWS_PORTS) $(PNR_FLOW)/handoff_sdc.tcl \
     $(PNR_FLOW)/route_procs.tcl $(PNR_FLOW)/settings.tcl $(PNR_FLOW)/views.tcl
