@@ -9,9 +9,11 @@ SIGNOFF_OUT := build/signoff
 
 # Core clock period of the layout, in ns. Synthesis, the flow and the views
 # read it through constraints/func.sdc, and each sign-off configuration gives
-# its own grade's period to its functional mode. The stamp file changes only
-# when the period does, so that synthesis and the layout rebuild on a new one.
-CORE_PERIOD_NS ?= 8.0
+# its own grade's period to its functional mode. The layout is built at the
+# 133 MHz grade's 7.5 ns and signed off at both grades. The stamp file changes
+# only when the period does, so that synthesis and the layout rebuild on a
+# new one.
+CORE_PERIOD_NS ?= 7.5
 export CORE_PERIOD_NS
 PERIOD_STAMP := build/core_period_ns
 $(shell mkdir -p build && { echo $(CORE_PERIOD_NS) | cmp -s - $(PERIOD_STAMP) || echo $(CORE_PERIOD_NS) > $(PERIOD_STAMP); })
@@ -37,7 +39,7 @@ include eco/eco.mk
 include eco/plan.mk
 include tools/eco.mk
 
-.PHONY: readme-picture help signoff-function signoff-function-133 check-grade-design bench-flag-line early check-layout check-routed check-feed-points check-pending-negative power ci \
+.PHONY: readme-picture help signoff-function signoff-function-133 check-grade-design bench-flag-line early check-layout check-routed check-feed-points check-pending-negative timing-classes-negative power ci \
   signoff own-checks
 
 help:
@@ -67,7 +69,10 @@ help:
 	@echo "make bench-flag-line       the FLAG_LINE run, beside design.json's runs"
 	@echo "make cts route finish gds  clock trees, routing, fill and the GDS"
 	@echo "make check-routed skew     routed design against signoff/pending, clock skew"
-	@echo "make power                 power at full, half-width and idle load"
+	@echo "make timing-study          failing endpoints by path class at STUDY_PERIOD_NS (7.5) on STUDY_DB"
+	@echo "make timing-classes-negative   the class table must fail on bad study lines"
+	@echo "make power                 power at full, half-width and idle load, for both grades"
+	@echo "make power-133 power-125   power of one grade, from testbench runs at its own period"
 	@echo "make reset-sim             four-state reset simulation of the routed netlist"
 	@echo "make scan-shift            scan shift simulation through every chain"
 	@echo "make views                 hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, and their checks"
@@ -137,11 +142,33 @@ check-pending-negative:
 	  echo "check-pending-negative: FAILED, the unlisted faults passed"; exit 1; \
 	else echo "check-pending-negative: the unlisted faults failed, as they must"; fi
 
+# The timing study's class table must fail on an end it cannot read and on
+# an end that does not fail
+timing-classes-negative:
+	@for case in bad_slack passing_end; do \
+	  if python3 scripts/timing_classes.py tests/cases/timing_study/$$case.tsv \
+	      --output build/timing_classes_$$case.rpt > build/timing_classes_$$case.log 2>&1; then \
+	    echo "$@: FAILED, $$case.tsv gave a class table"; exit 1; \
+	  else echo "$@: $$case.tsv failed, as it must: $$(tail -n 1 build/timing_classes_$$case.log)"; fi; \
+	done
+
+# Power of each grade on the one layout, each from testbench runs at its
+# own period and timed at it, in a folder of its own
+.PHONY: power-133 power-125
+# Both grades are measured even when the first misses a target
+power:
+	@status=0; $(MAKE) --no-print-directory power-133 || status=1; \
+	  $(MAKE) --no-print-directory power-125 || status=1; exit $$status
+power-133:
+	@$(MAKE) --no-print-directory power-grade POWER_GRADE=133 SIM_PERIOD_NS=7.5 POWER_DIR=build/power_133
+power-125:
+	@$(MAKE) --no-print-directory power-grade POWER_GRADE=125 SIM_PERIOD_NS=8.0 POWER_DIR=build/power_125
+
 # Every CI step runs, and the summary line counts them
 CI_STEPS := model-check check-grade-design signoff-function signoff-function-133 bench-flag-line gate-hold-proof gate-hold-proof-negative window-diff window-diff-negative \
   window-port-proof window-port-proof-negative group-first-assert group-first-assert-negative \
   synth gate-proof-units \
-  gate-proof-negative floorplan place grt check-layout early \
+  gate-proof-negative timing-classes-negative floorplan place grt check-layout early \
   cts route finish check-routed check-feed-points check-spare-table check-pending-negative skew equivalence reset-sim reset-sim-negative \
   scan-shift scan-shift-negative \
   eco-synth eco-route eco-final eco-equivalence

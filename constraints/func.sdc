@@ -111,3 +111,14 @@ set handshake_to_fabric [concat [get_cells {u_ahb_regs.u_core.read_data_q*}] [ge
 set_max_delay $fabric_period -ignore_clock_latency -from $handshake_to_fabric -to [get_clocks fabric_clk]
 # Read-back data are held until the next request, and scan data are not sampled here, so hold is not checked
 set_false_path -hold -from $handshake_to_fabric -to [get_clocks fabric_clk]
+
+# The scan chain that passes from the core domain into the fabric domain does so through a lockup latch on the
+# core clock, whose output reaches a fabric flip-flop's scan data input. In the functional mode scan_en holds
+# that input unselected, so the path carries no data and is bounded to the fabric period, as the read-back data
+# are. At 7.5 ns a core falling edge comes 1.25 ns before a fabric rising edge, so timed to the edges it would
+# leave the latch 1.25 ns. The latches come with the layout's scan stitching, so before it there are none.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay $fabric_period -ignore_clock_latency -from $lockup_latches -to [get_clocks fabric_clk]
+  set_false_path -hold -from $lockup_latches -to [get_clocks fabric_clk]
+}

@@ -206,8 +206,21 @@ Both tables are generated from the abstract with
 Clocks and port budgets
 -----------------------
 
-``core_clk`` (125 MHz, 8.0 ns) and ``fabric_clk`` (50 MHz, 20.0 ns) are
-asynchronous to each other. Only the AHB-Lite slave and ``fabric_rst_n`` are
+The block comes in two speed grades on one layout: ``core_clk`` at 133 MHz
+(7.5 ns) or at 125 MHz (8.0 ns). Every other clock, budget, uncertainty and
+load below is the same in both. The layout is built at 7.5 ns and is signed
+off at each grade by its own sign-off configuration
+(``signoff/wainscot_trs_133.toml`` and ``signoff/wainscot_trs.toml``). A
+chip picks its grade by its constraints: the functional SDC view
+``wainscot_trs_func.sdc`` times ``core_clk`` at 7.5 ns and
+``wainscot_trs_func_125.sdc`` at 8.0 ns, and ``constraints/func.sdc`` reads
+the period from ``CORE_PERIOD_NS`` and stops without it. The timing views
+(Liberty) do not depend on the grade. The port budgets are in nanoseconds
+and do not scale with the period, so at 133 MHz each port path has 0.5 ns
+less inside the block.
+
+``core_clk`` and ``fabric_clk`` (50 MHz, 20.0 ns) are asynchronous to each
+other. Only the AHB-Lite slave and ``fabric_rst_n`` are
 in the fabric domain. The configuration and the register read-back cross
 between the domains inside the block by request and acknowledge handshakes
 with two-stage synchronizers while the data stay stable, so the chip needs no
@@ -332,7 +345,9 @@ from ``build/pnr/final.odb``.
    ``wainscot_trs.v``                routed netlist, fill and decap cells left out
    ``wainscot_trs_pg.v``             the same with VDD and VSS ports
    ``wainscot_trs.spef``             extracted wires of the routed design, with couplings
-   ``wainscot_trs_func.sdc``         the functional constraints as signed off, clocks propagated
+   ``wainscot_trs_func.sdc``         the functional constraints of the 133 MHz grade (7.5 ns) as
+                                     signed off, clocks propagated
+   ``wainscot_trs_func_125.sdc``     the same for the 125 MHz grade (8.0 ns)
    ``wainscot_trs_shift.sdc``        the scan shift constraints as signed off
    ================================  =============================================================
 

@@ -110,7 +110,9 @@ $(ECO_PNR)/eco_place.odb: $(ECO_PNR)/eco_edits.tcl $(PNR_DIR)/final.odb $(PNR_FL
 $(ECO_PNR)/5_route.odb: $(ECO_PNR)/eco_place.odb $(PNR_FLOW)/eco_route.tcl $(PNR_LATE_COMMON) tools/route.mk
 	@$(call eco_stage,eco_route,$(PNR_FLOW)/eco_route.tcl)
 
-# Fill and outputs as the base flow makes them
+# Fill and outputs as the base flow makes them, from the ECO's own route:
+# the base's timing ECO would resize and move start cells
+$(ECO_PNR)/final.odb: export FINISH_FROM = 5_route
 $(ECO_PNR)/final.odb: $(ECO_PNR)/5_route.odb $(PNR_FLOW)/finish.tcl $(PNR_LATE_COMMON)
 	@$(call eco_stage,6_finish,$(PNR_FLOW)/finish.tcl)
 

@@ -410,6 +410,8 @@ check scan_balance [expr {[llength $lengths] == 8 && $longest - $shortest <= 1}]
   "$scan_chain_count chains of $shortest to $longest flip-flops, balanced within one"
 
 # Follow the scan enable's buffer tree
+# Hold repair in the shift mode may put a delay cell on a branch, which is
+# a buffer of the tree like the others.
 set nets [list [[$block findBTerm scan_en] getNet]]
 set enables 0
 set widest 0
@@ -423,7 +425,7 @@ while {[llength $nets]} {
     }
     incr fanout
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend nets [$output getNet]

@@ -9,6 +9,10 @@ read_db $results/3_grt.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Take the banks with a designed clock offset off the tree
+source [file join $flow_dir bank_clocks.tcl]
+set offset_banks [detach_offset_banks]
+
 # Build the trees of core_clk and fabric_clk
 # The kit's fanout limit of 8 binds clock nets too, so no cluster holds
 # more than 8 sinks. The skew limit leaves half of the 0.3 ns budget to
@@ -16,6 +20,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # carry the test enable of the scan chains and are never copied. Options
 # that only this tool knows come from the make include.
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
+# The tree builder picks the cells: on the 7.5 ns netlist it built its
+# leaves of buffers (13.8 mW at full load, typical corner, against 10.0 mW
+# for release 1.3's inverter leaves at 8.0 ns). Inverters at the clusters
+# (-sink_clustering_buffer sg13g2_inv_4, release 1.5's run 36) saved only
+# 0.45 mW and made the tree 0.4 ns longer, which the port-fed clock-gate
+# enables paid, so the choice stays the builder's.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.10 {*}$cts_options
 estimate_parasitics -placement
 
@@ -47,6 +57,9 @@ if {$delay_count > 0} {
 }
 puts [format "cts: %d delay buffers at the fabric root, core tree %.3f ns later on average" \
   $delay_count [expr {[mean_clock_latency core_clk] - [mean_clock_latency fabric_clk]}]]
+
+# Clock the offset banks ahead of their capture registers
+attach_offset_banks $offset_banks
 detailed_placement
 check_placement
 
@@ -68,8 +81,19 @@ report_corner_timing cts_built placement
 read_sdc $::env(REPORT_SDC_FILE)
 repair_design -slew_margin 20 -cap_margin 20
 set repair_options [expr {[info exists ::env(SETUP_REPAIR_OPTIONS)] ? $::env(SETUP_REPAIR_OPTIONS) : {}}]
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -skip_pin_swap {*}$repair_options
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$repair_options
+}
+
+# Clock the gates whose enables still miss the margin later, at most 0.1 ns
+# added (one buffer), and repair what the moved arrivals cost
+source [file join $flow_dir gate_skew.tcl]
+set gate_skew_max [expr {[info exists ::env(GATE_SKEW_MAX_NS)] ? $::env(GATE_SKEW_MAX_NS) : 0.10}]
+if {$gate_skew_max > 0} {
+  delay_late_gates $setup_margin $gate_skew_max
+}
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$repair_options
 }
 
 # Repair hold in the flow's and the shift mode at both corners

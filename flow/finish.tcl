@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] route_procs.tcl]
 set flow_dir [file dirname [info script]]
 set results $::env(RESULTS_DIR)
 
-# Read the routed design
-read_db $results/5_route.odb
+# Read the routed design, after its timing ECO (5_eco), or the stage that
+# FINISH_FROM names: a functional ECO finishes its own route (5_route)
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_eco"}]
+read_db $results/$finish_from.odb
 add_shift_mode
 source $::env(PLATFORM_DIR)/setRC.tcl
 

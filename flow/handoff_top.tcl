@@ -51,7 +51,11 @@ set mode $::env(VIEW_MODE)
 
 # Clocks, drivers and loads as the block's mode has them
 if {$mode eq "func"} {
-  set core_period 8.0
+  # The grade's core period, as constraints/func.sdc reads it
+  if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "handoff_top: CORE_PERIOD_NS is not set; give the grade's core period in ns"
+  }
+  set core_period $::env(CORE_PERIOD_NS)
   set fabric_period 20.0
   create_clock -name core_clk -period $core_period [get_ports core_clk]
   create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]

@@ -61,9 +61,11 @@ foreach bank [$block getInsts] {
 # and their mouths are open. At 0.65 it overflowed Metal5 by a track at
 # global route, at 0.6 by two before repair. A target near the cells' own
 # density spread the units apart and lengthened the crossing of rows B
-# and C. Options that only this placer knows, such as its seed, come from
-# the make include.
-set place_density 0.55
+# and C. At 7.5 ns, 0.50 (PLACE_DENSITY, release 1.5's run 31) left one
+# track less of overflow and less area, but the same flow then failed its
+# route by 0.55 ns (run 34), so 0.55 stays. Options that only this placer
+# knows, such as its seed, come from the make include.
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.55}]
 set place_options [expr {[info exists ::env(PLACE_OPTIONS)] ? $::env(PLACE_OPTIONS) : {}}]
 global_placement -density $place_density {*}$place_options
 

@@ -304,11 +304,25 @@ proc target {name value bound unit key} {
   incr failures
   return "FAIL  $shown"
 }
-set cell_targets {typ 49.7 slow 40.3}
+# Each speed grade has its own targets, at its own period: the 125 MHz
+# grade release 1.3's, the 133 MHz grade those scaled by 8.0 / 7.5. The
+# keys in signoff/pending carry the grade.
+set grade_targets {125 {typ 49.7 slow 40.3} 133 {typ 53.0 slow 43.0}}
+if {![info exists ::env(POWER_GRADE)] || ![dict exists $grade_targets $::env(POWER_GRADE)]} {
+  puts "power: FAIL: POWER_GRADE names no grade of [dict keys $grade_targets]"
+  exit 1
+}
+set grade $::env(POWER_GRADE)
+set grade_periods {125 8.0 133 7.5}
+if {abs($core_period_ns - [dict get $grade_periods $grade]) > 1e-6} {
+  puts "power: FAIL: the $grade MHz grade is timed at $core_period_ns ns, not [dict get $grade_periods $grade] ns"
+  exit 1
+}
+lappend lines "grade $grade MHz, core period $core_period_ns ns"
 lappend lines [target "full-load standard cells" [expr {1e3 * $power(full,cells)}] \
-  [dict get $cell_targets $corner] " mW" cell_power_$corner]
+  [dict get $grade_targets $grade $corner] " mW" cell_power_${corner}_$grade]
 lappend lines [target "estimator share of full-load cells" \
-  [expr {100.0 * $power(full,estimator) / $power(full,cells)}] 12.0 % estimator_power_budget]
+  [expr {100.0 * $power(full,estimator) / $power(full,cells)}] 12.0 % estimator_power_budget_$grade]
 
 set report [open $::env(POWER_REPORT) w]
 foreach line $lines {

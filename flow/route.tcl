@@ -34,8 +34,8 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 30
 read_sdc $::env(REPORT_SDC_FILE)
 set repair_options [expr {[info exists ::env(SETUP_REPAIR_OPTIONS)] ? $::env(SETUP_REPAIR_OPTIONS) : {}}]
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -skip_pin_swap {*}$repair_options
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$repair_options
 }
 read_flow_constraints
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30

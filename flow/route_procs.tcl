@@ -31,6 +31,14 @@ set_dont_use [concat {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # hold into these banks was seen to fail at sign-off with less.
 set hold_margin 0.1
 
+# Keep a setup margin in the setup repairs after the tree
+# At 7.5 ns the first layout's repairs after the tree and after global
+# routing stopped at 0, and extraction then left the estimator's operand
+# paths and the resampler's kernel lanes up to 0.13 ns short, so the
+# repairs aim 0.05 ns beyond the target; 0.1 ns left the routed
+# utilization at 63.0%, over its 62% target by more than a point.
+set setup_margin 0.05
+
 # Read the flow's constraints with the clocks propagated
 proc read_flow_constraints {} {
   set ::clock_tree_built 1

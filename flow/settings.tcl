@@ -19,6 +19,25 @@ set bank_halo 10
 # Clock ports, which the clock tree buffers
 set clock_ports {core_clk fabric_clk}
 
+# Designed clock offsets of the banks against the registers that capture
+# their read data: bank clock arrival minus the capture registers' mean
+# arrival, in ns, at the slow corner without derates. A bank reads out 6.80 ns
+# after its clock at the slow corner with the late derate, and its capture
+# register is a scan flip-flop with 0.31 to 0.33 ns of setup, which leaves
+# that path too little of a 7.5 ns period at equal arrival. The line-buffer
+# banks are therefore clocked 0.3 ns ahead, and the paths into their
+# address, data and enable pins, which have nanoseconds of slack, take the
+# cost. The trajectory-store banks' capture paths passed at +0.037 ns on
+# release 1.4's layout at 7.5 ns but missed by 0.13 ns on the first 7.5 ns
+# layout, so they take the same offset. The clock tree builds the offset
+# (flow/bank_clocks.tcl), and the skew check expects it within the
+# tolerance.
+set bank_clock_offsets {
+  u_line_buffer.bank* -0.30
+  u_traj_store.bank* -0.30
+}
+set bank_clock_tolerance 0.10
+
 # Routing
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1

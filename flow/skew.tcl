@@ -95,7 +95,23 @@ foreach clock {core_clk fabric_clk} {
     set offset [expr {$bank_arrival - $capture_mean}]
     puts [format "bank: %s clock %.3f ns, %d capture registers at %.3f ns on average, offset %+.3f ns" \
       [get_full_name $bank] $bank_arrival [llength $captures] $capture_mean $offset]
-    verdict [expr {abs($offset) <= $limit}] bank_balance [format "%s %+.3f ns" [get_full_name $bank] $offset]
+    # A bank with a designed offset (flow/settings.tcl) must have it within
+    # its tolerance; any other must stand within the skew limit of its
+    # capture registers
+    set expected ""
+    foreach {pattern designed} $bank_clock_offsets {
+      if {$expected eq "" && [string match $pattern [get_full_name $bank]]} {
+        set expected $designed
+      }
+    }
+    if {$expected eq ""} {
+      verdict [expr {abs($offset) <= $limit}] bank_balance [format "%s %+.3f ns against 0 +/- %.3f" \
+        [get_full_name $bank] $offset $limit]
+    } else {
+      verdict [expr {abs($offset - $expected) <= $bank_clock_tolerance}] bank_balance \
+        [format "%s %+.3f ns against the designed %+.3f +/- %.3f" [get_full_name $bank] $offset $expected \
+        $bank_clock_tolerance]
+    }
   }
 }
 

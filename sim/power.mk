@@ -23,9 +23,15 @@ GATED_SHARE_NETLISTS ?= build/synth/wainscot_trs.v $(PNR_DIR)/final.v
 POWER_STAGE ?= final
 POWER_WIRES = $(if $(filter final,$(POWER_STAGE)),extracted,placement)
 POWER_NETLIST = $(PNR_DIR)/$(POWER_STAGE).v
-POWER_ENV = env PLATFORM_DIR=$(PNR_PLATFORM) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(POWER_THREADS)
+# Each speed grade is measured at its own period: the testbench runs at
+# SIM_PERIOD_NS and the power session times the clock at POWER_PERIOD_NS,
+# whatever the period at which the layout was built
+POWER_GRADE ?= 133
+POWER_PERIOD_NS ?= $(SIM_PERIOD_NS)
+POWER_ENV = env PLATFORM_DIR=$(PNR_PLATFORM) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(POWER_THREADS) \
+  CORE_PERIOD_NS=$(POWER_PERIOD_NS) POWER_GRADE=$(POWER_GRADE)
 
-.PHONY: activity power gated-share
+.PHONY: activity power-grade gated-share
 
 # Gate-level activity
 POWER_NETLIST_TOP := wtrs_netlist_activity
@@ -126,7 +132,7 @@ $(POWER_DIR)/estimator_cells.txt: $(PNR_DIR)/$(POWER_STAGE).odb scripts/unit_cel
 # Each corner runs in a session of its own.
 POWER_CORNERS ?= typ slow
 POWER_PENDING_FILE ?= signoff/pending
-power: activity $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/$(POWER_STAGE).odb flow/power.tcl \
+power-grade: activity $(POWER_DIR)/estimator_cells.txt $(PNR_DIR)/$(POWER_STAGE).odb flow/power.tcl \
     flow/power_breakdown.tcl flow/gated_share.tcl
 	@failed=0; for corner in $(POWER_CORNERS); do \
 	  log=$(POWER_DIR)/power_$$corner.log; \
