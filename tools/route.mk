@@ -108,3 +108,14 @@ timing-study: $(STUDY_DB) $(PNR_FLOW)/timing_study.tcl scripts/timing_classes.py
 	  $(PNR_FLOW)/timing_study.tcl > $(STUDY_DIR)/paths.log 2>&1 \
 	  || { tail -n 20 $(STUDY_DIR)/paths.log; echo "timing-study: FAILED"; exit 1; }
 	@echo "timing-study: classes in $(STUDY_DIR)/classes.rpt, worst paths in $(STUDY_DIR)/paths.rpt"
+
+# Clock-tree statistics of a routed database (flow/clock_tree_stats.tcl):
+# buffers by cell, clock nets, routed clock wire and sinks, for comparing
+# the trees of two layouts
+STATS_DB ?= $(PNR_DIR)/final.odb
+STATS_OUT ?= $(PNR_DIR)/clock_tree_stats.txt
+.PHONY: clock-tree-stats
+clock-tree-stats: $(STATS_DB) $(PNR_FLOW)/clock_tree_stats.tcl
+	@$(PNR_ENV) STATS_DB=$(STATS_DB) STATS_OUT=$(STATS_OUT) $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init \
+	  $(PNR_FLOW)/clock_tree_stats.tcl > $(STATS_OUT).log 2>&1 || { tail -n 20 $(STATS_OUT).log; exit 1; }
+	@cat $(STATS_OUT)
