@@ -122,7 +122,9 @@ set port [$block findBTerm core_clk]
 lassign [$port getFirstPinLocation] ok port_x port_y
 set hops 0
 while {$hops < 50} {
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  # Antenna repair may hang a diode on a trunk net, which is no branch
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal]
+    && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
   if {[llength $loads] != 1} {
     break
   }
