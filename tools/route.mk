@@ -10,7 +10,12 @@ PNR_KIT_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell
 
 # laypnr's tree builder copies clock gates where it can prove the copies.
 # The gates hold the scan chains' test enable, so they stay single.
-PNR_CTS_OPTIONS ?= -no_gate_clones
+# It also aims its leaves at the libraries' slew; -load_ratio
+# 0.9 eases that aim by half (92.5 to 139 ps at the registers). At 7.5 ns the
+# builder otherwise built the leaves of buf_8 cells, and the trees took
+# 14.93 mW at full load (typical) in run 35 against 11.47 mW in run 37 with
+# the eased aim, which meets the 133 MHz grade's power targets.
+PNR_CTS_OPTIONS ?= -no_gate_clones -load_ratio 0.9
 
 # Setup repair after the tree and on the new global routes may size any
 # cell and take out buffers. The global-route stage's -few_cells left a miss
