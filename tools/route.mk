@@ -33,8 +33,9 @@ PNR_LATE_ENV = $(PNR_ENV) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) CTS_OPTIONS="$(PNR_CTS
   SETUP_REPAIR_OPTIONS="$(PNR_SETUP_REPAIR_OPTIONS)" DETAIL_OPTIONS="$(PNR_DETAIL_OPTIONS)"
 PNR_LATE_RUN = $(PNR_LATE_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_init
 
+# This file holds the stages' tool options, so a change to it redoes them
 PNR_LATE_COMMON = $(PNR_FLOW)/route_procs.tcl $(PNR_FLOW)/settings.tcl $(PNR_FLOW)/views.tcl \
-  $(PNR_FLOW)/timing_report.tcl $(PNR_SDC) $(PNR_REPORT_SDC) $(PNR_SHIFT_SDC)
+  $(PNR_FLOW)/timing_report.tcl $(PNR_SDC) $(PNR_REPORT_SDC) $(PNR_SHIFT_SDC) tools/route.mk
 
 .PHONY: cts route timing-eco finish gds skew
 
