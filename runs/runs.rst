@@ -259,3 +259,190 @@ from ``make power``).
      - 0
      - 2,891,376
      - *Release 1.4*
+   * - 22
+     - timing study of release 1.4's routed database at 7.5 ns
+     - 9b5b7a3
+     - study (extracted)
+     - -0.304
+     - -48.88
+     - +0.062
+     - --
+     - --
+     - 2,891,376
+     - *Timing study: release 1.4's routed database at 7.5 ns*
+   * - 23
+     - 7.5 ns layout, banks clocked from their tap with a buffer each
+     - 9b5b7a3 + working tree
+     - clock tree
+     - +0.031
+     - 0.00
+     - +0.176
+     - 9
+     - --
+     - --
+     - *Release 1.5: the 7.5 ns layout*
+   * - 24
+     - root buffer at the tap
+     - working tree
+     - GDS
+     - -0.097
+     - -0.24
+     - +0.051
+     - 9
+     - 0
+     - --
+     - *Release 1.5: the 7.5 ns layout*
+   * - 25
+     - bank clock nets marked, delay topped up after legalization
+     - working tree
+     - GDS
+     - -0.134
+     - -1.33
+     - +0.051
+     - 9
+     - 0
+     - --
+     - *Release 1.5: the 7.5 ns layout*
+   * - 26
+     - trajectory-store offset, setup margin 0.1 ns
+     - working tree
+     - GDS
+     - -0.009
+     - -0.01
+     - +0.058
+     - 9
+     - 0
+     - --
+     - *Release 1.5: the 7.5 ns layout*
+   * - 27
+     - timing ECO stage
+     - working tree
+     - GDS
+     - -0.006
+     - -0.01
+     - +0.058
+     - 9
+     - 0
+     - --
+     - *Release 1.5: the 7.5 ns layout*
+   * - 28
+     - timing ECO with pin swaps
+     - working tree
+     - GDS
+     - -0.006
+     - -0.01
+     - +0.058
+     - 9
+     - 0
+     - --
+     - *Release 1.5: the 7.5 ns layout*
+   * - 29
+     - later clock at the estimator's unit gate
+     - working tree
+     - GDS, sign-off slack
+     - +0.060
+     - 0.00
+     - +0.062
+     - 9
+     - 0
+     - 2,912,329
+     - *Release 1.5: the 7.5 ns layout*
+   * - 30
+     - setup margin 0.05 ns, lockup latch bounded
+     - working tree
+     - GDS, sign-off slack of both grades
+     - +0.040
+     - 0.00
+     - +0.053
+     - 9
+     - 0
+     - 2,909,582
+     - *Release 1.5: the 7.5 ns layout*
+   * - 31
+     - placement density 0.50
+     - working tree
+     - GDS
+     - +0.030
+     - 0.00
+     - +0.065
+     - 8
+     - 0
+     - 2,893,595
+     - *Release 1.5: the 7.5 ns layout*
+   * - 32
+     - no gate delay, remapping in the timing ECO
+     - working tree
+     - GDS
+     - -0.039
+     - -0.04
+     - +0.053
+     - 9
+     - 0
+     - 2,908,557
+     - *Release 1.5: the 7.5 ns layout*
+   * - 33
+     - buffer sizes on the gate's clock
+     - working tree
+     - global route
+     - --
+     - --
+     - --
+     - 9
+     - --
+     - --
+     - *Release 1.5: the 7.5 ns layout*
+   * - 34
+     - density 0.50, gate delay only below zero
+     - working tree
+     - GDS
+     - -0.050
+     - --
+     - --
+     - 8
+     - 0
+     - 2,919,951
+     - *Release 1.5: the 7.5 ns layout*
+   * - 35
+     - run 30 from the committed flow
+     - 64b307d
+     - GDS, sign-off slack of both grades, own checks
+     - +0.040
+     - 0.00
+     - +0.053
+     - 9
+     - 0
+     - 2,909,582
+     - *Release 1.5: the 7.5 ns layout*
+   * - 36
+     - inverters driving the sink clusters
+     - working tree
+     - GDS, power
+     - -0.038
+     - -0.04
+     - +0.064
+     - 9
+     - 0
+     - 2,932,169
+     - *Release 1.5: the 7.5 ns layout*
+   * - 37
+     - tree leaves aim at an eased slew (-load_ratio 0.9)
+     - working tree
+     - GDS, power, sign-off slack (133 MHz)
+     - +0.010
+     - 0.00
+     - +0.003
+     - 9
+     - 0
+     - 2,898,211
+     - *Release 1.5: the 7.5 ns layout*
+   * - 38
+     - run 37 from the committed flow
+     - 94c86eb
+     - GDS, whole sign-off runs of both grades, own checks
+     - +0.010
+     - 0.00
+     - +0.003
+     - 9
+     - 0
+     - 2,898,211
+     - *Release 1.5: the 7.5 ns layout*, *Release 1.5: sign-off of run 38*
