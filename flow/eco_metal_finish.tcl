@@ -18,6 +18,11 @@ set violations [router_violations $real_results/final_drc.rpt]
 set antennas [check_antennas -report_file $real_results/final_antennas.rpt]
 set wiring [check_wiring]
 puts "finish: $violations router violations, $antennas antenna violations, $wiring wiring faults"
+# A metal-only ECO has no later stage that judges its wiring, so any fault
+# stops it here
+if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+  error "finish: the ECO's layout has faults"
+}
 
 report_cell_area final
 write_db $results/final.odb
