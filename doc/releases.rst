@@ -59,3 +59,12 @@ unit clock gates for idle power (release 1.0), ECO 1 (release 1.2, on the
 main line since release 1.3), the cross-scan window's low gate, whose
 commit e6efe37 is the RTL freeze of release 1.3, and ECO 2 (release 1.4, on
 the main line since release 1.5).
+
+Release 1.5, in progress
+------------------------
+
+The main line is on its way to release 1.5, the 133 MHz grade on a new
+layout built at 7.5 ns and signed off at 133 and 125 MHz. It is not
+released and has no tag; the README gives its state, and
+``runs/19_timing_study_7p5.rst``, ``runs/20_layout_7p5.rst`` and
+``runs/21_signoff_7p5.rst`` record its study, layout runs and sign-off runs.

@@ -1,108 +1,94 @@
 # WAINSCOT-TRS
 
-![Routed layout of release 1.4](doc/images/layout_small.png)
+![Routed layout of release 1.5's 7.5 ns layout (run 38)](doc/images/layout_small.png)
 
 WAINSCOT-TRS is the swath trajectory estimator and line resampler of a TDI
 inspection image processor. Each chip takes one 1024-pixel sensor tap: a
 four-state Kalman filter estimates the stage trajectory from interferometer and
 image-correlation measurements, and two 4-tap Catmull-Rom resamplers shift every
 line onto the ideal grid, first across the line and then across lines, at four
-pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 at
-125 MHz with eight 512x64 line-buffer banks and two 256x64 trajectory-store
-banks, on a die of 2776 x 1735 um.
-
-The main line is on its way to release 1.5, a 133 MHz grade (7.5 ns core
-clock) on a new layout, signed off at 133 and 125 MHz. It carries ECO 2
-(`FLAG_LINE` bit 31 reads `WINDOW`, *WAINSCOT-TRS interface*, Registers) in
-its RTL, model and testbench, and both grades have a sign-off
-configuration: `signoff/wainscot_trs.toml` (125 MHz, `design.json`) and
-`signoff/wainscot_trs_133.toml` (133 MHz, `design_133.json`). The layout
-that the main line builds is still made at 8.0 ns with release 1.3's flow
-and is not signed off; the 7.5 ns layout is not built yet.
-
-The last release is 1.4 (commit ec172e1, tag `v1.4`): release 1.3's routed
-layout with ECO 2 made in metal alone, signed off at 125 MHz. It builds from
-its tag, where its lock check now fails, as those of releases 1.1 to 1.3 do,
-because the locked testbench and model carry ECO 2 in place of the tag's
-patches. Every release's commit, tag, verdict and how to build it are in
-[doc/releases.rst](doc/releases.rst).
-
-The layout picture above is release 1.4's, scaled down by `make
-readme-picture`; the full picture of release 1.3, whose cells and upper
-layers release 1.4 keeps, is [doc/images/layout.png](doc/images/layout.png).
-
-## Targets and results
-
-The figures are release 1.4's (tag `v1.4`), signed off at 125 MHz: those of run 20 and its whole sign-off run, or of run 17 (release 1.3), whose cells and upper layers release 1.4 keeps, unless the table names another release. The main line's layout has no signed-off figures yet. Power is measured on the routed database from
-gate-level activity of the routed netlist, with extracted wires, at the
-typical and the slow corner (`make power`, [doc/power.rst](doc/power.rst)).
-
-| target | specification | measured | from |
-| --- | --- | --- | --- |
-| core clock, setup | 125 MHz (8.0 ns), 0.24 ns uncertainty, 5% OCV, slow corner | +0.295 ns worst slack, as release 1.3 (release 1.2 +0.169 ns); `read_data_q[31]`, which ECO 2 changed, +1.725 ns in the flow (release 1.3 +2.000 ns) | `signoff run` |
-| hold, slow and fast | 0.05 ns uncertainty | +0.094 ns worst, at the fast corner (release 1.2 +0.026 ns) | `signoff run` |
-| fabric clock | 50 MHz (20.0 ns), 0.6 ns uncertainty | met in the same run | `signoff run` |
-| throughput | a line at most every 320 cycles | 320 cycles (`bench_line_cycles`) | `+test=workload` |
-| size | about 105,000 instances (limit 210,000 cells) | 73,286 cells synthesized, 92,468 placed (fill left out), 1,440 of them spare cells and their ties | `make`, `signoff run` |
-| utilization | 62% | 62.6% routed | `signoff run` |
-| outline | 1.6:1, long edge south, at most 4,816,360 um2 | 2776 x 1735 um, 4,816,360 um2 | `goals` |
-| full-load standard-cell power, typical | at most 49.7 mW (release 1.3) | 47.91 mW (release 1.2 55.26 mW) | `make power` |
-| full-load standard-cell power, slow | at most 40.3 mW (release 1.3) | 38.86 mW (release 1.2 44.83 mW) | `make power` |
-| `power_mw` of the whole sign-off run | at most 85.1 mW (goal) | 83.22 mW, as release 1.3 (release 1.2 90.67 mW) | `signoff run` |
-| full-load power, cells / banks / total | | 47.9 / 35.8 / 83.7 mW typical, 38.9 / 28.9 / 67.7 mW slow | `make power` |
-| estimator share of full load | at most 12% at both corners | 13.1% typical, 13.3% slow (listed) | `make power` |
-| idle standard-cell power | at most 15% of full load (design 8%) | 2.1% typical, 2.2% slow | `make power` |
-| half-width power, cells / total | at most 65% of full load | 60.7% / 57.0% typical, 60.7% / 57.3% slow | `make power` |
-| clock-gated flip-flops | at least 90% | 99.9% of the synthesized netlist, 98.5% of the routed one (its 160 spare flip-flops are clocked by ties) | `make power` |
-| global-route overflow | none | 2 tracks after the final global route (listed) | `make grt` |
-| router DRC, antennas | none | 0 and 0 | `make route`, `signoff run` |
-| clock skew | at most 0.3 ns, slow corner | 0.202 ns (sign-off) | `signoff run` |
-| scan | eight balanced chains, full scan | 8 chains of 1,430 or 1,431 flip-flops, each shifts its length exactly; spare flip-flops have no scan input | `make scan-shift` |
-| spare cells | metal-only ECOs | 80 groups of 12 gates and 2 flip-flops (1,120 cells) with 320 ties, in proportion to the logic; ECO 2 used 5, 1,115 are free | [doc/floorplan.rst](doc/floorplan.rst) |
-| static IR drop | 3% per rail | 0.19% (2.3 mV), fed at 280 crossings a net of an assumed 200 um TopMetal2 grid | `signoff run` |
-| coverage | 90% of lines and branches | 98.99% of lines, 98.09% of branches | `signoff run` |
-| mutants | 85% caught, the main bench alone at a release | 26 of 30 (86.7%) over all modules, 19 of 20 in control logic | `signoff run` |
-| DRC, LVS | clean, no waiver | clean (density not checked, no metal fill) | `signoff run` |
-| sign-off | SIGNOFF PASS, and the release bars | release 1.4 (ec172e1): ECO configuration whole run SIGNOFF PASS (30 checks, run 20) and release run SIGNOFF PASS, release 1.3 configuration release run SIGNOFF PASS; release 1.3 (3f4c8b3): whole run SIGNOFF PASS (30 checks), own checks 13 of 13, release run SIGNOFF PASS; release 1.2 (a00bb3a): SIGNOFF PASS for both configurations and its release run | `make signoff`, `signoff run --release` |
+pixels a cycle. The block `wainscot_trs` is hardened flat on IHP SG13G2 with
+eight 512x64 line-buffer banks and two 256x64 trajectory-store banks, on a die
+of 2776 x 1735 um, in two speed grades on one layout: 133 MHz (7.5 ns) and
+125 MHz (8.0 ns).
 
 ## Status
 
+The main line is release 1.5 in progress: the 133 MHz grade on a new layout
+built at 7.5 ns, signed off at 133 and 125 MHz
+([doc/releases.rst](doc/releases.rst) has every release, its tag, verdict and
+how to build it; the last release is 1.4, tag `v1.4`, which builds from its
+tag, where its lock check now fails, as those of 1.1 to 1.3 do). The RTL is
+release 1.4's function with ECO 2 taken in; the timing study of release 1.4's
+database at 7.5 ns found no path that needs the RTL
+([runs/19_timing_study_7p5.rst](runs/19_timing_study_7p5.rst)), so release
+1.5 changes no RTL. The layout is run 38
+([runs/20_layout_7p5.rst](runs/20_layout_7p5.rst)), built from commit
+94c86eb. Release 1.5 is not signed off and not tagged: the points under
+*Open* stand, and the release procedure has not been run. The 133 MHz
+grade's whole sign-off run on run 38 passed every check but `record`, which
+has no row for its configuration until the release run writes one; the
+125 MHz grade's whole run on run 38 gave SIGNOFF PASS (29 checks) and wrote
+its figures to `runs/signoff.csv` with `--record`.
+
+The figures below are run 38's: the flow's and the project's own checks,
+and sign-off's runs of both configurations on the same layout
+([runs/21_signoff_7p5.rst](runs/21_signoff_7p5.rst)).
+
+| target | specification | 133 MHz grade (7.5 ns) | 125 MHz grade (8.0 ns) |
+| --- | --- | --- | --- |
+| setup, slow corner, 5% OCV, 0.24 ns uncertainty | met | +0.061 ns (sign-off) | +0.561 ns (sign-off) |
+| hold, both corners | met | +0.040 ns (sign-off) | +0.040 ns (sign-off) |
+| line-buffer capture | met at 7.5 ns | banks clocked -0.26 to -0.33 ns ahead (built tree), -0.31 to -0.44 ns routed; worst capture +0.281 ns (flow) | same layout |
+| `power_mw` of the sign-off run | at most 90.8 mW / 85.1 mW (goals) | 88.77 mW | 83.23 mW (release 1.4: 83.22 mW) |
+| full-load standard cells, typical / slow | 53.0 / 43.0 mW; 49.7 / 40.3 mW | 51.13 / 41.47 mW | 47.93 / 38.88 mW (release 1.4: 47.91 / 38.86 mW) |
+| full-load total with banks, typical | | 89.35 mW | 83.77 mW |
+| idle, half width of full load (cells) | at most 15%, 65% | 2.7%, 60.8% | 2.7%, 60.8% |
+| estimator share | at most 12% | 13.2% typical, 13.3% slow (listed) | 13.2%, 13.3% (listed) |
+| clock-gated flip-flops | at least 90% | 99.9% synthesized, 98.5% routed | same netlist |
+| throughput | a line at most every 320 cycles | 320 cycles, 2.40 us | 320 cycles, 2.56 us |
+| utilization | 62% | 62.7% routed | same layout |
+| global-route overflow | none | 9 tracks (listed) | same layout |
+| clock skew, flip-flops | at most 0.3 ns | 0.233 ns built tree, 0.389 ns routed (listed) | same layout |
+| router DRC, antennas | none | 0, 0 | same layout |
+| scan | eight balanced chains | 8 chains of 1,430 or 1,431, each shifts its length | same layout |
+| cells | about 105,000 instances | 73,609 synthesized, 93,258 placed (fill left out) | same |
+
+## Closed and open
+
 * Closed on the main line: ECO 2 in the RTL, model, testbench and model
-  cases, with the lock, design and bench groups of both grades'
-  configurations; the core period as a variable of each configuration's
-  functional mode, read by the functional and the flow constraints; the
-  133 MHz grade's design description, generated from `design.json`.
-* Not done yet for release 1.5: the timing study of release 1.4's routed
-  database at 7.5 ns, any RTL change it calls for, the 7.5 ns layout with
-  the line-buffer banks clocked ahead of their capture registers, both
-  grades' sign-off on it, the hand-off views of both grades and the trial
-  metal-only ECO on the new layout.
-* Open, each in [signoff/pending](signoff/pending) with its figure, cause
-  and attempts. The project's own checks judge both, and the sign-off
-  command judges neither. Both figures are release 1.3's (run 17); the
-  new layout measures them again.
-  * the estimator takes 13.1% of full-load standard-cell power (13.3% slow)
-    against its 12% target. Its own power stayed at 6.3 mW while the other
-    units fell. Three attempts did not lower it (placement without the
-    placer's buffering, other clock-tree builds, and the window change,
-    which raised the share). Its largest consumer is the scheduling window,
-    whose 392 registers move on every issue.
-  * the final global route leaves 2 tracks over the adjusted capacity at the
-    estimator's register file. Placement without the placer's buffering,
-    spare cells kept off other cells or off the register file, and padding
-    the file's registers left 0 to 3 tracks. Detailed routing clears it.
-* The `flag_line` run is not one of sign-off's bench runs, because
-  `design.json` already lists the twelve runs that sign-off allows. It runs
-  as an extra bench of both configurations (for coverage and mutants) and
-  in `make bench-flag-line`, which CI runs. The other twelve runs check bit
-  31 on every `FLAG_LINE` read.
-* The `group_first` check is bound into the design only in the project's
-  own bench builds, because sign-off's design check refuses a bench that
-  reaches inside the design.
+  cases (the locked testbench and model are ECO 2's), with lock, design and
+  bench of both grades; the core period as a variable of each configuration's
+  functional mode, read by the functional and flow constraints, and a design
+  description for each grade (review T2); ECO 2's patches, rules, CI steps
+  and configuration off the main line (T3); the timing study with every
+  failing endpoint by path class; the 7.5 ns layout with the banks clocked
+  ahead of their capture registers by the clock tree and the skew check
+  expecting it (T1), a later clock for a clock gate whose port-fed enable
+  fails, an eased slew aim for the tree's leaves that brings its power back
+  to run 17's, a timing ECO stage on the routed database, and the lockup
+  latch into the fabric domain bounded in the functional mode; power of each
+  grade at its own period, with both grades' standard-cell targets met; an
+  SDC view for each grade; the integration notes for both grades; a trial
+  metal-only ECO on the new layout in CI beside the functional one.
+* Open, each in [signoff/pending](signoff/pending) with its cause and
+  attempts where it is a target of the specification:
+  * the flip-flops' clock skew on the routed layout, 0.389 ns, and both
+    trajectory-store banks' offsets there (-0.444 and -0.401 ns against
+    -0.30 +/- 0.10 ns); the estimator's unit gate is clocked 0.119 ns later
+    for its enable from `ifm_valid`, which fails setup otherwise;
+  * the estimator's 12% power share, and 9 tracks of global-route overflow;
+  * the setup slack on ideal clocks at placement (-0.240 ns) and global
+    route (-0.140 ns), which the tree closes;
+  * the hand-off views: on run 38 three `ahb_hwdata` inputs read hold 0.025
+    to 0.028 ns looser in the timing views than flat, over the view check's
+    0.025 ns, and `pix_in_valid` 0.051 ns tighter, over its 0.050 ns, so
+    `make views` fails (14 of the 15 own checks pass);
+  * not done: `make signoff` from a clean checkout, the release runs, the
+    record and the tag.
 * Survivors of the main bench: mutants 15, 23, 27 and 28 over all modules
-  and 111 in control logic, the same as in release 1.2.
-* `make gate-proof-contexts`, the equivalence checker's proof of the same
-  unit gates, still gives no answer and is not an own check.
+  and 111 in control logic, as in release 1.4.
+* `make gate-proof-contexts` still gives no answer and is not an own check.
 * Not done: metal fill (so the DRC deck's density rules are not checked).
 
 ## Using the repository
@@ -114,29 +100,36 @@ Yosys with SBY, ABC and Yices, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. `
 and can be a link to a scratch disk.
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
-model check, the sign-off groups lock, design, bench, mutants and coverage,
+model check, the check that `design_133.json` is `design.json` at 7.5 ns,
+the sign-off groups lock, design, bench, mutants and coverage of the
+125 MHz configuration and lock, design and bench of the 133 MHz one, the
+`flag_line` run, the timing study's class table on bad input,
 the hold proofs of the resamplers' and the estimator's unit gates and their
 negative case, the window comparison and the window port proof with their
 negative cases, the `group_first` check and its negative case, synthesis,
 the proofs of the other gated units and their negative case, the whole
-layout flow through detailed routing and fill, the checks of the placed and
+layout flow at 7.5 ns through detailed routing, the timing ECO and fill, the checks of the placed and
 routed design against `signoff/pending`, the spare-cell table against the
 layout, early sign-off on the placed design, the skew check, the equivalence
 check of the routed netlist, the four-state reset simulation and the scan
 shift simulation with their negative cases, a trial functional ECO on the
 routed layout (`tests/cases/eco_trial`, which undoes ECO 1's change) through
-detailed routing and equivalence. It ends with a count of passed and
+detailed routing and equivalence, and a trial metal-only ECO
+(`tests/cases/eco_metal_trial`, one spare gate and one moved pin) with its
+route, equivalence, plan and mask XOR and their negative cases. It ends with a count of passed and
 failed steps. `make signoff` builds the GDS, runs the 125 MHz grade's whole
 sign-off run with the project's own checks beside it, and then the 133 MHz
 grade's whole run on the same layout. `make views` writes the hand-off
 views (GDS, LEF, Liberty of the functional and the shift mode at the slow
 and fast corners, each corner in a session of its own, netlist, SPEF and
-SDC) to `build/pnr/views/` and checks them, and
+an SDC of each grade) to `build/pnr/views/` and checks them, and
 [doc/integration.rst](doc/integration.rst) tells the chip how to use them
 and where the spare cells are. `make eco ECO_CASE=DIR` runs an ECO on the
 routed layout: a functional one, or a metal-only one when `DIR` holds a
-`spares.txt`. `CORE_PERIOD_NS` (8.0 unless given) is the core period at
-which synthesis and the flow build the layout.
+`spares.txt`. `CORE_PERIOD_NS` (7.5 unless given) is the core period at
+which synthesis and the flow build the layout; `make power` measures both
+grades, each from testbench runs at its own period; `make timing-study
+STUDY_DB=...` sorts a routed database's failing endpoints by path class.
 `make help` lists the single steps.
 
 | folder | contents |
