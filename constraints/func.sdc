@@ -96,22 +96,22 @@ set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks core_clk] -
 # The fabric synchronizers' first stages have no hold relation with the asynchronous core clock
 set_false_path -hold -from [get_clocks core_clk] -to $sync_inputs
 
-# Configuration words and the read address stay stable from the request until the acknowledge, and the core
-# loads them only behind its synchronized request, so they are bounded to one core period.
+# Configuration words and the read address change only while their request is low, or, for the words, at a
+# fabric reset, which drops the request too. The core takes them only behind its synchronized request and uses a
+# copy only once it has seen the request stay high, so they are bounded to one core period.
 set handshake_to_core [get_cells {u_ahb_regs.g_word*value_q* u_ahb_regs.cor_enable_q* u_ahb_regs.gate_force_q*
-  u_ahb_regs.start_q* u_ahb_regs.target_q*}]
+  u_ahb_regs.start_q* u_ahb_regs.read_addr_q*}]
 set_max_delay $core_period -ignore_clock_latency -from $handshake_to_core -to [get_clocks core_clk]
 # The configuration and address are held for several core cycles after they are loaded, so hold is not checked
 set_false_path -hold -from $handshake_to_core -to [get_clocks core_clk]
-
-# Read-back data stay stable while the acknowledge crosses to the fabric domain, which loads them only
-# behind its synchronized acknowledge, so they are bounded to the fabric period. A scan input whose chain
-# starts in the fabric domain carries no functional data and is bounded alike.
+# The read answer changes only when the core serves a read and has no reset, so it stays stable while the
+# acknowledge crosses to the fabric domain, which loads it only behind its synchronized acknowledge. It is
+# bounded to the fabric period. A scan input whose chain starts in the fabric domain carries no functional data
+# and is bounded alike.
 set handshake_to_fabric [concat [get_cells {u_ahb_regs.u_core.read_data_q*}] [get_ports {scan_in[*]}]]
 set_max_delay $fabric_period -ignore_clock_latency -from $handshake_to_fabric -to [get_clocks fabric_clk]
-# Read-back data are held until the next request, and scan data are not sampled here, so hold is not checked
+# The read answer is held until the next request, and scan data are not sampled here, so hold is not checked
 set_false_path -hold -from $handshake_to_fabric -to [get_clocks fabric_clk]
-
 # The scan chain that passes from the core domain into the fabric domain does so through a lockup latch on the
 # core clock, whose output reaches a fabric flip-flop's scan data input. In the functional mode scan_en holds
 # that input unselected, so the path carries no data and is bounded to the fabric period, as the read-back data

@@ -71,6 +71,7 @@ module wainscot_trs #(
   logic                 line_start_swath_first;
   logic                 swath_copy_pending;
   logic                 swath_start_waiting;
+  logic                 transfer_waiting;
   logic [LINE_BITS-1:0] in_line_count;
   logic [LINE_BITS-1:0] out_line_count;
   logic [LINE_BITS-1:0] rec_count;
@@ -183,6 +184,7 @@ module wainscot_trs #(
     .flag_divide      (flag_divide),
     .flag_cor_discard (flag_cor_discard),
     .swath_start_waiting (swath_start_waiting),
+    .transfer_waiting (transfer_waiting),
     .store_req        (reg_req),
     .store_addr       (reg_addr),
     .store_gnt        (reg_gnt),
@@ -203,6 +205,7 @@ module wainscot_trs #(
     .core_run               (core_run),
     .out_line_count         (out_line_count),
     .swath_copy_pending     (swath_copy_pending),
+    .transfer_waiting       (transfer_waiting),
     .group_data             (group_data),
     .group_valid            (group_valid),
     .group_ready            (group_ready),

@@ -14,14 +14,17 @@ module wtrs_ahb_core
   input  logic                    cfg_data_gate_force,
   input  logic                    cfg_data_start,
   output logic                    cfg_ack,
+  output logic                    cfg_busy,
   output logic                    cfg_needed,
   input  logic                    hold_accept,
+  output logic                    cfg_waiting,
   output logic                    alive,
 
   // Read-back, address stable while the request is high
   input  logic                    read_req,
   input  logic [10:0]             read_word,
   output logic                    read_ack,
+  output logic                    read_busy,
   output logic [31:0]             read_data,
 
   // Accepted configuration
@@ -66,6 +69,7 @@ module wtrs_ahb_core
   logic                 captured_q;
   logic [2:0]           held_q;
   logic                 cfg_ack_q;
+  logic                 cfg_busy_q;
   logic [HOLD_BITS-1:0] holding_q;
   logic                 capture;
   logic                 accept;
@@ -76,16 +80,19 @@ module wtrs_ahb_core
   logic                 gate_force_q;
   logic [3:0]           sticky_q;
   logic [LINE_BITS-1:0] flag_line_q;
+  logic                 read_held_q;
   logic                 reading_q;
   logic                 waiting_q;
   logic                 store_req_q;
-  logic [7:0]           store_addr_q;
-  logic [1:0]           store_word_q;
+  logic [10:0]          read_word_q;
   logic                 read_ack_q;
+  logic                 read_busy_q;
   logic [31:0]          read_data_q;
   logic [31:0]          status_value;
+  logic                 read_capture;
   logic                 serve;
   logic                 serve_status;
+  logic                 clear_window;
   logic                 load_data;
   logic [31:0]          load_value;
   logic                 holding_clk;
@@ -96,15 +103,16 @@ module wtrs_ahb_core
   logic                 unit_active;
   logic                 unit_clk;
 
-  // Synchronize both requests
-  wtrs_sync u_sync_cfg_req (
+  // Synchronize both requests. The stages reset high, so that a request that
+  // stands across a core reset is not taken for a new one.
+  wtrs_sync #(.RESET_VALUE(1'b1)) u_sync_cfg_req (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (cfg_req),
     .q     (cfg_req_sync)
   );
 
-  wtrs_sync u_sync_read_req (
+  wtrs_sync #(.RESET_VALUE(1'b1)) u_sync_read_req (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (read_req),
@@ -118,8 +126,12 @@ module wtrs_ahb_core
                      | captured_q
                      | (held_q != '0)
                      | cfg_ack_q
+                     | cfg_busy_q
                      | read_req_sync
+                     | read_held_q
+                     | reading_q
                      | read_ack_q
+                     | read_busy_q
                      | store_req_q
                      | waiting_q
                      | !alive_q
@@ -135,13 +147,17 @@ module wtrs_ahb_core
     .gated_clk   (unit_clk)
   );
 
-  // Alive from reset release, needing configuration until a transfer is accepted
+  // Come alive once both requests are seen low after reset, so that the fabric
+  // domain withdraws or fails whatever it asked before the reset. Need the
+  // configuration until a transfer is accepted.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       alive_q <= 1'b0;
       needed_q <= 1'b1;
     end else begin
-      alive_q <= 1'b1;
+      if (!cfg_req_sync && !read_req_sync) begin
+        alive_q <= 1'b1;
+      end
       if (accept) begin
         needed_q <= 1'b0;
       end
@@ -152,8 +168,8 @@ module wtrs_ahb_core
   assign cfg_needed = needed_q;
 
   // Capture on the request, accept after it has stayed high for four more cycles
-  assign capture = cfg_req_sync && !captured_q && !cfg_ack_q;
-  assign accept = cfg_req_sync && captured_q && (held_q == 3'(CHECK_CYCLES - 1)) && !hold_accept;
+  assign capture = alive_q && cfg_req_sync && !captured_q && !cfg_ack_q;
+  assign accept = alive_q && cfg_req_sync && captured_q && (held_q == 3'(CHECK_CYCLES - 1)) && !hold_accept;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,6 +194,20 @@ module wtrs_ahb_core
   end
 
   assign cfg_ack = cfg_ack_q;
+  assign cfg_waiting = captured_q;
+
+  // Report the request as seen until it is low and acknowledged low. The fabric
+  // raises its next request only after this falls, so a request cut by a
+  // fabric reset and a new one never merge.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_busy_q <= 1'b1;
+    end else begin
+      cfg_busy_q <= cfg_req_sync | captured_q | cfg_ack_q;
+    end
+  end
+
+  assign cfg_busy = cfg_busy_q;
 
   wtrs_clock_gate u_holding_gate (
     .clk         (unit_clk),
@@ -228,14 +258,19 @@ module wtrs_ahb_core
   assign cfg_cor_enable = cor_enable_q;
   assign cfg_gate_force = gate_force_q;
 
-  // Sticky flags: window, shift, divide, correlation discard
+  // Sticky flags: window, shift, divide, correlation discard. START clears the
+  // last three. A FLAG_LINE read that returns WINDOW clears it, so a line that
+  // is flagged after the read is kept for the next one.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky_q <= '0;
-    end else if (start_accepted) begin
-      sticky_q <= '0;
     end else begin
-      sticky_q <= sticky_q | {flag_cor_discard, flag_divide, flag_shift, flag_window};
+      sticky_q[0] <= (sticky_q[0] & !clear_window) | flag_window;
+      if (start_accepted) begin
+        sticky_q[3:1] <= '0;
+      end else begin
+        sticky_q[3:1] <= sticky_q[3:1] | {flag_cor_discard, flag_divide, flag_shift};
+      end
     end
   end
 
@@ -244,7 +279,7 @@ module wtrs_ahb_core
   // power-up.
   wtrs_clock_gate u_flag_line_gate (
     .clk         (unit_clk),
-    .enable      ((flag_window & !sticky_q[0]) | start_accepted | !rst_n),
+    .enable      ((flag_window & !sticky_q[0]) | clear_window | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (flag_line_clk)
   );
@@ -252,19 +287,33 @@ module wtrs_ahb_core
   always_ff @(posedge flag_line_clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_line_q <= '0;
-    end else if (start_accepted) begin
-      flag_line_q <= '0;
-    end else begin
+    end else if (flag_window) begin
       flag_line_q <= flag_window_line;
+    end else begin
+      flag_line_q <= '0;
     end
   end
 
-  // Serve a read once per request: status at once, a record through the store
-  assign serve = read_req_sync && !reading_q && !read_ack_q;
-  assign serve_status = serve && !read_word[10];
+  // Take the read address in the first cycle of the request, then serve once:
+  // status at once, a record through the store
+  assign read_capture = alive_q && read_req_sync && !read_held_q && !reading_q && !read_ack_q;
+  assign serve = read_req_sync && read_held_q;
+  assign serve_status = serve && !read_word_q[10];
+  assign clear_window = serve_status && (read_word_q[2:0] == 3'd6) && sticky_q[0];
+
+  wtrs_clock_gate u_address_gate (
+    .clk         (unit_clk),
+    .enable      (read_capture),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    read_word_q <= read_word;
+  end
 
   always_comb begin
-    case (read_word[2:0])
+    case (read_word_q[2:0])
       3'd2: status_value = {27'd0, sticky_q, run_q};
       3'd3: status_value = {8'd0, in_line_count};
       3'd4: status_value = {8'd0, out_line_count};
@@ -273,8 +322,12 @@ module wtrs_ahb_core
     endcase
   end
 
+  // Answer a record read only while its request stands. One cut by a fabric
+  // reset ends without an acknowledge, and the busy level holds the next
+  // request back until the store has answered.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_held_q <= 1'b0;
       reading_q <= 1'b0;
       waiting_q <= 1'b0;
       store_req_q <= 1'b0;
@@ -282,12 +335,17 @@ module wtrs_ahb_core
     end else begin
       if (!read_req_sync) begin
         read_ack_q <= 1'b0;
+        read_held_q <= 1'b0;
+      end else if (read_capture) begin
+        read_held_q <= 1'b1;
       end
       if (serve_status) begin
         read_ack_q <= 1'b1;
+        read_held_q <= 1'b0;
       end else if (serve) begin
         reading_q <= 1'b1;
         store_req_q <= 1'b1;
+        read_held_q <= 1'b0;
       end
       if (store_req_q && store_gnt) begin
         store_req_q <= 1'b0;
@@ -296,52 +354,39 @@ module wtrs_ahb_core
       if (waiting_q && store_rvalid) begin
         waiting_q <= 1'b0;
         reading_q <= 1'b0;
-        read_ack_q <= 1'b1;
+        read_ack_q <= read_req_sync;
       end
     end
   end
 
-  // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
-  wtrs_clock_gate u_address_gate (
-    .clk         (unit_clk),
-    .enable      ((serve & read_word[10]) | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_addr_q <= '0;
-      store_word_q <= '0;
+      read_busy_q <= 1'b1;
     end else begin
-      store_addr_q <= read_word[9:2];
-      store_word_q <= read_word[1:0];
+      read_busy_q <= read_req_sync | read_held_q | reading_q | read_ack_q;
     end
   end
 
-  // Hold the answer while the acknowledge is high
+  // Hold the answer while the acknowledge is high. It has no reset, because
+  // the fabric domain may still be loading it when a core reset is asserted.
   assign load_data = serve_status | (waiting_q & store_rvalid);
-  assign load_value = serve_status ? status_value : store_rdata[32*store_word_q +: 32];
+  assign load_value = serve_status ? status_value : store_rdata[32*read_word_q[1:0] +: 32];
 
-  // Open the gate in reset too, so that the reset value loads even from a reset held since power-up
   wtrs_clock_gate u_data_gate (
     .clk         (unit_clk),
-    .enable      (load_data | !rst_n),
+    .enable      (load_data),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data_q <= '0;
-    end else begin
-      read_data_q <= load_value;
-    end
+  always_ff @(posedge data_clk) begin
+    read_data_q <= load_value;
   end
 
   assign read_ack = read_ack_q;
+  assign read_busy = read_busy_q;
   assign read_data = read_data_q;
   assign store_req = store_req_q;
-  assign store_addr = store_addr_q;
+  assign store_addr = read_word_q[9:2];
 
 endmodule

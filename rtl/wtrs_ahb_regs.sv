@@ -39,6 +39,7 @@ module wtrs_ahb_regs
   input  logic                    flag_divide,
   input  logic                    flag_cor_discard,
   input  logic                    swath_start_waiting,
+  output logic                    transfer_waiting,
 
   // Trajectory store requester in the core domain
   output logic                    store_req,
@@ -89,15 +90,20 @@ module wtrs_ahb_regs
   logic                    dirty_q;
   logic                    cfg_req_q;
   logic                    read_req_q;
+  logic [10:0]             read_addr_q;
   logic [31:0]             word_q [CFG_WORDS];
   logic [32*CFG_WORDS-1:0] cfg_data;
 
   logic                    alive_sync;
   logic                    cfg_ack_sync;
+  logic                    cfg_busy_sync;
   logic                    cfg_needed_sync;
   logic                    read_ack_sync;
+  logic                    read_busy_sync;
   logic                    core_read_ack;
+  logic                    core_read_busy;
   logic                    core_cfg_ack;
+  logic                    core_cfg_busy;
   logic                    core_cfg_needed;
   logic                    core_alive;
   logic [31:0]             core_read_data;
@@ -118,6 +124,8 @@ module wtrs_ahb_regs
   logic [4:0]              target_word;
   logic                    start_refused;
   logic                    send;
+  logic                    withdraw;
+  logic                    read_raise;
   logic                    xfer_pending;
   logic [31:0]             word_next [32];
   logic                    cor_enable_next;
@@ -126,6 +134,7 @@ module wtrs_ahb_regs
   logic                    load_read;
   logic [31:0]             read_value;
   logic                    target_clk;
+  logic                    read_addr_clk;
   logic                    read_clk;
   logic [CFG_WORDS-1:0]    word_clk;
   logic                    unit_active;
@@ -245,10 +254,14 @@ module wtrs_ahb_regs
     assign cfg_data[32*k +: 32] = word_q[k];
   end
 
-  // Send the configuration after a write, after a fabric reset and while the core asks for it
-  assign send = (dirty_q || cfg_needed_sync) && !cfg_req_q && !cfg_ack_sync && !config_write
-             && (phase_q != WRITE_WAIT) && (phase_q != WRITE_LAST);
-  assign xfer_pending = dirty_q || cfg_req_q;
+  // Send the configuration after a write, after a fabric reset and while the
+  // core asks for it, but only to a core seen out of reset that has let go of
+  // the previous request. Withdraw a request when the core is seen in reset,
+  // so that no write waits on it, and send it again afterwards.
+  assign send = (dirty_q || cfg_needed_sync) && alive_sync && !cfg_req_q && !cfg_ack_sync && !cfg_busy_sync
+             && !config_write && (phase_q != WRITE_WAIT) && (phase_q != WRITE_LAST);
+  assign withdraw = cfg_req_q && !cfg_ack_sync && !alive_sync;
+  assign xfer_pending = dirty_q || cfg_req_q || cfg_needed_sync;
 
   always_ff @(posedge unit_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
@@ -266,6 +279,9 @@ module wtrs_ahb_regs
       end else if (cfg_req_q && cfg_ack_sync) begin
         cfg_req_q <= 1'b0;
         start_q <= 1'b0;
+      end else if (withdraw) begin
+        cfg_req_q <= 1'b0;
+        dirty_q <= 1'b1;
       end
       if (write_now) begin
         dirty_q <= 1'b1;
@@ -318,7 +334,7 @@ module wtrs_ahb_regs
             phase_q <= IDLE;
             hreadyout_q <= 1'b1;
             read_req_q <= 1'b0;
-          end else if (!read_ack_sync) begin
+          end else if (read_raise) begin
             read_req_q <= 1'b1;
           end
         end
@@ -350,6 +366,22 @@ module wtrs_ahb_regs
         end
       endcase
     end
+  end
+
+  // Raise a core read only once the core has let go of the previous one, and
+  // hand it the address in a register that changes only then. A fabric reset
+  // leaves that register alone, because the core may still be taking it.
+  assign read_raise = (phase_q == READ_WAIT) && alive_sync && !read_req_q && !read_ack_sync && !read_busy_sync;
+
+  wtrs_clock_gate u_read_addr_gate (
+    .clk         (unit_clk),
+    .enable      (read_raise),
+    .test_enable (scan_en),
+    .gated_clk   (read_addr_clk)
+  );
+
+  always_ff @(posedge read_addr_clk) begin
+    read_addr_q <= target_q;
   end
 
   // Read data: local at once, core when the answer arrives
@@ -393,6 +425,22 @@ module wtrs_ahb_regs
     .q     (cfg_ack_sync)
   );
 
+  // The busy levels reset high, so that after a fabric reset no request is
+  // raised before the core is seen to have let go of the cut one
+  wtrs_sync #(.RESET_VALUE(1'b1)) u_sync_cfg_busy (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_n),
+    .d     (core_cfg_busy),
+    .q     (cfg_busy_sync)
+  );
+
+  wtrs_sync #(.RESET_VALUE(1'b1)) u_sync_read_busy (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_n),
+    .d     (core_read_busy),
+    .q     (read_busy_sync)
+  );
+
   wtrs_sync u_sync_cfg_needed (
     .clk   (fabric_clk),
     .rst_n (fabric_rst_n),
@@ -418,12 +466,15 @@ module wtrs_ahb_regs
     .cfg_data_gate_force (gate_force_q),
     .cfg_data_start      (start_q),
     .cfg_ack             (core_cfg_ack),
+    .cfg_busy            (core_cfg_busy),
     .cfg_needed          (core_cfg_needed),
     .hold_accept         (swath_start_waiting),
+    .cfg_waiting         (transfer_waiting),
     .alive               (core_alive),
     .read_req            (read_req_q),
-    .read_word           (target_q),
+    .read_word           (read_addr_q),
     .read_ack            (core_read_ack),
+    .read_busy           (core_read_busy),
     .read_data           (core_read_data),
     .core_run            (core_run),
     .cfg_words           (cfg_words),

@@ -19,6 +19,7 @@ module wtrs_pix_in
   input  logic                 core_run,
   input  logic [LINE_BITS-1:0] out_line_count,
   input  logic                 swath_copy_pending,
+  input  logic                 transfer_waiting,
 
   // Groups to the cross-scan resampler
   output logic [63:0]          group_data,
@@ -62,6 +63,7 @@ module wtrs_pix_in
   logic [7:0]           group_index;
   logic [1:0]           swath_pos;
   logic                 port_at_swath_start;
+  logic                 port_at_swath_start_next;
   logic [1:0]           swath_starts_held;
   logic [LINE_BITS-1:0] line_number;
   logic [LINE_BITS-1:0] line_next;
@@ -90,12 +92,13 @@ module wtrs_pix_in
   assign pin_leaves = pin_valid & (head_free | !skid_valid);
 
   // Gate the unit's clock while it has no work. Ready counts as work until it
-  // follows core_run.
+  // follows core_run, and while a waiting transfer may have to lower it.
   assign unit_active = pix_in_valid
                      | pin_valid
                      | skid_valid
                      | head_valid
-                     | (pix_in_ready != core_run);
+                     | (pix_in_ready != core_run)
+                     | (transfer_waiting & pix_in_ready);
 
   wtrs_clock_gate u_unit_gate (
     .clk         (clk),
@@ -110,12 +113,16 @@ module wtrs_pix_in
   end
 
   // Decide ready one cycle early so that it leaves a flop. The group that the
-  // current ready may still take needs a place as well.
+  // current ready may still take needs a place as well. While the core holds a
+  // transfer for acceptance, take no group that starts a swath, so that the
+  // swath starts already taken can drain and the transfer is accepted.
+  assign port_at_swath_start_next = take ? pix_in_eos : port_at_swath_start;
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_in_ready <= 1'b0;
     end else begin
-      pix_in_ready <= core_run & (held <= {2'b01, pop});
+      pix_in_ready <= core_run & (held <= {2'b01, pop}) & !(transfer_waiting & port_at_swath_start_next);
     end
   end
 

@@ -27,25 +27,26 @@ reason = "the core reset is asserted at once and released through the core reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req_q", "u_ahb_regs.read_req_q", "u_ahb_regs.u_core.cfg_ack_q", "u_ahb_regs.u_core.needed_q", "u_ahb_regs.u_core.read_ack_q", "u_ahb_regs.u_core.alive_q"]
-reason = "request, acknowledge and level signals of the configuration and read-back handshakes, each through a two-stage synchronizer"
+from = ["u_ahb_regs.cfg_req_q", "u_ahb_regs.read_req_q", "u_ahb_regs.u_core.cfg_ack_q", "u_ahb_regs.u_core.cfg_busy_q", "u_ahb_regs.u_core.needed_q", "u_ahb_regs.u_core.read_ack_q", "u_ahb_regs.u_core.read_busy_q", "u_ahb_regs.u_core.alive_q"]
+reason = "request, acknowledge, busy and level signals of the configuration and read-back handshakes, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.g_word[*].value_q", "u_ahb_regs.start_q", "u_ahb_regs.cor_enable_q", "u_ahb_regs.gate_force_q"]
 to = ["u_ahb_regs.u_core.holding_q"]
-reason = "configuration words stay stable while the synchronized request is high; the holding register loads on that request"
+reason = "the holding register loads in the first cycle of the synchronized request; the words change only while the request is low or at a fabric reset, which drops it, and the core accepts its copy only if the request stays high four more cycles, while the fabric raises no new request before the core's busy level shows the old one seen low"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.target_q"]
-reason = "the read address stays stable while the synchronized read request is high"
+from = ["u_ahb_regs.read_addr_q"]
+to = ["u_ahb_regs.u_core.read_word_q"]
+reason = "the read address register loads only when the fabric raises the read request, which waits for the core's busy level to show the previous request seen low, and has no reset, so it is stable whenever the core's synchronized request is high; the core takes it in the first cycle of that request and decodes only its copy"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_core.read_data_q"]
 to = ["u_ahb_regs.hrdata_q"]
-reason = "the read answer stays stable while the synchronized acknowledge is high; the AHB read register loads on that acknowledge"
+reason = "the read answer loads only when the core serves a read and then stays as it is until the next request, which waits for the core's busy level to fall; it has no reset, so a core reset leaves it stable while the AHB read register may still load it behind the synchronized acknowledge"
 
 # A chain that ends in the fabric domain drives its core-timed scan output
 [[crossing]]
