@@ -84,10 +84,13 @@ equivalence: eqcheck
 # check reads every clock gate as the enable of its registers, because a
 # register that moves behind a new gate finds no partner otherwise.
 # The reference is that RTL with the functional changes made since its freeze
-# (ECO 1, FLAG_LINE follows WINDOW; ECO 2, FLAG_LINE bit 31 reads WINDOW),
-# written against it and applied in that order.
+# (ECO 1, FLAG_LINE follows WINDOW; ECO 2, FLAG_LINE bit 31 reads WINDOW;
+# then the repaired crossings of the register block, the FLAG_LINE clear by
+# read and the swath-start hold of the pixel input), written against it and
+# applied in that order.
 GATE_PROOF_BASE ?= 2563088
-GATE_PROOF_PATCHES ?= tests/cases/gate_proof/frozen_eco1.patch tests/cases/gate_proof/frozen_eco2.patch
+GATE_PROOF_PATCHES ?= tests/cases/gate_proof/frozen_eco1.patch tests/cases/gate_proof/frozen_eco2.patch \
+  tests/cases/gate_proof/frozen_eco3.patch
 GATE_PROOF_DIR ?= build/gate_proof
 
 .PHONY: gate-proof
