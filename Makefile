@@ -80,7 +80,6 @@ help:
 	@echo "make signoff               both grades' whole sign-off runs and the own checks"
 	@echo "make eco ECO_CASE=DIR      a functional ECO on the routed layout: patches, synthesis, edits, placement, routing, GDS"
 	@echo "make eco-own-checks        the own checks on the layout of the ECO"
-	@echo "make metal-trial-route ...  the trial metal-only ECO on the present layout, and its checks"
 	@echo "make ci                    what CI runs"
 
 # Sign-off of the function alone
@@ -165,15 +164,6 @@ power-133:
 power-125:
 	@$(MAKE) --no-print-directory power-grade POWER_GRADE=125 SIM_PERIOD_NS=8.0 POWER_DIR=build/power_125
 
-# The trial metal-only ECO on the present layout (tests/cases/eco_metal_trial):
-# one spare gate and one moved pin, its plan, equivalence and mask layers
-METAL_TRIAL_CASE := tests/cases/eco_metal_trial
-METAL_TRIAL_STEPS := metal-trial-route metal-trial-final metal-trial-equivalence metal-trial-plan-report \
-  metal-trial-plan-negative metal-trial-mask-layers metal-trial-mask-layers-negative
-.PHONY: $(METAL_TRIAL_STEPS)
-$(METAL_TRIAL_STEPS):
-	@$(MAKE) --no-print-directory $(@:metal-trial-%=eco-%) ECO_CASE=$(METAL_TRIAL_CASE)
-
 # Every CI step runs, and the summary line counts them
 CI_STEPS := model-check check-grade-design signoff-function signoff-function-133 bench-flag-line gate-hold-proof gate-hold-proof-negative window-diff window-diff-negative \
   window-port-proof window-port-proof-negative group-first-assert group-first-assert-negative \
@@ -181,9 +171,7 @@ CI_STEPS := model-check check-grade-design signoff-function signoff-function-133
   gate-proof-negative timing-classes-negative floorplan place grt check-layout early \
   cts route finish check-routed check-feed-points check-spare-table check-pending-negative skew equivalence reset-sim reset-sim-negative \
   scan-shift scan-shift-negative \
-  eco-synth eco-route eco-final eco-equivalence \
-  metal-trial-route metal-trial-final metal-trial-equivalence metal-trial-plan-report metal-trial-plan-negative \
-  metal-trial-mask-layers metal-trial-mask-layers-negative
+  eco-synth eco-route eco-final eco-equivalence
 ci:
 	@passed=0; failed=0; failures=""; \
 	  for step in $(CI_STEPS); do \

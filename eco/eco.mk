@@ -7,7 +7,7 @@
 # plans the changed registers' fan-in cones as edits of the routed database
 # (scripts/eco_cones.py), and places, routes and finishes them with every
 # start cell locked (flow/eco_*.tcl). ECO_CASE names the folder. The trial
-# case in tests/cases/eco_trial undoes release 1.2's change of FLAG_LINE, a
+# case in tests/cases/eco_trial loads FLAG_LINE on every flagged line, a
 # change of known size, and shows that the stages work on the present
 # layout; its function is not the block's, so its testbench is not run.
 
