@@ -71,8 +71,10 @@ Measurement streams
 -------------------
 
 ``ifm_ready`` and ``cor_ready`` are low while the core is in reset or not
-running, and while the stream's message FIFO is full. Words with a wrong index
-are accepted and dropped as the specification's framing rule says.
+running. Each falls one cycle after its stream's message FIFO fills, so the
+stream takes one word beyond four complete messages, framed as usual, and then
+stays low until a message is used. Words with a wrong index are accepted and
+dropped as the specification's framing rule says.
 
 Registers
 ---------
@@ -314,6 +316,7 @@ never meet on the banks.
                                                  they were, since the transfer
                                                  after it carries no ``START``
    two correlation messages in one line          the second waits for the next line
-   measurement FIFO full                         ready low until a message is used
+   measurement FIFO fills                        ready low from the next cycle until
+                                                 a message is used
    output stalled                                input stalls at its next line start
    ============================================  ====================================

@@ -106,8 +106,10 @@ a line applies at most one correlation message, and a second one that arrives
 in the same line waits for the next line.
 
 The interferometer FIFO holds four complete messages and the correlation FIFO
-four. A stream's ready is low while its FIFO is full, and while the core is not
-running (see `Resets`_).
+four. A stream's ready falls one cycle after its FIFO fills, so it takes one
+word beyond four complete messages, framed as usual, and then stays low until a
+message is used. Ready is also low while the core is not running (see
+`Resets`_).
 
 Lines, swaths and line numbers
 ------------------------------
