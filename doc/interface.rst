@@ -81,7 +81,8 @@ Registers
 
 Every register is 32 bits wide. Only 32-bit, aligned accesses (``HSIZE`` =
 2, ``HADDR[1:0]`` = 0) are served. ``HBURST`` and ``HPROT`` are ignored, and
-``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
+``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY. Bits that the register
+map does not name read 0, and writes to them have no effect.
 
    .. list-table:: Register map
       :header-rows: 1
@@ -233,8 +234,8 @@ a few fabric cycles (longer for ``TRAJ``, which waits for the store).
    access                                           outcome
    ===============================================  ===================================
    read or write of a served register               OKAY
-   write to ``ID``, ``STATUS``, a count, ``XFER``   ERROR, no effect
-   or ``TRAJ``
+   write to ``ID``, ``STATUS``, a count,            ERROR, no effect
+   ``FLAG_LINE``, ``XFER`` or ``TRAJ``
    access to an unmapped offset                     ERROR, no effect
    ``HSIZE`` other than 2, or ``HADDR[1:0]`` not 0  ERROR, no effect
    read of an ``R core`` register while the core    ERROR
@@ -247,6 +248,9 @@ a few fabric cycles (longer for ``TRAJ``, which waits for the store).
    value while a configuration transfer is in       acknowledged, then written
    flight
    ===============================================  ===================================
+
+A ``START`` written while ``XFER`` bit 1 reads 0 is refused, unless bit 1 rises
+in the cycle after its address phase.
 
 An ERROR takes two cycles, as AHB-Lite requires: ``HREADYOUT`` low with
 ``HRESP`` high, then both high. ``XFER`` bit 1 tells you when the fabric domain
