@@ -228,26 +228,30 @@ states. ``R core`` registers are read across the clock domains: the transfer
 is extended with ``HREADYOUT`` low until the core's answer arrives, which takes
 a few fabric cycles (longer for ``TRAJ``, which waits for the store).
 
-.. table:: Access outcomes
+.. list-table:: Access outcomes
+   :header-rows: 1
 
-   ===============================================  ===================================
-   access                                           outcome
-   ===============================================  ===================================
-   read or write of a served register               OKAY
-   write to ``ID``, ``STATUS``, a count,            ERROR, no effect
-   ``FLAG_LINE``, ``XFER`` or ``TRAJ``
-   access to an unmapped offset                     ERROR, no effect
-   ``HSIZE`` other than 2, or ``HADDR[1:0]`` not 0  ERROR, no effect
-   read of an ``R core`` register while the core    ERROR
-   is in reset or not yet seen out of reset
-   write of ``CTRL`` with ``START`` set while the   ERROR, no effect
-   core is in reset or not yet seen out of reset
-   core reset while a core read is waiting          ERROR when the fabric domain sees
-                                                    the reset
-   write of ``CTRL``, a noise term or an initial    wait states until the transfer is
-   value while a configuration transfer is in       acknowledged, then written
-   flight
-   ===============================================  ===================================
+   * - access
+     - outcome
+   * - read or write of a served register
+     - OKAY
+   * - write to ``ID``, ``STATUS``, a count, ``FLAG_LINE``, ``XFER`` or ``TRAJ``
+     - ERROR, no effect
+   * - access to an unmapped offset
+     - ERROR, no effect
+   * - ``HSIZE`` other than 2, or ``HADDR[1:0]`` not 0
+     - ERROR, no effect
+   * - read of an ``R core`` register while the core is in reset or not yet
+       seen out of reset
+     - ERROR
+   * - write of ``CTRL`` with ``START`` set while the core is in reset or not
+       yet seen out of reset
+     - ERROR, no effect
+   * - core reset while a core read is waiting
+     - ERROR when the fabric domain sees the reset
+   * - write of ``CTRL``, a noise term or an initial value while a
+       configuration transfer is in flight
+     - wait states until the transfer is acknowledged, then written
 
 A ``START`` written while ``XFER`` bit 1 reads 0 is refused, unless bit 1 rises
 in the cycle after its address phase.
@@ -295,32 +299,33 @@ a write to the same entry returns the new record, and a read granted earlier
 returns the old one. Within one cycle only one access is made, so two requests
 never meet on the banks.
 
-.. table:: Requests that meet
+.. list-table:: Requests that meet
+   :header-rows: 1
 
-   ============================================  ====================================
-   case                                          outcome
-   ============================================  ====================================
-   resampler reads record ``n`` while the        the resampler waits until the record
-   estimator writes it                           is written (it waits for the count)
-   AHB reads an entry the estimator writes in    either the old or the new record,
-   the same period                               whole, by the grant order
-   status read while a flag or count changes     the value at the cycle the core
-                                                 serves the read
-   flagged output line ends in the core cycle    the flag is dropped, so ``WINDOW``
-   in which a transfer carrying ``START`` is     stays clear and ``FLAG_LINE``
-   accepted                                      reads 0 (in release 1.1,
-                                                 ``FLAG_LINE`` took the line)
-   flagged output line ends while the core       the flag is lost, and once the core
-   reset is asserted                             is seen out of reset, ``WINDOW``
-                                                 and ``FLAG_LINE`` read 0
-   ``FLAG_LINE`` read as the first access after  ERROR, as for every ``R core``
-   the core reset or the fabric reset ends       read before the core is seen out
-                                                 of reset. A fabric reset leaves
-                                                 ``WINDOW`` and ``FLAG_LINE`` as
-                                                 they were, since the transfer
-                                                 after it carries no ``START``
-   two correlation messages in one line          the second waits for the next line
-   measurement FIFO fills                        ready low from the next cycle until
-                                                 a message is used
-   output stalled                                input stalls at its next line start
-   ============================================  ====================================
+   * - case
+     - outcome
+   * - resampler reads record ``n`` while the estimator writes it
+     - the resampler waits until the record is written (it waits for the
+       count)
+   * - AHB reads an entry the estimator writes in the same period
+     - either the old or the new record, whole, by the grant order
+   * - status read while a flag or count changes
+     - the value at the cycle the core serves the read
+   * - flagged output line ends in the core cycle in which a transfer
+       carrying ``START`` is accepted
+     - the flag is dropped, so ``WINDOW`` stays clear and ``FLAG_LINE`` reads
+       0 (in release 1.1, ``FLAG_LINE`` took the line)
+   * - flagged output line ends while the core reset is asserted
+     - the flag is lost, and once the core is seen out of reset, ``WINDOW``
+       and ``FLAG_LINE`` read 0
+   * - ``FLAG_LINE`` read as the first access after the core reset or the
+       fabric reset ends
+     - ERROR, as for every ``R core`` read before the core is seen out of
+       reset. A fabric reset leaves ``WINDOW`` and ``FLAG_LINE`` as they
+       were, since the transfer after it carries no ``START``
+   * - two correlation messages in one line
+     - the second waits for the next line
+   * - measurement FIFO fills
+     - ready low from the next cycle until a message is used
+   * - output stalled
+     - input stalls at its next line start
