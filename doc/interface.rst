@@ -132,7 +132,7 @@ map does not name read 0, and writes to them have no effect.
         - ``XFER``
         - R
         - 0x00000000
-        - bit 0 configuration transfer pending, bit 1 core seen running out of reset
+        - bit 0 configuration transfer pending or in flight, bit 1 core seen out of reset
       * - 0x020 to 0x02C
         - ``Q0`` to ``Q3``
         - RW
@@ -251,7 +251,8 @@ a few fabric cycles (longer for ``TRAJ``, which waits for the store).
      - ERROR when the fabric domain sees the reset
    * - write of ``CTRL``, a noise term or an initial value while a
        configuration transfer is in flight
-     - wait states until the transfer is acknowledged, then written
+     - wait states until the transfer is acknowledged, or withdrawn because
+       the fabric domain sees the core in reset, then written
 
 A ``START`` written while ``XFER`` bit 1 reads 0 is refused, unless bit 1 rises
 in the cycle after its address phase.
@@ -277,7 +278,16 @@ configuration dirty. The fabric domain then sends the whole configuration
 pending ``START``) to the core by a request and acknowledge handshake with
 two-stage synchronizers while the data stay stable. It also sends it after a
 fabric reset, and whenever the core asks for it after a core reset. ``XFER``
-bit 0 is high from the write until the acknowledge has returned.
+bit 0 is high while any configuration transfer is pending or in flight,
+whether a write, a fabric reset or the core's request after its reset started
+it, so it also reads 1 during a core reset.
+
+While the fabric domain sees the core in reset (``XFER`` bit 1 reads 0), it
+sends no configuration. A transfer in flight is withdrawn and sent again once
+the core is seen out of reset. Writes of ``CTRL`` without ``START``, the noise
+terms and the initial values are therefore served with no more than a few wait
+states however long ``core_rst_n`` stays low, and the values written reach the
+core once it is out of reset.
 
 The core captures the data into a holding register and accepts them only if
 the request stays high for four core cycles after the capture. Otherwise, for
