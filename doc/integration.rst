@@ -279,8 +279,10 @@ A core reset alone stops the core and clears the pixel path, the estimator
 and the line count, while the fabric registers keep their values. The core
 then asks the fabric domain for the configuration, and it runs again only when
 a transfer carrying ``START`` arrives, so you repeat steps 2 and 4. The
-senders of the pixel stream and of both measurement streams must drop their
-unfinished swath and restart at a swath's first line and its message. A
+senders of the pixel stream and of both measurement streams must restart at a
+swath's first line and its message. A ``START`` whose transfer is still in
+flight when ``core_rst_n`` is asserted can start the core as soon as the reset
+ends, so the senders drop their unfinished swath before the core reset ends. A
 fabric reset alone returns the registers to their reset values, which take
 effect at the next swath start, and leaves the pixel path running.
 

@@ -333,6 +333,9 @@ never meet on the banks.
      - ERROR, as for every ``R core`` read before the core is seen out of
        reset. A fabric reset leaves ``WINDOW`` and ``FLAG_LINE`` as they
        were, since the transfer after it carries no ``START``
+   * - core reset while a transfer carrying ``START`` is in flight
+     - the transfer is sent again once the core is seen out of reset, and
+       the core runs as soon as it is accepted
    * - two correlation messages in one line
      - the second waits for the next line
    * - measurement FIFO fills

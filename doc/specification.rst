@@ -343,12 +343,16 @@ Resets
 in the core domain. The synchronized reset is released at the second rising
 edge of ``core_clk`` after the port's release, and the core's registers first
 load at the third. A release that is asserted again before that third edge
-leaves the core in reset, and ``XFER`` bit 1 stays clear. A core reset alone clears the pixel path, the estimator and
-the line count, and stops the core: pixel and measurement inputs show ready
-low, the output shows valid low, and the core asks the fabric domain for the
-configuration. The core runs again only when a configuration transfer carrying
-``START`` arrives, so the senders must first drop their unfinished swath and
-restart at a swath's first line and its message. The fabric registers keep
+leaves the core in reset, and ``XFER`` bit 1 stays clear.
+
+A core reset alone clears the pixel path, the estimator and the line count,
+and stops the core: pixel and measurement inputs show ready low, the output
+shows valid low, and the core asks the fabric domain for the configuration.
+The core runs again only when a configuration transfer carrying ``START``
+arrives, and the senders must restart at a swath's first line and its
+message. A ``START`` whose transfer is still in flight when ``core_rst_n`` is
+asserted can start the core as soon as the reset ends, so the senders drop
+their unfinished swath before the core reset ends. The fabric registers keep
 their values.
 
 ``fabric_rst_n`` is the AHB reset, released synchronously to ``fabric_clk`` by
