@@ -224,8 +224,9 @@ other. Only the AHB-Lite slave and ``fabric_rst_n`` are
 in the fabric domain. The configuration and the register read-back cross
 between the domains inside the block by request and acknowledge handshakes
 with two-stage synchronizers while the data stay stable, so the chip needs no
-relation between the two clocks. In the scan shift mode both clock ports
-must carry the same 25 MHz scan clock.
+relation between the two clocks. ``fabric_clk`` may stop between AHB
+transfers, and the pixel path and the estimator run on. In the scan shift
+mode both clock ports must carry the same 25 MHz scan clock.
 
 Every port is registered inside the block. The budgets count from the mean
 clock arrival at the block's registers, at the slow corner with 5% derates
