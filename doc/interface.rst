@@ -53,11 +53,12 @@ Pixel streams
 -------------
 
 The input accepts a group when ``pix_in_ready`` is high. Ready is low while the
-core is in reset or not running and while the input buffer is full. The
-buffer holds three groups, so at most the first three groups of a line are
-taken before that line may start (see the flow-control rules of the
-specification: the wait for output line ``w - 5``, for record ``n - 2``, and
-for a pending swath copy). Output line ``w - 5`` counts as emitted once its
+core is in reset or not running, while the input buffer is full, and at a
+swath boundary while the core holds a configuration transfer that waits for
+acceptance. The buffer holds three groups, so at most the first three groups
+of a line are taken before that line may start (see the flow-control rules of
+the specification: the wait for output line ``w - 5``, for record ``n - 2``,
+and for a pending swath copy). Output line ``w - 5`` counts as emitted once its
 last group has been taken at the port.
 
 The output offers every group of a line on consecutive cycles as long as
@@ -292,9 +293,10 @@ core once it is out of reset.
 The core captures the data into a holding register and accepts them only if
 the request stays high for four core cycles after the capture. Otherwise, for
 example when a fabric reset cuts the transfer short, the core keeps its
-previous configuration and the transfer is sent again. The core also holds back the
-acceptance while the first group of a swath waits in its input buffer, so a
-write can then see wait states until that swath has started. An accepted
+previous configuration and the transfer is sent again. The core also holds
+back the acceptance while the first group of a swath waits in its input
+buffer, and takes no new swath start meanwhile, so a write can see wait states
+until the swaths already waiting have started, and no longer. An accepted
 configuration takes effect at the next swath start, except ``GATE_FORCE``,
 which acts at once, and ``START``, which lets a stopped core run.
 

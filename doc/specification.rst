@@ -135,8 +135,17 @@ configuration that the core holds when the swath's first group is accepted at
 the port. The group may wait in the input buffer before it is handed on, so
 while a swath's first group waits there, the core holds back the acceptance
 of a new transfer, and the copy taken at the hand-over is still that
-configuration. The
-cross-scan resampler uses the copy's initial cross-scan offset at once. The
+configuration.
+
+In turn, while the core holds a captured transfer that waits for acceptance,
+the port takes no group that would start a new swath, and ``pix_in_ready``
+stays low at the swath boundary. Only a swath start offered in the cycle of
+the capture can still be taken. The swath starts already taken are handed on
+as usual, and the transfer is accepted once they have started. A transfer is
+therefore accepted within the time that the swaths already waiting take to
+start, also when short swaths follow back to back.
+
+The cross-scan resampler uses the copy's initial cross-scan offset at once. The
 estimator switches to the copy when it starts the swath's first update. A
 further swath start is held back while a copy is still waiting for the
 estimator. A register write or a fabric reset in mid-swath therefore takes
