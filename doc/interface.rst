@@ -227,7 +227,11 @@ Register accesses
 Registers marked R or RW, other than core registers, are served with zero wait
 states. ``R core`` registers are read across the clock domains: the transfer
 is extended with ``HREADYOUT`` low until the core's answer arrives, which takes
-a few fabric cycles (longer for ``TRAJ``, which waits for the store).
+a few fabric cycles (longer for ``TRAJ``, which waits for the store). The
+address of a core read is held in a fabric register that loads only when the
+read request rises, and a fabric reset does not change it. The core copies
+the address into its own register in the first cycle of its synchronized
+request and decodes only that copy.
 
 .. list-table:: Access outcomes
    :header-rows: 1
@@ -249,7 +253,8 @@ a few fabric cycles (longer for ``TRAJ``, which waits for the store).
        yet seen out of reset
      - ERROR, no effect
    * - core reset while a core read is waiting
-     - ERROR when the fabric domain sees the reset
+     - ERROR if the fabric domain sees the reset first, otherwise OKAY with
+       the register's value at the cycle the core served the read
    * - write of ``CTRL``, a noise term or an initial value while a
        configuration transfer is in flight
      - wait states until the transfer is acknowledged, or withdrawn because
@@ -262,13 +267,21 @@ An ERROR takes two cycles, as AHB-Lite requires: ``HREADYOUT`` low with
 ``HRESP`` high, then both high. ``XFER`` bit 1 tells you when the fabric domain
 sees the core out of reset: from then on core reads and ``START`` are served.
 After ``core_rst_n`` rises this takes the core's two synchronizer cycles plus
-up to three fabric cycles.
+up to three fabric cycles. The core shows itself out of reset only once it has
+seen both requests from the fabric domain low, so a read that waits across a
+core reset ends in ERROR and never with 0 from the reset.
 
 After ``fabric_rst_n`` is released, the slave answers in the very first cycle:
 a write or a read there is served as usual. ``XFER`` bit 1 restarts at 0 with
 the fabric reset, however, and rises again after the fabric domain's two
 synchronizer cycles, so an ``R core`` read in the first cycles after the
 release gets ERROR.
+
+The fabric domain raises a new request, for a core read or a configuration
+transfer, only once it has seen that the core has seen the previous request
+low and has no answer in flight. After a fabric reset the reset values of the
+configuration are therefore sent and taken by the core, and every core read
+returns its own register, at every ratio of the two clock periods.
 
 Configuration transfer
 ----------------------
