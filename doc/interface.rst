@@ -127,8 +127,8 @@ map does not name read 0, and writes to them have no effect.
         - ``FLAG_LINE``
         - R core
         - 0
-        - bits 23:0 the output line that set ``WINDOW``, 0 while ``WINDOW`` is clear (in release 1.1, the
-          last output line with a window flag); bit 31 ``WINDOW`` from release 1.4, 0 before; bits 30:24 read 0
+        - bit 31 ``WINDOW``, bits 23:0 the first output line flagged since ``WINDOW`` was last clear,
+          0 while ``WINDOW`` is clear
       * - 0x01C
         - ``XFER``
         - R
@@ -169,54 +169,24 @@ The reset values of ``Q0`` to ``Q3`` are 0x00000100, 0x00000010, 0x00000100 and
 0x00000100. Every ``R`` resets to 0x00001000. None is zero, so a fresh block
 never divides by zero.
 
-``STATUS`` bits 1 to 4 are sticky. They are cleared when a core reset is
-asserted and when a transfer carrying ``START`` is accepted. ``WINDOW`` is set
-when an output line has a window flag, ``SHIFT`` when a cross-scan offset was
-limited, ``DIVIDE`` when ``S <= 0`` was seen, and ``COR_DISCARD`` when a
-correlation message was discarded. A flag that arrives in the core cycle in
-which ``START`` is accepted is dropped.
+``STATUS`` bits 1 to 4 are sticky, and a core reset clears them all.
+``WINDOW`` is set when an output line has a window flag, ``SHIFT`` when a
+cross-scan offset was limited, ``DIVIDE`` when ``S <= 0`` was seen, and
+``COR_DISCARD`` when a correlation message was discarded. A transfer carrying
+``START`` clears ``SHIFT``, ``DIVIDE`` and ``COR_DISCARD`` when it is
+accepted. A ``STATUS`` read clears nothing.
 
-From release 1.2 (ECO 1), ``FLAG_LINE`` follows ``WINDOW``. It loads the
-number of the output line that sets ``WINDOW``, keeps it while later lines of
-the swath are flagged, and is cleared whenever ``WINDOW`` is cleared, so it
-reads 0 while ``WINDOW`` is clear. If you read ``STATUS`` and ``FLAG_LINE``
-once a swath and then write ``START``, ``FLAG_LINE`` gives the first line of
-that swath that left the window, which is where a rescan starts. In release
-1.1, ``FLAG_LINE`` held the last output line with a window flag and was
-cleared only by a core reset. It could therefore hold a line of an earlier
-swath while ``WINDOW`` was clear.
+``WINDOW`` and ``FLAG_LINE`` are set when the flagged line's last group leaves
+the in-scan resampler, up to two groups before the port takes it. ``FLAG_LINE``
+loads the first flagged output line since ``WINDOW`` was last clear and keeps
+it while later lines are flagged. A ``FLAG_LINE`` read that returns bit 31 set
+clears ``WINDOW`` and ``FLAG_LINE`` in the core cycle that serves it. A line
+flagged in that cycle or later sets them again and is reported by the next
+``FLAG_LINE`` read. ``START`` does not clear them.
 
-From release 1.4 (ECO 2), bit 31 of ``FLAG_LINE`` reads ``WINDOW``. Bits 23:0
-keep the line number and bits 30:24 read 0. One read of ``FLAG_LINE`` then
-gives the flag and its line together, so you no longer need ``STATUS`` for it.
-In releases 1.2 and 1.3 bit 31 reads 0, and output line 0 reads 0 both while
-``WINDOW`` is clear and when line 0 set it, so there you must read ``STATUS``
-first. A line can be flagged between those two reads, and you can then read
-``WINDOW`` clear and a nonzero ``FLAG_LINE``. Bit 31 clears with ``WINDOW``:
-on a core reset and when a transfer carrying ``START`` is accepted. A fabric
-reset alone leaves ``WINDOW`` and ``FLAG_LINE`` in the core as they are, so
-bit 31 follows the core's state. ``STATUS`` and every other register are as in
-release 1.3.
-
-.. list-table:: ``FLAG_LINE`` by release
-   :header-rows: 1
-
-   * - Release
-     - Bit 31
-     - Bits 30:24
-     - Bits 23:0
-   * - 1.1
-     - 0
-     - 0
-     - last output line with a window flag, cleared by a core reset
-   * - 1.2, 1.3
-     - 0
-     - 0
-     - output line that set ``WINDOW``, 0 while ``WINDOW`` is clear
-   * - 1.4
-     - ``WINDOW``
-     - 0
-     - output line that set ``WINDOW``, 0 while ``WINDOW`` is clear
+You read ``FLAG_LINE`` once a swath and then write ``START``. Bit 31 tells you
+whether a line left the window, and bits 23:0 which line was the first, which
+is where a rescan starts.
 
 Record word ``w`` of a ``TRAJ`` entry is record bits ``32w+31:32w``. An entry
 that was never written since power-up reads undefined data.
@@ -336,18 +306,23 @@ never meet on the banks.
      - either the old or the new record, whole, by the grant order
    * - status read while a flag or count changes
      - the value at the cycle the core serves the read
-   * - flagged output line ends in the core cycle in which a transfer
-       carrying ``START`` is accepted
-     - the flag is dropped, so ``WINDOW`` stays clear and ``FLAG_LINE`` reads
-       0 (in release 1.1, ``FLAG_LINE`` took the line)
-   * - flagged output line ends while the core reset is asserted
+   * - flagged line leaves the in-scan resampler in the core cycle that
+       serves a ``FLAG_LINE`` read
+     - the read does not report the line, and the next ``FLAG_LINE`` read
+       does, whether or not this read cleared ``WINDOW``
+   * - flag raised in the core cycle in which a transfer carrying ``START``
+       is accepted
+     - ``SHIFT``, ``DIVIDE`` and ``COR_DISCARD`` drop it. A flagged line sets
+       ``WINDOW`` and ``FLAG_LINE`` as in any other cycle
+   * - flagged line leaves the in-scan resampler while the core reset is
+       asserted
      - the flag is lost, and once the core is seen out of reset, ``WINDOW``
        and ``FLAG_LINE`` read 0
    * - ``FLAG_LINE`` read as the first access after the core reset or the
        fabric reset ends
      - ERROR, as for every ``R core`` read before the core is seen out of
-       reset. A fabric reset leaves ``WINDOW`` and ``FLAG_LINE`` as they
-       were, since the transfer after it carries no ``START``
+       reset. A fabric reset leaves ``WINDOW`` and ``FLAG_LINE`` as the core
+       holds them
    * - core reset while a transfer carrying ``START`` is in flight
      - the transfer is sent again once the core is seen out of reset, and
        the core runs as soon as it is accepted

@@ -369,10 +369,9 @@ the system. A fabric reset alone returns the registers to their reset values,
 which are then sent to the core, and leaves the pixel path running. The new
 values take effect at the next swath start.
 
-The core's status flags are not fabric registers. A fabric reset alone leaves
-``WINDOW`` and ``FLAG_LINE`` as the core holds them, and from release 1.4 bit
-31 of ``FLAG_LINE`` reads ``WINDOW``, so it follows the core's state too
-(*WAINSCOT-TRS interface*, section Registers, gives ``FLAG_LINE`` by release).
+The status flags and ``FLAG_LINE`` are held in the core, so a fabric reset
+alone leaves them as they are (*WAINSCOT-TRS interface*, Registers, gives what
+sets and clears them).
 
 Clocks and timing budgets
 -------------------------
