@@ -514,19 +514,7 @@ slacks with a line that it cannot read (``tests/cases/views/``).
 Engineering change orders
 -------------------------
 
-Two ECOs have been made on earlier layouts, and both are now in the RTL,
-the reference model and the testbench of the main line. ECO 1 (release 1.2)
-changed what ``FLAG_LINE`` holds; it was a functional ECO, placing 37 new
-cells on the layout of release 1.1, which had no spare cells. ECO 2
-(release 1.4) made bit 31 of ``FLAG_LINE`` read ``WINDOW`` (see
-*WAINSCOT-TRS interface*, Registers); it was a metal-only ECO on the spare
-cells of release 1.3, which changed Metal1 to Metal3 with Via1 and Via2 and
-left every cell, the device layers and every layer from Via3 up as they
-were. Their patches, plans and spare edits are held at tags ``v1.2`` and
-``v1.4``, from which those releases build (see *WAINSCOT-TRS release
-history*).
-
-The ECO stages stay, for the next ECO on the present layout. ``make eco
+The flow has ECO stages for a change on the present layout. ``make eco
 ECO_CASE=DIR`` applies the patches in ``DIR`` to a copy in
 ``build/eco/NAME/src/`` and synthesizes the copy with the base's settings.
 
@@ -546,7 +534,8 @@ ECO_CASE=DIR`` applies the patches in ``DIR`` to a copy in
   compares the two GDS files layer by layer.
 
 CI runs the functional stages with the trial case ``tests/cases/eco_trial``,
-which undoes ECO 1 (a change of known size).
+a change of known size to the logic of ``FLAG_LINE``. The ECOs of earlier
+releases are listed in *WAINSCOT-TRS release history*.
 
 Spare cells
 ~~~~~~~~~~~
