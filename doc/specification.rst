@@ -435,81 +435,23 @@ the configuration stay gated by their write strobes.
 
 .. table:: Power budgets
 
-   ====================================  ======================================
-   figure                                limit
-   ====================================  ======================================
-   idle standard-cell power              at most 15% of full load (design 8%)
-   half-width swath, cells and total     at most 65% of full load
-   estimator share at full load          design budget 12%
-   flip-flops behind clock gates         at least 90%
-   ====================================  ======================================
+   ========================================  ========================================
+   figure                                    limit
+   ========================================  ========================================
+   idle standard-cell power                  at most 15% of full load (design 8%)
+   half-width swath, cells and total         at most 65% of full load
+   estimator share at full load              at most 12% at both corners
+   flip-flops behind clock gates             at least 90%
+   full-load standard cells, 133 MHz         53.0 mW typical, 43.0 mW slow corner
+   full-load standard cells, 125 MHz         49.7 mW typical, 40.3 mW slow corner
+   ``power_mw`` of a whole sign-off run      90.8 mW at 133 MHz, 85.1 mW at 125 MHz
+   ========================================  ========================================
 
-Power plan of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 lowers the full-load power at the same clocks, outline and
-function. Its targets are 49.7 mW of standard cells at the typical corner
-and 40.3 mW at the slow one, a whole sign-off run's ``power_mw`` of at most
-85.1 mW, an estimator share of at most 12% at both corners and no
-global-route overflow, with every other target unchanged and no margin
-traded for power.
-
-The starting point is the layout that main builds with release 1.2's
-function (run 15). It draws 51.46 mW of standard cells at the typical
-corner and 41.79 mW at the slow one, against the 55.26 mW and 44.83 mW of
-run 11, mostly because its clock trees draw 11.0 mW where run 11's drew
-15.0 mW. Flip-flops with their clock pins take half of the cells' power,
-and three units take four fifths of it.
-
-.. table:: Full-load standard-cell power of run 15 by unit and group, typical corner, mW
-
-   ===============  =======  ===========  ==========  =====  =====  =====
-   unit             flops    clock gates  clock tree  logic  total  share
-   ===============  =======  ===========  ==========  =====  =====  =====
-   cross-scan       7.72     0.08         2.48        5.16   15.44  30.0%
-   in-scan          5.68     0.18         2.34        5.10   13.30  25.8%
-   line buffer      7.62     0.11         2.75        2.67   13.15  25.6%
-   estimator        3.05     0.12         1.68        1.31   6.17   12.0%
-   pixel ports      1.45     0.03         0.56        0.51   2.56   5.0%
-   shared tree      -        -            0.60        -      0.60   1.2%
-   rest             0.08     0.01         0.07        0.09   0.24   0.5%
-   all              25.60    0.53         10.48       14.83  51.44  100%
-   ===============  =======  ===========  ==========  =====  =====  =====
-
-The largest consumers are the registers of the pixel path, whose gates
-open on 80% of the cycles at full load. The cross-scan window alone, 640
-flip-flops that shift one group on every step, takes 4.03 mW. Behind it come
-the line buffer's merge and row registers (1.93 and 1.62 mW) and the
-in-scan rows (1.74 mW). The estimator's largest is its scheduling window,
-392 flip-flops whose entries move down on every issue (0.99 mW, clocked on
-a third of the cycles). The placer's own buffering leaves 12,100 buffers in
-the logic, which draw 3.68 mW.
-
-.. table:: Power plan
-
-   ======================================  ================  ===============================================
-   change                                  saving, estimate  risk to timing and function
-   ======================================  ================  ===============================================
-   hold the seven groups of the cross-     2.8 mW            none on paths; the held groups keep other
-   scan window below the span while the                      values than the frozen RTL, so the gate proofs
-   line's span base is 7                                     take the change into their reference and a
-                                                             comparison with the earlier form covers it
-   place without the placer's own          up to 3.7 mW      setup repair after placement must mend what
-   buffering and sizing                                      the buffers mended; less crowding at the
-                                                             estimator's register file
-   clock-tree build with laxer slew aims   up to 1 mW        longer latency and more skew
-   or tighter sink clusters
-   give the spare slack to power after     0.2 to 0.5 mW     eats setup slack, so it stands only where
-   setup repair                                              slack stays positive after routing
-   estimator scheduling window that does   0.6 mW            a new issue logic and its proofs; kept for a
-   not move its entries                                      later release
-   ======================================  ================  ===============================================
-
-Each change is judged on a routed layout with the full power measurement
-at both corners, and kept only if it lowers the power with setup and hold
-still positive at every corner. The cross-scan window is the one change of
-the RTL. The spare cells that the layout gains draw leakage only, and are
-counted in every figure.
+The 133 MHz grade's targets in milliwatts are the 125 MHz grade's scaled by
+8.0 / 7.5, since nearly all of the power is switching. They must be met with
+setup and hold positive at every corner and no global-route overflow, so no
+timing or routing margin is traded for power. The spare cells draw leakage
+only and are counted in every figure.
 
 RTL freeze and outline
 ----------------------
