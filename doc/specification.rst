@@ -456,15 +456,12 @@ only and are counted in every figure.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen. The files in ``rtl/`` last changed in commit ``b4bfec9``, and
-the first full pass to GDS, its sign-off run, the power ratios and the review
-findings called for no further change. A later change to ``rtl/`` needs a
-reason from a report, a review finding or a failing test, and is recorded in
-``runs/``.
+The RTL is frozen. A change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and is recorded in ``runs/``.
 
-At freeze the outline was computed again from the routed design of the first
-full pass, whose cells take 1,485,976 um2 (89,485 cells, fill cells left out)
-beside 1,387,180 um2 of banks. The die keeps 1.6:1 with the long edge south
+The outline is computed from the routed design of the first full pass, whose
+cells take 1,485,976 um2 (89,485 cells, fill cells left out) beside
+1,387,180 um2 of banks. The die keeps 1.6:1 with the long edge south
 and the 20 um core inset, and is rounded up to whole micrometres.
 
 .. table:: Outline at RTL freeze
@@ -479,6 +476,6 @@ and the 20 um core inset, and is rounded up to whole micrometres.
    core                                      2736 x 1695 um, 4,637,520 um2
    ========================================  ================================
 
-The floorplan is rebuilt to this outline with the banks against the east end of
+The floorplan is built to this outline with the banks against the east end of
 the rows, so that the west column takes what the outline leaves. The layout
 figures on it are given in *WAINSCOT-TRS floorplan*.
