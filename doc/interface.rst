@@ -170,16 +170,16 @@ The reset values of ``Q0`` to ``Q3`` are 0x00000100, 0x00000010, 0x00000100 and
 never divides by zero.
 
 ``STATUS`` bits 1 to 4 are sticky, and a core reset clears them all.
-``WINDOW`` is set when an output line has a window flag, ``SHIFT`` when a
-cross-scan offset was limited, ``DIVIDE`` when ``S <= 0`` was seen, and
-``COR_DISCARD`` when a correlation message was discarded. A transfer carrying
-``START`` clears ``SHIFT``, ``DIVIDE`` and ``COR_DISCARD`` when it is
+``SHIFT`` is set when a cross-scan offset was limited, ``DIVIDE`` when
+``S <= 0`` was seen, and ``COR_DISCARD`` when a correlation message was
+discarded. A transfer carrying ``START`` clears these three when it is
 accepted. A ``STATUS`` read clears nothing.
 
-``WINDOW`` and ``FLAG_LINE`` are set when the flagged line's last group leaves
-the in-scan resampler, up to two groups before the port takes it. ``FLAG_LINE``
-loads the first flagged output line since ``WINDOW`` was last clear and keeps
-it while later lines are flagged. A ``FLAG_LINE`` read that returns bit 31 set
+An output line with a window flag sets ``WINDOW`` and ``FLAG_LINE``. They are
+set when the flagged line's last group leaves the in-scan resampler, up to two
+groups before the port takes it. ``FLAG_LINE`` loads the first flagged output
+line since ``WINDOW`` was last clear and keeps it while later lines are
+flagged. A ``FLAG_LINE`` read that returns bit 31 set
 clears ``WINDOW`` and ``FLAG_LINE`` in the core cycle that serves it. A line
 flagged in that cycle or later sets them again and is reported by the next
 ``FLAG_LINE`` read. ``START`` does not clear them.
@@ -194,8 +194,8 @@ that was never written since power-up reads undefined data.
 Register accesses
 -----------------
 
-Registers marked R or RW, other than core registers, are served with zero wait
-states. ``R core`` registers are read across the clock domains: the transfer
+Registers marked R or RW are served with zero wait states, except for the
+writes in the table below that wait for a configuration transfer. ``R core`` registers are read across the clock domains: the transfer
 is extended with ``HREADYOUT`` low until the core's answer arrives, which takes
 a few fabric cycles (longer for ``TRAJ``, which waits for the store). The
 address of a core read is held in a fabric register that loads only when the
@@ -278,8 +278,9 @@ the request stays high for four core cycles after the capture. Otherwise, for
 example when a fabric reset cuts the transfer short, the core keeps its
 previous configuration and the transfer is sent again. The core also holds
 back the acceptance while the first group of a swath waits in its input
-buffer, and takes no new swath start meanwhile, so a write can see wait states
-until the swaths already waiting have started, and no longer. An accepted
+buffer. While a captured transfer waits, the port takes no new swath start,
+so a write can see wait states until the swaths already waiting have started,
+and no longer. An accepted
 configuration takes effect at the next swath start, except ``GATE_FORCE``,
 which acts at once, and ``START``, which lets a stopped core run.
 
