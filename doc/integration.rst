@@ -265,7 +265,7 @@ above. Both resets are active low.
 After power-up you start the block as follows:
 
 1. Release ``fabric_rst_n`` and ``core_rst_n``. The fabric domain sends its
-   reset configuration to the core.
+   reset configuration to the core once it sees the core out of reset.
 2. Wait until ``XFER`` bit 1 reads 1, which shows that the fabric domain has
    seen the core out of reset. This takes the core's two synchronizer cycles
    and up to three fabric cycles. Core reads and ``START`` are answered with

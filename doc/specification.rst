@@ -379,9 +379,9 @@ Clocks and timing budgets
 ``core_clk`` (125 MHz, 8.0 ns) clocks everything except the AHB registers,
 which run on ``fabric_clk`` (50 MHz, 20.0 ns), asynchronous to it.
 ``fabric_clk`` may stop between AHB transfers, and the pixel path and the
-estimator run on. In the shift mode both clock ports carry the 25 MHz scan clock. Every budget below is
-at the slow corner (1.08 V, 125 C) with 5% derates each way and the setup
-uncertainty subtracted.
+estimator run on. In the shift mode both clock ports carry the 25 MHz scan
+clock. Every budget below is at the slow corner (1.08 V, 125 C) with 5%
+derates each way and the setup uncertainty subtracted.
 
 .. table:: Timing budgets
 
