@@ -18,8 +18,10 @@ add_shift_mode
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# The setup the ECO aims for beyond the target, in ns
-set eco_setup_margin 0.05
+# Aim 0.15 ns beyond the target. Sign-off's slow corner takes 12% more wire
+# capacitance than this extraction, which on nets of over 0.6 ns slew cost a
+# path 0.11 ns on the first layout of the repaired register block.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15}]
 
 # Note every cell's place and master
 set start [dict create]
