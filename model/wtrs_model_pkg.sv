@@ -373,6 +373,8 @@ package wtrs_model_pkg;
     int out_lines;
     int rec_lines;
     int flag_line;
+    int window_history[$];
+    int window_since;
     int window_last;
     int window_lines;
     int twice_flagged_swaths;
@@ -451,11 +453,33 @@ package wtrs_model_pkg;
 
     // FLAG_LINE clears with WINDOW
     function void clear_status();
-      status_window = 1'b0;
-      flag_line = 0;
+      window_history.delete();
+      window_since = 0;
+      window_state();
       status_shift = 1'b0;
       status_divide = 1'b0;
       status_discard = 1'b0;
+    endfunction
+
+    // WINDOW and FLAG_LINE from the flagged lines since WINDOW was last cleared
+    function void window_state();
+      status_window = window_history.size() > window_since;
+      flag_line = status_window ? window_history[window_since] : 0;
+    endfunction
+
+    // A FLAG_LINE read with bit 31 set clears WINDOW in the cycle that serves it. The flagged
+    // lines from index cut of the history on came in that cycle or later and set it again.
+    function void flag_read(int cut);
+      window_since = cut;
+      window_state();
+    endfunction
+
+    // FLAG_LINE read with nothing in flight
+    function logic [31:0] read_flag_line();
+      logic [31:0] word;
+      word = flag_line_word();
+      flag_read(window_history.size());
+      return word;
     endfunction
 
     // Configuration transfer accepted by the core
@@ -463,8 +487,11 @@ package wtrs_model_pkg;
       held = configuration;
     endfunction
 
+    // START leaves WINDOW and FLAG_LINE to the FLAG_LINE read
     function void start();
-      clear_status();
+      status_shift = 1'b0;
+      status_divide = 1'b0;
+      status_discard = 1'b0;
     endfunction
 
     function bit frame(int stream, logic [31:0] word);
@@ -824,10 +851,8 @@ package wtrs_model_pkg;
         out_queue_group.push_back(g);
       end
       if (window) begin
-        if (!status_window) begin
-          flag_line = m;
-        end
-        status_window = 1'b1;
+        window_history.push_back(m);
+        window_state();
         window_last = m;
         window_lines++;
         swaths[first].windows++;

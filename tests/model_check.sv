@@ -310,6 +310,15 @@ module wtrs_model_check;
           void'($sscanf(text, "%s %h", keyword, value));
           expect_word("FLAG_LINE word", model.flag_line_word(), value);
         end
+        "read_flag": begin
+          logic [31:0] value;
+          void'($sscanf(text, "%s %h", keyword, value));
+          drain(outputs, output_lines);
+          expect_word("FLAG_LINE read", model.read_flag_line(), value);
+        end
+        "start": begin
+          model.start();
+        end
         "counts": begin
           int in_lines;
           int out_lines;
