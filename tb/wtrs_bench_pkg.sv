@@ -13,6 +13,11 @@ package wtrs_bench_pkg;
   localparam int SKID_GROUPS = 3;
   localparam int START_SWEEP = 9;
   localparam int START_RELEASE = 1;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // The in-scan resampler runs at most this many groups ahead of the output port, so a line
+  // sets WINDOW no earlier than the port takes the group that many groups before its last one
+  localparam int FLAG_LEAD = 24;
 
   // Bank selects, counted by the bank watch of the white-box bench
   longint line_bank_selects = 0;
@@ -111,6 +116,8 @@ package wtrs_bench_pkg;
     bit in_line_open = 1'b0;
     longint out_line_start[$];
     realtime out_line_time[$];
+    longint out_group_cycle[$];
+    int out_line_first_group[$];
     longint last_group_cycle = 0;
 
     // Output checks
@@ -327,7 +334,9 @@ package wtrs_bench_pkg;
         end
         out_line_start.push_back(cycle);
         out_line_time.push_back($realtime);
+        out_line_first_group.push_back(out_group_cycle.size());
       end
+      out_group_cycle.push_back(cycle);
       out_line_groups++;
       out_in_line = !vif.pix_out_eol;
       if (vif.pix_out_eol) begin
@@ -713,6 +722,8 @@ package wtrs_bench_pkg;
       next_line = 0;
       out_line_start.delete();
       out_line_time.delete();
+      out_group_cycle.delete();
+      out_line_first_group.delete();
     endfunction
 
     // Power-up: both resets, then the registers, then START
@@ -1050,9 +1061,9 @@ package wtrs_bench_pkg;
       logic [31:0] value;
       logic [31:0] status;
       wtrs_model model;
+      read_status(what, status);
       model = models[0];
-      ahb_read(REG_STATUS, status);
-      if (status !== model.status_word(1'b1)) begin
+      if ((status & ~32'h2) !== (model.status_word(1'b1) & ~32'h2)) begin
         fail($sformatf("%s: STATUS %08h, expected %08h", what, status, model.status_word(1'b1)));
       end
       ahb_read(REG_IN_LINE, value);
@@ -1067,56 +1078,123 @@ package wtrs_bench_pkg;
       if (value != model.rec_lines) begin
         fail($sformatf("%s: REC_LINE %0d, expected %0d", what, value, model.rec_lines));
       end
-      ahb_read(REG_FLAG_LINE, value);
-      check_flag_word(what, status, value, model);
+      read_flag_line(what, status, value);
+      model = models[0];
       $display("[%0t] %s: status %02h, FLAG_LINE %08h, %0d lines in, %0d out, %0d records, %0d window and %0d shift lines, %0d correlation messages applied, %0d discarded",
-               $realtime, what, model.status_word(1'b1), model.flag_line_word(), model.in_lines, model.out_lines,
-               model.rec_lines, model.window_lines, model.shift_lines, model.cor_applied, model.cor_discarded);
+               $realtime, what, status[4:0], value, model.in_lines, model.out_lines, model.rec_lines,
+               model.window_lines, model.shift_lines, model.cor_applied, model.cor_discarded);
     endtask
 
-    // FLAG_LINE against the model, and against a STATUS read made just before it. WINDOW
-    // cannot clear between the two reads, so a set WINDOW must show in bit 31.
-    function automatic void check_flag_word(string what, logic [31:0] status, logic [31:0] flag, wtrs_model model);
-      if (flag !== model.flag_line_word()) begin
-        fail($sformatf("%s: FLAG_LINE %08h, expected %08h (WINDOW %0b, line %0d)", what, flag,
-                       model.flag_line_word(), model.status_window, model.flag_line));
+    // Cycles between which output line m can have set WINDOW, NEVER for a cycle still to come
+    function automatic longint flag_cycle(wtrs_model model, int m, bit latest);
+      int group;
+      if (m >= out_line_first_group.size()) begin
+        return NEVER;
+      end
+      group = out_line_first_group[m] + model.lines[m].groups - 1 - (latest ? 0 : FLAG_LEAD);
+      if (group < 0) begin
+        return 0;
+      end
+      return (group < out_group_cycle.size()) ? out_group_cycle[group] : NEVER;
+    endfunction
+
+    // Flagged lines of a read served between two cycles: those before index low came before it,
+    // those from index high on came after it, and the ones between may fall on either side
+    function automatic void flag_split(wtrs_model model, longint first_cycle, longint last_cycle, output int low,
+                                       output int high);
+      low = model.window_since;
+      while (low < model.window_history.size() && flag_cycle(model, model.window_history[low], 1'b1) < first_cycle) begin
+        low++;
+      end
+      high = low;
+      while (high < model.window_history.size()
+             && flag_cycle(model, model.window_history[high], 1'b0) <= last_cycle) begin
+        high++;
+      end
+    endfunction
+
+    // STATUS read, whose WINDOW may or may not show a line that ends while the read crosses
+    task automatic read_status(string what, output logic [31:0] status);
+      longint first_cycle;
+      bit agrees[$];
+      first_cycle = cycle;
+      ahb_read(REG_STATUS, status);
+      foreach (models[i]) begin
+        int low;
+        int high;
+        flag_split(models[i], first_cycle, cycle, low, high);
+        agrees.push_back(status[1] ? (high > models[i].window_since) : (low == models[i].window_since));
+      end
+      keep_candidates(agrees, $sformatf("%s: WINDOW %0b, expected %0b", what, status[1], models[0].status_window));
+    endtask
+
+    // FLAG_LINE read against the model. A read that returns bit 31 set clears WINDOW, and every
+    // place of that clear among the lines that end while the read crosses is kept as a candidate.
+    // WINDOW cannot clear between a STATUS read and the FLAG_LINE read after it, so a set WINDOW
+    // there must show in bit 31.
+    task automatic read_flag_line(string what, logic [31:0] status, output logic [31:0] flag);
+      longint first_cycle;
+      wtrs_model kept[$];
+      string expected;
+      first_cycle = cycle;
+      ahb_read(REG_FLAG_LINE, flag);
+      expected = "";
+      foreach (models[i]) begin
+        wtrs_model model;
+        logic [31:0] reported;
+        int since;
+        int low;
+        int high;
+        model = models[i];
+        since = model.window_since;
+        flag_split(model, first_cycle, cycle, low, high);
+        reported = (high > since) ? {1'b1, 7'd0, 24'(model.window_history[since])} : 32'd0;
+        if (low == since) begin
+          expected = (expected.len() == 0) ? "00000000" : {expected, " or 00000000"};
+        end
+        if (high > since) begin
+          expected = (expected.len() == 0) ? $sformatf("%08h", reported)
+                                           : {expected, $sformatf(" or %08h", reported)};
+        end
+        if (flag === 32'd0 && low == since) begin
+          kept.push_back(model);
+        end else if (flag[31] === 1'b1 && high > since && flag === reported) begin
+          for (int cut = (low > since) ? low : since + 1; cut <= high; cut++) begin
+            wtrs_model copy;
+            copy = (cut == high) ? model : model.clone();
+            copy.flag_read(cut);
+            kept.push_back(copy);
+          end
+        end
+      end
+      if (kept.size() == 0) begin
+        fail($sformatf("%s: FLAG_LINE %08h, expected %s (WINDOW %0b, line %0d)", what, flag, expected,
+                       models[0].status_window, models[0].flag_line));
+      end else begin
+        models = kept;
       end
       if (status[1] === 1'b1 && flag[31] !== 1'b1) begin
         fail($sformatf("%s: STATUS read WINDOW set, then FLAG_LINE %08h has bit 31 clear", what, flag));
       end
       if (flag[31]) begin
         flag_reads_set++;
+        window_checks++;
+        if (models[0].window_last != int'(flag[23:0])) begin
+          window_checks_apart++;
+        end
       end else begin
         flag_reads_clear++;
       end
-      count_window_check(model);
-    endfunction
+    endtask
 
-    // Count a FLAG_LINE check made while WINDOW is set
-    function automatic void count_window_check(wtrs_model model);
-      if (model.status_window) begin
-        window_checks++;
-        if (model.window_last != model.flag_line) begin
-          window_checks_apart++;
-        end
-      end
-    endfunction
-
-    // WINDOW and FLAG_LINE alone. Once the first flagged line of a swath has ended, further
-    // lines leave both unchanged, so they can be read while the swath is still in flight.
+    // WINDOW and FLAG_LINE alone, also while a swath is in flight
     task automatic check_window(string what);
       logic [31:0] status;
       logic [31:0] flag;
-      wtrs_model model;
-      model = models[0];
-      ahb_read(REG_STATUS, status);
-      ahb_read(REG_FLAG_LINE, flag);
-      if (status[1] !== model.status_window) begin
-        fail($sformatf("%s: WINDOW %0b, expected %0b", what, status[1], model.status_window));
-      end
-      check_flag_word(what, status, flag, model);
+      read_status(what, status);
+      read_flag_line(what, status, flag);
       $display("[%0t] %s: WINDOW %0b, FLAG_LINE %08h, last flagged line %0d", $realtime, what, status[1], flag,
-               model.window_last);
+               models[0].window_last);
     endtask
 
     // Read records back over TRAJ and compare with every candidate
@@ -1602,8 +1680,7 @@ package wtrs_bench_pkg;
         fail($sformatf("FLAG_LINE read in the first fabric cycle after the core reset gave OKAY %0d", value));
       end
       wait_core_seen();
-      ahb_read(REG_FLAG_LINE, value);
-      check_flag_word($sformatf("core reset at the end of flagged line %0d", last), 32'd0, value, models[0]);
+      read_flag_line($sformatf("core reset at the end of flagged line %0d", last), 32'd0, value);
       ahb_read(REG_STATUS, value);
       if (value[4:0] !== models[0].status_word(1'b0)) begin
         fail($sformatf("STATUS %02h after a core reset at the end of flagged line %0d, expected %02h", value[4:0],
@@ -2006,31 +2083,27 @@ package wtrs_bench_pkg;
 
     // START accepted around the end of a flagged line. The sink holds a flagged one-line swath,
     // then lets it go a set number of cycles after a START write, and that number is swept a
-    // cycle at a time across the acceptance.
+    // cycle at a time across the acceptance. START leaves WINDOW and FLAG_LINE, so every line
+    // of the sweep must be reported, also one that ends in the cycle of the acceptance.
     task automatic start_meets_flag();
       wtrs_config_t configuration;
-      bit kept[$];
-      longint ends[$];
-      int lines[$];
-      int turns;
-      int meeting;
+      int lost;
       ready_percent = 100;
       configuration = current_config();
       configuration.x_init = '{32'h0005_0000, 0, 0, 0};
       write_config(configuration);
       settle_config();
+      lost = 0;
       for (int offset = 0; offset < START_SWEEP; offset++) begin
-        wtrs_model late;
-        wtrs_model early;
         logic [31:0] status;
         logic [31:0] flag;
         logic [31:0] unused;
-        bit agrees[$];
         bit error;
         int waits;
         int line;
         longint start;
         longint write_cycle;
+        string what;
 
         // Hold a flagged one-line swath at the output
         sink_hold = 1'b1;
@@ -2045,14 +2118,6 @@ package wtrs_bench_pkg;
           end
         end
         repeat (40) @(posedge vif.core_clk);
-
-        // One candidate takes START before the line ends, the other after it
-        late = models[0];
-        early = late.clone();
-        early.start();
-        models.delete();
-        models.push_back(late);
-        models.push_back(early);
 
         // Write START at a fabric edge in the first half of a core cycle, so that every step
         // sees the same acceptance delay, and release the sink offset cycles later
@@ -2073,45 +2138,27 @@ package wtrs_bench_pkg;
         end
         wait_drained(5000, $sformatf("START %0d cycles ahead of the sink's release", START_RELEASE + offset));
         settle_config();
-        late.start();
-
-        // Either outcome may stand, but FLAG_LINE must follow WINDOW
-        ahb_read(REG_STATUS, status);
-        ahb_read(REG_FLAG_LINE, flag);
         foreach (models[i]) begin
-          agrees.push_back(status[4:0] === models[i].status_word(1'b1) && flag === models[i].flag_line_word());
+          models[i].start();
         end
-        keep_candidates(agrees, $sformatf("START around the end of flagged output line %0d: STATUS %02h and FLAG_LINE %08h, expected %02h and %08h or %02h and %08h",
-                                          line, status[4:0], flag, late.status_word(1'b1), late.flag_line_word(),
-                                          early.status_word(1'b1), early.flag_line_word()));
-        check_flag_word($sformatf("START around the end of flagged output line %0d", line), status, flag, models[0]);
-        kept.push_back(status[1]);
-        ends.push_back(last_group_cycle - write_cycle);
-        lines.push_back(line);
+
+        // The line is reported whichever side of the acceptance it ended on
+        what = $sformatf("START around the end of flagged output line %0d", line);
+        read_status(what, status);
+        if ((status[4:0] & ~5'h2) !== (models[0].status_word(1'b1) & ~5'h2)) begin
+          fail($sformatf("%s: STATUS %02h, expected %02h", what, status[4:0], models[0].status_word(1'b1)));
+        end
+        read_flag_line(what, status, flag);
+        if (flag !== {1'b1, 7'd0, 24'(line)}) begin
+          lost++;
+          fail($sformatf("%s, taken %0d cycles after the START write: FLAG_LINE %08h, the line is not reported",
+                         what, last_group_cycle - write_cycle, flag));
+        end
         $display("[%0t] START written at cycle %0d, flagged line %0d taken %0d cycles later: STATUS %02h, FLAG_LINE %08h",
                  $realtime, write_cycle, line, last_group_cycle - write_cycle, status[4:0], flag);
       end
-
-      // Lines that end before the acceptance are cleared by it and later ones are kept, so the
-      // outcome turns once. If it turns between two lines that ended one cycle apart, one of them
-      // ended in the very cycle of the acceptance (the first, as its flag is dropped).
-      turns = 0;
-      meeting = -1;
-      for (int i = 1; i < kept.size(); i++) begin
-        if (kept[i] != kept[i - 1]) begin
-          turns++;
-          if (!kept[i - 1] && ends[i] == ends[i - 1] + 1) begin
-            meeting = i - 1;
-          end
-        end
-      end
-      if (turns != 1) begin
-        fail($sformatf("the outcome of the START sweep turned %0d times, once expected", turns));
-      end else if (meeting < 0) begin
-        fail("the outcome of the START sweep turned between lines that did not end one cycle apart, so the cycle of the acceptance was not met");
-      end else begin
-        $display("[%0t] START sweep: flagged lines %0d and %0d, taken %0d and %0d cycles after the write, ended one cycle apart on either side of the turn, so one of them met the START acceptance",
-                 $realtime, lines[meeting], lines[meeting + 1], ends[meeting], ends[meeting + 1]);
+      if (lost == 0) begin
+        $display("[%0t] START sweep: all %0d flagged lines reported", $realtime, START_SWEEP);
       end
     endtask
 
@@ -2662,8 +2709,7 @@ package wtrs_bench_pkg;
       if (!(models[0].status_window && models[0].flag_line == first)) begin
         fail($sformatf("%s: output line %0d does not set WINDOW in the model", what, first));
       end
-      ahb_read(REG_FLAG_LINE, flag);
-      check_flag_word(what, status, flag, models[0]);
+      read_flag_line(what, status, flag);
       if (flag[31] !== 1'b1 || flag[23:0] !== 24'(first)) begin
         fail($sformatf("%s: STATUS read WINDOW clear, then FLAG_LINE %08h, expected bit 31 set above line %0d", what,
                        flag, first));
@@ -2712,6 +2758,7 @@ package wtrs_bench_pkg;
     task automatic run_flag_line();
       wtrs_config_t flagged;
       wtrs_config_t unflagged;
+      logic [31:0] status;
       int first;
       int window_before;
       longint start;
@@ -2726,13 +2773,19 @@ package wtrs_bench_pkg;
       clear_flags();
       flag_between_reads(24, "later output line flagged between STATUS and FLAG_LINE");
 
-      // START accepted with WINDOW set, while a swath inside the window runs
+      // START accepted with WINDOW set, while a swath inside the window runs. A FLAG_LINE read
+      // would clear WINDOW, so a flagged line comes first and only STATUS is read before START.
+      void'(queue_flagged_swath(1, 16));
+      wait_drained(10000, "flagged line ahead of START");
       write_config(unflagged);
       settle_config();
       window_before = models[0].window_lines;
       first = queue_swath(plan(6, 32));
       wait_lines_started(first + 2, 20000, "swath inside the window");
-      check_window("WINDOW set before START");
+      read_status("WINDOW set before START", status);
+      if (status[1] !== 1'b1) begin
+        fail($sformatf("STATUS %02h before START, expected WINDOW set by the flagged line", status[4:0]));
+      end
       clear_flags();
       if (out_lines_done >= first + 6) begin
         fail("the swath inside the window ended before START was accepted, so START did not meet traffic");
