@@ -13,6 +13,9 @@ package wtrs_bench_pkg;
   localparam int SKID_GROUPS = 3;
   localparam int START_SWEEP = 9;
   localparam int START_RELEASE = 1;
+  localparam int CORE_RESET_HOLD = 7000;
+  localparam int RESET_WRITE_WAITS = 4;
+  localparam int READ_RESET_SWEEP = 220;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // The in-scan resampler runs at most this many groups ahead of the output port, so a line
@@ -628,8 +631,18 @@ package wtrs_bench_pkg;
 
     // Write one configuration register and record it
     task automatic write_register(input logic [12:0] address, input logic [31:0] data);
+      int waits;
+      write_register_waits(address, data, waits);
+    endtask
+
+    task automatic write_register_waits(input logic [12:0] address, input logic [31:0] data, output int waits);
+      logic [31:0] unused;
+      bit error;
       transfer_pending = 1'b1;
-      ahb_write(address, data);
+      ahb_access(1'b1, address, data, unused, error, waits);
+      if (error) begin
+        fail($sformatf("write of %08h to %03h gave ERROR", data, address));
+      end
       for (int i = 0; i < 17; i++) begin
         if (address == config_offset(i)) begin
           fabric_config = set_config_word(fabric_config, i, int'(data));
@@ -1606,6 +1619,153 @@ package wtrs_bench_pkg;
       // Core resets as the last flagged line of a swath ends
       for (int lead = -1; lead <= 1; lead++) begin
         reset_meets_flag(lead);
+      end
+
+      write_in_core_reset();
+      read_meets_core_reset();
+    endtask
+
+    // Configuration writes while the core is held in reset after START. The fabric domain sends
+    // nothing to a core in reset, so each write must end with a few wait states at most, and the
+    // values must reach the core once it is out of reset.
+    task automatic write_in_core_reset();
+      wtrs_config_t configuration;
+      swath_plan_t p;
+      logic [31:0] value;
+      int polls;
+      int first;
+      int silent_before;
+      bit released;
+      start_core();
+      configuration = current_config();
+      configuration.x_init[0] = 32'h0000_C000;
+      configuration.r_ifm[2] = 32'h0000_1400;
+      configuration.cor_en = 1'b0;
+      core_reset_assert();
+      released = 1'b0;
+      fork
+        begin
+          repeat (CORE_RESET_HOLD) @(posedge vif.core_clk);
+          core_reset_release();
+          released = 1'b1;
+        end
+      join_none
+
+      // XFER once the fabric domain sees the reset: the core's request for the configuration
+      polls = 0;
+      do begin
+        ahb_read(REG_XFER, value);
+        polls++;
+      end while (value[1] && polls < 8);
+      if (value !== 32'h0000_0001) begin
+        fail($sformatf("XFER %08h after %0d reads in a core reset, expected 00000001", value, polls));
+      end
+
+      // Writes of X_INIT_0, R_IFM_YAW and CTRL without START
+      for (int i = 0; i < 3; i++) begin
+        logic [12:0] address;
+        logic [31:0] data;
+        int waits;
+        case (i)
+          0: begin
+            address = REG_X_INIT0;
+            data = configuration.x_init[0];
+          end
+          1: begin
+            address = 13'(REG_R_IFM_IN + 8);
+            data = configuration.r_ifm[2];
+          end
+          default: begin
+            address = REG_CTRL;
+            data = {29'd0, configuration.gate_force, configuration.cor_en, 1'b0};
+          end
+        endcase
+        write_register_waits(address, data, waits);
+        if (waits > RESET_WRITE_WAITS) begin
+          while (!vif.ahb_hreadyout) begin
+            @(posedge vif.fabric_clk);
+            waits++;
+          end
+          fail($sformatf("write of %08h to %03h in a core reset held %0d cycles, at most %0d wait states expected",
+                         data, address, waits, RESET_WRITE_WAITS));
+        end
+        $display("[%0t] write of %08h to %03h in a core reset: %0d wait states", $realtime, data, address, waits);
+      end
+      if (released) begin
+        fail("the core reset ended before the writes in it were done");
+      end else begin
+        ahb_read(REG_XFER, value);
+        if (value !== 32'h0000_0001) begin
+          fail($sformatf("XFER %08h after the writes in a core reset, expected 00000001", value));
+        end
+      end
+
+      // The values arrive once the core is out of reset, and START follows
+      wait (released);
+      wait_core_seen();
+      settle_config(4);
+      start_core();
+      silent_before = models[0].cor_silent;
+      p = plan(4, 32);
+      first = queue_swath(p);
+      wait_drained(20000, "swath after writes in a core reset");
+      if (models[0].cor_silent - silent_before < 3) begin
+        fail("the swath after the writes in a core reset did not consume its correlation messages silently in the model");
+      end
+      check_status("swath after writes in a core reset");
+      trust_rewritten(0, next_line - 1);
+      check_records(first, next_line - 1, "swath after writes in a core reset");
+    endtask
+
+    // Core reset at every point of a TRAJ read's crossing, which must end with ERROR or with the
+    // word, never with another value
+    task automatic read_meets_core_reset();
+      swath_plan_t p;
+      logic [31:0] expected;
+      logic [12:0] address;
+      int first;
+      int refused;
+      int answered;
+      core_reset_assert();
+      repeat (6) @(posedge vif.core_clk);
+      core_reset_release();
+      start_core();
+      p = plan(8, 16);
+      p.cor_per_line = 0;
+      first = queue_swath(p);
+      wait_drained(20000, "swath for the reads across a core reset");
+      address = 13'(REG_TRAJ + 16 * (first + 2) + 12);
+      expected = models[0].store[(first + 2) & 255][127:96];
+      refused = 0;
+      answered = 0;
+      for (int delay = 0; delay <= READ_RESET_SWEEP; delay += 2) begin
+        logic [31:0] data;
+        bit error;
+        int waits;
+        wait_core_seen();
+        @(posedge vif.fabric_clk);
+        fork
+          ahb_access(1'b0, address, 32'd0, data, error, waits, 3'd2, 1'b1);
+          begin
+            #(delay);
+            core_reset_assert();
+          end
+        join
+        if (error) begin
+          refused++;
+        end else if (data === expected) begin
+          answered++;
+        end else begin
+          fail($sformatf("TRAJ read of %03h with a core reset %0d ns after its address phase ended OKAY with %08h, expected ERROR or %08h",
+                         address, delay, data, expected));
+        end
+        repeat (2) @(posedge vif.core_clk);
+        core_reset_release();
+      end
+      $display("[%0t] TRAJ read of %03h across a core reset, 0 to %0d ns after its address phase: %0d ERROR, %0d with the word",
+               $realtime, address, READ_RESET_SWEEP, refused, answered);
+      if (refused == 0 || answered == 0) begin
+        fail("the core resets did not reach both sides of the TRAJ read's crossing");
       end
     endtask
 
