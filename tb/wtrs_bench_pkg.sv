@@ -16,6 +16,9 @@ package wtrs_bench_pkg;
   localparam int CORE_RESET_HOLD = 7000;
   localparam int RESET_WRITE_WAITS = 4;
   localparam int READ_RESET_SWEEP = 220;
+  localparam int SHORT_SWATHS = 40;
+  localparam int SWATH_TRANSFER_LIMIT = 3000;
+  localparam int SWATH_TRANSFER_STARTS = 6;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // The in-scan resampler runs at most this many groups ahead of the output port, so a line
@@ -100,6 +103,11 @@ package wtrs_bench_pkg;
     bit hold_swath_starts = 1'b0;
     bit transfer_pending = 1'b1;
     bit allow_swath_in_transfer = 1'b0;
+
+    // Configuration written but not yet known to be taken: every swath start may take it
+    bit config_in_doubt = 1'b0;
+    wtrs_config_t config_doubt;
+    int doubt_starts = 0;
     int pixel_gap_percent = 0;
     int word_gap_percent = 0;
     int ready_percent = 100;
@@ -265,9 +273,36 @@ package wtrs_bench_pkg;
       end
     endfunction
 
+    function automatic bit same_config(wtrs_config_t a, wtrs_config_t b);
+      for (int i = 0; i < 17; i++) begin
+        if (config_word(a, i) != config_word(b, i)) begin
+          return 1'b0;
+        end
+      end
+      return a.cor_en == b.cor_en && a.gate_force == b.gate_force;
+    endfunction
+
+    // A swath starts while a transfer may or may not have been taken: one candidate per outcome
+    function automatic void branch_config();
+      int count;
+      count = models.size();
+      for (int i = 0; i < count; i++) begin
+        if (!same_config(models[i].held, config_doubt)) begin
+          wtrs_model candidate;
+          candidate = models[i].clone();
+          candidate.set_config(config_doubt);
+          models.push_back(candidate);
+        end
+      end
+    endfunction
+
     // Input group accepted
     function automatic void take_input_group();
       int n;
+      if (config_in_doubt && models[0].new_swath && !models[0].in_open) begin
+        doubt_starts++;
+        branch_config();
+      end
       n = model_pixel(vif.pix_in_data, vif.pix_in_eol, vif.pix_in_eos);
       if (!in_line_open) begin
         in_line_open = 1'b1;
@@ -2122,6 +2157,62 @@ package wtrs_bench_pkg;
       wait_drained(30000, "fabric reset in mid-swath");
       check_status("configuration");
       check_records(0, next_line - 1, "configuration");
+      transfer_among_swaths();
+    endtask
+
+    // A write among back-to-back swaths of two one-group lines, with every stream always ready.
+    // The transfer must be taken once the swath starts already waiting have started, while the
+    // pixel stream still runs.
+    task automatic transfer_among_swaths();
+      wtrs_config_t next;
+      logic [31:0] xfer;
+      longint written;
+      int first;
+      int outputs;
+      ready_percent = 100;
+      allow_swath_in_transfer = 1'b1;
+      first = next_line;
+      outputs = out_lines_done;
+      for (int s = 0; s < SHORT_SWATHS; s++) begin
+        swath_plan_t p;
+        p = plan(2, 1);
+        p.cor_per_line = 0;
+        void'(queue_swath(p));
+      end
+      wait_lines_out(outputs + 20, 20000, "short swaths ahead of a write");
+
+      // Take each swath start from the write on as a possible start of the new configuration
+      next = current_config();
+      next.x_init[2] = 32'h0001_8000;
+      config_doubt = next;
+      config_in_doubt = 1'b1;
+      doubt_starts = 0;
+      written = cycle;
+      write_register(13'(REG_X_INIT0 + 8), next.x_init[2]);
+      do begin
+        ahb_read(REG_XFER, xfer);
+        if (cycle - written > SWATH_TRANSFER_LIMIT) begin
+          fail($sformatf("XFER bit 0 still set %0d cycles after a write among short swaths, %0d swath starts later",
+                         cycle - written, doubt_starts));
+          break;
+        end
+      end while (xfer[0]);
+      if (!xfer[0] && doubt_starts > SWATH_TRANSFER_STARTS) begin
+        fail($sformatf("a write among short swaths was taken after %0d swath starts, at most %0d expected",
+                       doubt_starts, SWATH_TRANSFER_STARTS));
+      end
+      if (!xfer[0] && pixel_queue.size() == 0) begin
+        fail("the pixel stream ran dry before the transfer was taken, so no swath start met it");
+      end
+      $display("[%0t] write among short swaths taken after %0d cycles and %0d swath starts, %0d groups still queued",
+               $realtime, cycle - written, doubt_starts, pixel_queue.size());
+      config_in_doubt = 1'b0;
+      model_config(next);
+      transfer_pending = 1'b0;
+      allow_swath_in_transfer = 1'b0;
+      wait_drained(SHORT_SWATHS * 1000, "short swaths across a write");
+      check_status("short swaths across a write");
+      check_records(first, next_line - 1, "short swaths across a write");
     endtask
 
     // Cross-scan offset at the limits, one swath of three lines
