@@ -19,6 +19,7 @@ package wtrs_bench_pkg;
   localparam int SHORT_SWATHS = 40;
   localparam int SWATH_TRANSFER_LIMIT = 3000;
   localparam int SWATH_TRANSFER_STARTS = 6;
+  localparam int READ_START_LEFT = 40;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // The in-scan resampler runs at most this many groups ahead of the output port, so a line
@@ -2330,6 +2331,86 @@ package wtrs_bench_pkg;
       shift_limit(32'h0020_0001, 1'b1);
       shift_limit(32'hFFDF_FFFF, 1'b1);
       start_meets_flag();
+      read_meets_start();
+    endtask
+
+    // FLAG_LINE read and then START as the first flagged line of a swath ends, with the read
+    // swept across the line's end. The line must be reported by that read or by the one after
+    // the swath, and START must not lose it.
+    task automatic read_meets_start();
+      wtrs_config_t configuration;
+      swath_plan_t p;
+      logic [31:0] unused;
+      int reported_early;
+      int reported_late;
+      ready_percent = 100;
+
+      // Two full lines inside the window
+      configuration = current_config();
+      configuration.x_init = '{0, 0, 0, 0};
+      write_config(configuration);
+      settle_config();
+      p = plan(2, MAX_GROUPS);
+      p.cor_per_line = 0;
+      p.z0 = 0;
+      p.z0_spread = 32'h0000_1000;
+      void'(queue_swath(p));
+
+      // Swaths of three full lines about 4.5 lines out of the window
+      configuration.x_init[0] = 32'h0004_8000;
+      write_config(configuration);
+      settle_config();
+      reported_early = 0;
+      reported_late = 0;
+      for (int left = READ_START_LEFT; left >= 0; left -= 4) begin
+        logic [31:0] earlier;
+        logic [31:0] later;
+        longint start;
+        int first;
+        string what;
+
+        // Clear WINDOW by START, as before the change, and by a FLAG_LINE read
+        clear_flags();
+        read_flag_line("FLAG_LINE ahead of a flagged swath", 32'd0, unused);
+        p = plan(3, MAX_GROUPS);
+        p.cor_per_line = 0;
+        p.z0 = 32'h0004_8000;
+        p.z0_spread = 32'h0000_1000;
+        first = queue_swath(p);
+
+        // Read FLAG_LINE with some groups of the first flagged line to go, START in the next transfer
+        start = cycle;
+        while (!(out_lines_done == first && out_in_line && out_line_groups >= MAX_GROUPS - left)) begin
+          @(posedge vif.core_clk);
+          if (cycle - start > 20000) begin
+            fail($sformatf("output line %0d never came near its end", first));
+            finish_run();
+          end
+        end
+        what = $sformatf("FLAG_LINE read and START with %0d groups of flagged output line %0d to go", left, first);
+        read_flag_line(what, 32'd0, earlier);
+        write_register(REG_CTRL, {29'd0, ctrl_gate_force, ctrl_cor_en, 1'b1});
+        settle_config();
+        foreach (models[i]) begin
+          models[i].start();
+        end
+        wait_drained(20000, what);
+        read_flag_line($sformatf("FLAG_LINE after the swath from line %0d", first), 32'd0, later);
+        if (earlier === 32'd0 && later === {1'b1, 7'd0, 24'(first)}) begin
+          reported_late++;
+        end else if (earlier === {1'b1, 7'd0, 24'(first)} && later === {1'b1, 7'd0, 24'(first + 1)}) begin
+          reported_early++;
+        end else begin
+          fail($sformatf("%s: FLAG_LINE read %08h, then %08h after the swath, so line %0d is not reported exactly once",
+                         what, earlier, later, first));
+        end
+        $display("[%0t] %s: FLAG_LINE read %08h, then %08h after the swath", $realtime, what, earlier, later);
+      end
+      $display("[%0t] FLAG_LINE reads around START: %0d reported the line at once, %0d after the swath", $realtime,
+               reported_early, reported_late);
+      if (reported_late == 0) begin
+        fail("no FLAG_LINE read of the sweep came before its flagged line ended, so START never met a line that was still to be reported");
+      end
     endtask
 
     // START accepted around the end of a flagged line. The sink holds a flagged one-line swath,
