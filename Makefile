@@ -39,7 +39,7 @@ include eco/eco.mk
 include eco/plan.mk
 include tools/eco.mk
 
-.PHONY: readme-picture help signoff-function signoff-function-133 check-grade-design bench-flag-line early check-layout check-routed check-feed-points check-pending-negative timing-classes-negative power ci \
+.PHONY: readme-picture help signoff-function signoff-function-133 check-grade-design bench-flag-line bench-crossings bench-crossings-slow-core early check-layout check-routed check-feed-points check-pending-negative timing-classes-negative power ci \
   signoff own-checks
 
 help:
@@ -67,6 +67,8 @@ help:
 	@echo "make signoff-function-133  sign-off checks lock, design and bench of the 133 MHz grade"
 	@echo "make check-grade-design    design_133.json must be design.json at 7.5 ns"
 	@echo "make bench-flag-line       the FLAG_LINE run, beside design.json's runs"
+	@echo "make bench-crossings       fabric resets against the crossings, core at 9.0 ns"
+	@echo "make bench-crossings-slow-core   the same with the core at 32 ns, slower than the fabric"
 	@echo "make cts route finish gds  clock trees, routing, fill and the GDS"
 	@echo "make check-routed skew     routed design against signoff/pending, clock skew"
 	@echo "make timing-study          failing endpoints by path class at STUDY_PERIOD_NS (7.5) on STUDY_DB"
@@ -99,6 +101,14 @@ check-grade-design:
 # runs that sign-off allows; both configurations run it as an extra bench
 bench-flag-line:
 	@$(MAKE) --no-print-directory bench TEST=flag_line
+
+# The crossing runs stand beside it. Fabric resets meet the configuration
+# transfer and the core reads at a core period of 9.0 ns, and at 32 ns, where
+# the core is slower than the fabric and an answer stays in flight longest.
+bench-crossings:
+	@$(MAKE) --no-print-directory bench TEST=crossings SIM_PERIOD_NS=9.0
+bench-crossings-slow-core:
+	@$(MAKE) --no-print-directory bench TEST=crossings SIM_PERIOD_NS=32.0
 
 # Constraints on the placed design
 early: $(PNR_DIR)/2_place.odb
@@ -165,7 +175,8 @@ power-125:
 	@$(MAKE) --no-print-directory power-grade POWER_GRADE=125 SIM_PERIOD_NS=8.0 POWER_DIR=build/power_125
 
 # Every CI step runs, and the summary line counts them
-CI_STEPS := model-check check-grade-design signoff-function signoff-function-133 bench-flag-line gate-hold-proof gate-hold-proof-negative window-diff window-diff-negative \
+CI_STEPS := model-check check-grade-design signoff-function signoff-function-133 bench-flag-line \
+  bench-crossings bench-crossings-slow-core gate-hold-proof gate-hold-proof-negative window-diff window-diff-negative \
   window-port-proof window-port-proof-negative group-first-assert group-first-assert-negative \
   synth gate-proof-units \
   gate-proof-negative timing-classes-negative floorplan place grt check-layout early \

@@ -93,3 +93,16 @@ plusargs = ["+test=idle +bank_watch"]
 top = "wainscot_trs_tb"
 files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", "tb/wainscot_trs_tb.sv"]
 plusargs = ["+test=flag_line"]
+
+# Fabric resets against the crossings of the configuration transfer and the
+# core reads, with the core at 9.0 ns and at 32 ns, slower than the fabric.
+# Each run's own period comes first, so it wins over the one sign-off appends.
+[[extra_bench]]
+top = "wainscot_trs_tb"
+files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", "tb/wainscot_trs_tb.sv"]
+plusargs = ["+test=crossings +period_ns=9.0"]
+
+[[extra_bench]]
+top = "wainscot_trs_tb"
+files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", "tb/wainscot_trs_tb.sv"]
+plusargs = ["+test=crossings +period_ns=32.0"]

@@ -20,6 +20,9 @@ package wtrs_bench_pkg;
   localparam int SWATH_TRANSFER_LIMIT = 3000;
   localparam int SWATH_TRANSFER_STARTS = 6;
   localparam int READ_START_LEFT = 40;
+  localparam int WRITE_RESET_TO = 200;
+  localparam int READ_RESET_TO = 240;
+  localparam int READ_RESET_STEP = 2;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // The in-scan resampler runs at most this many groups ahead of the output port, so a line
@@ -3194,6 +3197,140 @@ package wtrs_bench_pkg;
       require_case(flag_reads_set, 6, "FLAG_LINE reads with bit 31 set");
     endtask
 
+    // Fabric resets against the handshakes of the configuration transfer and of the core reads
+    task automatic run_crossings();
+      swath_plan_t p;
+      bring_up(base_config());
+      p = plan(4, 16);
+      p.cor_per_line = 0;
+      void'(queue_swath(p));
+      wait_drained(20000, "swath ahead of the fabric resets");
+      check_records(0, next_line - 1, "swath ahead of the fabric resets");
+      reset_after_write();
+      reset_in_read();
+    endtask
+
+    function automatic int sweep_plusarg(string name, int default_value);
+      int value;
+      if (!$value$plusargs({name, "=%d"}, value)) begin
+        value = default_value;
+      end
+      return value;
+    endfunction
+
+    // A fabric reset of one fabric edge at a swept time after a write of X_INIT_2. Whatever the
+    // reset meets of the write's transfer, the reset values must reach the core, and a swath
+    // 2 us after the release must run with them.
+    task automatic reset_after_write();
+      int first_delay;
+      int last_delay;
+      int step;
+      int failed;
+      first_delay = sweep_plusarg("write_reset_from", 0);
+      last_delay = sweep_plusarg("write_reset_to", WRITE_RESET_TO);
+      step = sweep_plusarg("write_reset_step", 1);
+      failed = 0;
+      for (int delay = first_delay; delay <= last_delay; delay += step) begin
+        logic [31:0] value;
+        realtime released;
+        int line;
+        int errors_before;
+        write_register(13'(REG_X_INIT0 + 8), 32'hFFE0_4838);
+        #(delay);
+        fabric_reset_assert();
+        fabric_reset_release();
+        released = $realtime;
+        ahb_read(13'(REG_X_INIT0 + 8), value);
+        if (value !== 32'd0) begin
+          fail($sformatf("X_INIT_2 reads %08h after a fabric reset %0d ns after its write, expected 00000000", value,
+                         delay));
+        end
+        settle_config(40);
+        wait_core_seen();
+        while ($realtime < released + 2000.0) begin
+          @(posedge vif.core_clk);
+        end
+
+        // A one-line swath, whose first groups clamp to the left edge under a shift of -31.7 pixels
+        errors_before = errors;
+        line = queue_line(16, 1'b1, 0, 1, 1'b1);
+        queue_ifm(32'h0000_4000, 32'h0000_2000, 0, line + 1);
+        wait_drained(5000, $sformatf("swath after a fabric reset %0d ns after a write of X_INIT_2", delay));
+        if (errors > errors_before) begin
+          failed++;
+          fail($sformatf("the swath 2 us after a fabric reset %0d ns after a write of FFE04838 to X_INIT_2 did not run with the reset values",
+                         delay));
+        end
+      end
+      $display("[%0t] fabric reset %0d to %0d ns after a write of X_INIT_2: %0d swaths without the reset values",
+               $realtime, first_delay, last_delay, failed);
+    endtask
+
+    // A fabric reset of one fabric edge at a swept time into a TRAJ read, then a read of STATUS
+    // as soon as XFER bit 1 allows it. The STATUS read must return STATUS, never the cut read's
+    // data, so the fabric domain must not take an answer still in flight for its new request.
+    task automatic reset_in_read();
+      logic [12:0] address;
+      logic [31:0] word;
+      int first_delay;
+      int last_delay;
+      int step;
+      int cut_reads;
+      int failed;
+      address = 13'(REG_TRAJ + 16);
+      word = models[0].store[1][31:0];
+      first_delay = sweep_plusarg("read_reset_from", 0);
+      last_delay = sweep_plusarg("read_reset_to", READ_RESET_TO);
+      step = sweep_plusarg("read_reset_step", READ_RESET_STEP);
+      cut_reads = 0;
+      failed = 0;
+      for (int delay = first_delay; delay <= last_delay; delay += step) begin
+        logic [31:0] data;
+        logic [31:0] xfer;
+        logic [31:0] status;
+        bit error;
+        bit cut;
+        int waits;
+        int polls;
+        wait_core_seen();
+        @(posedge vif.fabric_clk);
+        cut = 1'b0;
+        fork
+          ahb_access(1'b0, address, 32'd0, data, error, waits, 3'd2, 1'b1);
+          begin
+            #(delay);
+            cut = ahb_busy;
+            fabric_reset_assert();
+            fabric_reset_release();
+          end
+        join
+        if (!cut && (error || data !== word)) begin
+          fail($sformatf("TRAJ read of %03h ended before the fabric reset with %s %08h, expected %08h", address,
+                         error ? "ERROR" : "OKAY", data, word));
+        end
+        cut_reads += cut;
+
+        // Back-to-back XFER reads until bit 1 is set, then STATUS at once
+        polls = 0;
+        do begin
+          ahb_access(1'b0, REG_XFER, 32'd0, xfer, error, waits, 3'd2, 1'b1);
+          polls++;
+        end while (!xfer[1] && polls < 16);
+        ahb_access(1'b0, REG_STATUS, 32'd0, status, error, waits, 3'd2, 1'b1);
+        if (error || status !== models[0].status_word(1'b1)) begin
+          failed++;
+          fail($sformatf("STATUS read at once after XFER bit 1 rose, after a fabric reset %0d ns into a TRAJ read: %s %08h, expected %08h (the TRAJ word is %08h)",
+                         delay, error ? "ERROR" : "OKAY", status, models[0].status_word(1'b1), word));
+        end
+        settle_config(4);
+      end
+      $display("[%0t] fabric reset %0d to %0d ns into a TRAJ read: %0d reads cut, %0d STATUS reads wrong", $realtime,
+               first_delay, last_delay, cut_reads, failed);
+      if (cut_reads == 0) begin
+        fail("no fabric reset of the sweep met the TRAJ read in its wait states");
+      end
+    endtask
+
     function new(virtual wtrs_tb_if bus, real period);
       vif = bus;
       core_period = period;
@@ -3234,6 +3371,7 @@ package wtrs_bench_pkg;
         "rounding": run_rounding();
         "correlation": run_correlation();
         "flag_line": run_flag_line();
+        "crossings": run_crossings();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
