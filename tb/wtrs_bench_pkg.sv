@@ -18,16 +18,20 @@ package wtrs_bench_pkg;
   localparam int READ_RESET_SWEEP = 220;
   localparam int SHORT_SWATHS = 40;
   localparam int SWATH_TRANSFER_LIMIT = 3000;
-  localparam int SWATH_TRANSFER_STARTS = 6;
+
+  // Swath starts that may still be taken after a write: those in the three-group input
+  // buffer and one offered as the core captures the transfer
+  localparam int SWATH_TRANSFER_STARTS = 3;
+
   localparam int READ_START_LEFT = 40;
   localparam int WRITE_RESET_TO = 200;
   localparam int READ_RESET_TO = 240;
   localparam int READ_RESET_STEP = 2;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
-  // The in-scan resampler runs at most this many groups ahead of the output port, so a line
-  // sets WINDOW no earlier than the port takes the group that many groups before its last one
-  localparam int FLAG_LEAD = 24;
+  // A flagged line sets WINDOW as its last group leaves the in-scan resampler, at most this
+  // many groups before the port takes that group
+  localparam int FLAG_LEAD = 2;
 
   // Bank selects, counted by the bank watch of the white-box bench
   longint line_bank_selects = 0;
@@ -2365,7 +2369,7 @@ package wtrs_bench_pkg;
       settle_config();
       reported_early = 0;
       reported_late = 0;
-      for (int left = READ_START_LEFT; left >= 0; left -= 4) begin
+      for (int left = READ_START_LEFT; left > 0; left -= 4) begin
         logic [31:0] earlier;
         logic [31:0] later;
         longint start;
