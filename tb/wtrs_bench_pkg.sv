@@ -2376,7 +2376,7 @@ package wtrs_bench_pkg;
         int first;
         string what;
 
-        // Clear WINDOW by START, as before the change, and by a FLAG_LINE read
+        // Start each swath with WINDOW clear, whether START or a FLAG_LINE read clears it
         clear_flags();
         read_flag_line("FLAG_LINE ahead of a flagged swath", 32'd0, unused);
         p = plan(3, MAX_GROUPS);
