@@ -7,7 +7,7 @@ pins on TopMetal1. This page tells you how to place the block in the chip,
 what the chip must provide around it and how the hand-off views are built
 and used. The ports and registers are specified in *WAINSCOT-TRS interface*,
 and the floorplan in *WAINSCOT-TRS floorplan*. Figures are those of the
-routed layout of run 11 (the layout of commit ``ded6e53``, release 1.0).
+routed layout of run 41 (the layout of commit ``c2959a4``, release 1.5).
 
 Pins
 ----
@@ -241,7 +241,7 @@ each way:
    ``pix_out_*``, ``pix_in_ready``     core_clk                     3.6 ns
    ``ifm_*``, ``cor_*``                core_clk      4.4 ns         4.4 ns
    ``ahb_*``                           fabric_clk    9.0 ns         9.0 ns
-   ``scan_*``, ``test_mode``,          core_clk      3.2 ns         3.2 ns
+   ``scan_*``, ``test_mode``,          core_clk      0.4 period     0.4 period
    ``core_rst_n``
    ``fabric_rst_n``                    fabric_clk    8.0 ns
    every port, shift mode              both, 40 ns   16.0 ns        16.0 ns
@@ -382,13 +382,13 @@ was signed off. You must:
   reference register, given below, and apply the exceptions of the next
   table.
 
-.. table:: Reference arrivals behind the clock pins (flat timing, run 11 layout, commit ``ded6e53``)
+.. table:: Reference arrivals behind the clock pins (flat timing, run 41)
 
    ==============  ===========================  ===========================
    clock           slow corner, late / early    fast corner, late / early
    ==============  ===========================  ===========================
-   ``core_clk``    2.684 / 2.343 ns             1.175 / 1.013 ns
-   ``fabric_clk``  2.897 / 2.565 ns             1.225 / 1.078 ns
+   ``core_clk``    2.884 / 2.550 ns             1.227 / 1.077 ns
+   ``fabric_clk``  2.933 / 2.592 ns             1.244 / 1.090 ns
    ==============  ===========================  ===========================
 
 A maximum input delay is the budget plus the late arrival and a minimum one
@@ -406,14 +406,14 @@ the block need nothing from the chip. Those that reach a port are these:
    ===================================  =====================================  ==========================================
    exception in the block               what the views give                    what the chip must apply
    ===================================  =====================================  ==========================================
-   ``core_rst_n`` bounded to 8.0 ns     a recovery check to ``core_clk``,      ``set_max_delay`` of 8.0 ns less the late
-   ignoring clock latency, no hold      no hold arc                            reference arrival, ``-ignore_clock_latency
-                                                                               -from core_rst_n``, and
-                                                                               ``set_false_path -hold`` from it
-   ``fabric_clk`` to ``scan_out[*]``    ``scan_out[7]`` from ``fabric_clk``    ``set_max_delay 8.0 -ignore_clock_latency
-   bounded to 8.0 ns, no hold           against a ``core_clk`` budget          -from [get_clocks fabric_clk] -to
-                                                                               scan_out[*]`` and ``set_false_path -hold``
-                                                                               with the same ends
+   ``core_rst_n`` bounded to the core   a recovery check to ``core_clk``,      ``set_max_delay`` of the core period less
+   period, ignoring clock latency, no   no hold arc                            the late reference arrival,
+   hold                                                                        ``-ignore_clock_latency -from core_rst_n``,
+                                                                               and ``set_false_path -hold`` from it
+   ``fabric_clk`` to ``scan_out[*]``    ``scan_out[7]`` from ``fabric_clk``    ``set_max_delay`` of the core period,
+   bounded to the core period, no hold  against a ``core_clk`` budget          ``-ignore_clock_latency -from [get_clocks
+                                                                               fabric_clk] -to scan_out[*]``, and
+                                                                               ``set_false_path -hold`` with the same ends
    ``scan_in[*]`` to ``fabric_clk``     no path (no chain starts in the        ``set_max_delay 20.0 -ignore_clock_latency``
    bounded to 20.0 ns, no hold          fabric domain)                         and ``set_false_path -hold`` with the same
                                                                                ends, should a chain start there
@@ -444,71 +444,49 @@ the block's flat timing of the same layout:
   one side alone, or when the view reads it more than 0.025 ns looser or
   more than 0.050 ns tighter than the flat timing.
 
-The limits come from the layout of run 11 (commit ``ded6e53``), in which the
-port buffers of some AHB address and write data bits sit far from the west
-edge. Their port wires carry 0.10 to 0.15 pF, against 0.02 to
-0.03 pF for most ports. The views hold each port's whole wire as pin
-capacitance and its delay as part of every arc, timed from an ideal ramp at
-the pin, whereas the flat timing puts the driving cell on the wire itself.
-For ``ahb_haddr[5]`` at the slow corner the driver then takes 0.163 ns into
-the view's pin and the arc adds 0.038 ns of wire, against 0.181 ns for the
-driver on the wire in the flat timing. The port buffer therefore sees the
-data about 0.02 ns later through the views, so setup reads tighter and hold
-looser. A Liberty view cannot hold the wire's resistance, so this is a limit
-of the black box and not a fault of the views.
+Some port buffers of the AHB address and write data bits sit far from the
+west edge, and their port wires carry several times the 0.02 to 0.03 pF of
+most ports. The views hold each port's whole wire as pin capacitance and
+its delay as part of every arc, timed from an ideal ramp at the pin, whereas
+the flat timing puts the driving cell on the wire itself. The port buffer
+therefore sees the data about 0.02 ns later through the views, so setup reads
+tighter and hold looser. A Liberty view cannot hold the wire's resistance, so
+this is a limit of the black box and not a fault of the views.
 
-.. table:: Ports beyond the former limits of 0.010 / 0.040 ns, run 11
+A looser view is the hazard, because it hides a miss at the top. The looser
+limit of 0.025 ns is half the hold uncertainty of 0.05 ns, and a chip that
+keeps 0.025 ns of hold in hand at the AHB address and write data inputs
+covers it. The tighter side allows the views to take the worst register
+behind a port at each slew, which is safe. ``pix_in_valid`` reads hold
+tighter because the views' timer takes a shorter minimum delay for the
+``sg13g2_a22oi_1`` stage on its shortest path than OpenROAD does with the same
+slew and load, so its limit is 0.050 ns. ``core_rst_n`` and ``scan_out[*]``
+are bounded without the clock tree, so the views may read them tighter by any
+amount, but never looser.
 
-   ===================  ============  =========================  =========================
-   port                 wire, pF      slow, setup / hold (ns)    fast, setup / hold (ns)
-   ===================  ============  =========================  =========================
-   ``ahb_haddr[5]``     0.127         -0.021 / +0.018            -0.020 / +0.015
-   ``ahb_hwdata[12]``   0.149         -0.019 / +0.017            -0.015 / +0.014
-   ``ahb_haddr[9]``     0.132         -0.017 / +0.012            within the limits
-   ``ahb_haddr[10]``    0.132         -0.015 / +0.012            within the limits
-   ``ahb_haddr[7]``     0.116         -0.016 / +0.011            within the limits
-   ``ahb_haddr[8]``     0.119         -0.014 / +0.010            within the limits
-   ``ahb_haddr[11]``    0.096         -0.014 / +0.010            within the limits
-   ``pix_in_valid``     0.032         -0.001 / -0.040            within the limits
-   ===================  ============  =========================  =========================
-
-The figures are view slack less flat slack, the same in both modes. A looser
-view is the hazard, because it hides a miss at the top. On the layout of
-release 1.3 (run 17) the wire to ``ahb_haddr[4]`` carries 0.188 pF and its
-hold reads 0.0205 ns looser at the slow corner, so the looser limit is
-0.025 ns (0.020 ns until release 1.2). That is still half the hold
-uncertainty of 0.05 ns, and a chip that keeps 0.025 ns of hold in hand at
-the AHB address and write data inputs covers it. The tighter side
-allows the views to take the worst register behind a port at each slew,
-which is safe. ``pix_in_valid`` reads 0.040 ns tighter in hold because the
-views' timer takes 0.110 ns for the ``sg13g2_a22oi_1`` stage on its shortest
-path where OpenROAD takes 0.143 ns with the same slew and load, so its limit
-is 0.050 ns. ``core_rst_n`` and ``scan_out[*]`` are bounded without the
-clock tree, so the views may read them tighter by any amount, but never
-looser.
-
-On the layout of run 17 all 318 ports other than the clocks pass in all
-four cases. The loosest reading is ``ahb_haddr[4]`` in hold, 0.020 ns at the
-slow corner, and the tightest is ``pix_in_valid`` in hold, 0.036 ns at the
-slow corner. On run 11 they were ``ahb_haddr[5]`` at 0.018 ns and
-``pix_in_valid`` at 0.040 ns.
+On run 41 the check fails on two of the 318 ports other than the clocks.
+``pix_in_valid`` reads hold 0.055 ns tighter at the slow corner (0.029 ns at
+the fast one), and ``scan_in[7]`` reads setup 0.063 ns tighter and hold
+0.056 ns looser at the slow corner (0.043 and 0.030 ns at the fast one), in
+both modes. Every other port lies within the limits, the loosest being
+``ahb_haddr[3]`` and ``ahb_haddr[5]`` in hold, 0.019 ns at the slow corner.
+At ``scan_in[7]`` you must keep 0.06 ns of hold in hand beyond the views, and
+at ``pix_in_valid`` you may time hold from the views as they are, since they
+read it tighter. The failure stays open in the project's list of open items.
 
 The annotation check accepts as unannotated drivers only outputs that
-drive nothing: the open spare outputs (1,120 on the layout of release 1.3,
-1,115 on that of release 1.4) and, on release 1.4, ``_081575_/Y``, the AOI
-whose load ECO 2 moved to the spares' copy; on a layout built from the RTL,
-only the open spare outputs. ``make view-annotation-negative`` times the
+drive nothing, which on run 41 are the 1,120 open spare outputs. ``make view-annotation-negative`` times the
 netlist view on a copy of the SPEF view that leaves out the net
 ``u_estimator.u_divider.quotient_q[13]``, and requires the annotation check
-to fail on it after the whole view has passed. On the layout of release 1.3
-the check lists 1,121 unannotated drivers, the 1,120 open spare outputs and
+to fail on it after the whole view has passed. On run 41 the check lists
+1,121 unannotated drivers, the 1,120 open spare outputs and
 ``u_estimator.u_divider.quotient_q\[13\]$_DFF_P_/Q``, and stops with "the
 SPEF view leaves drivers unannotated".
 
 ``make view-check-timing-negative`` relabels the fast functional view as the
-slow one and requires the check to fail on it. On the layout of run 11 it
-fails on 308 of 318 ports, which it reads up to 2.5 ns looser in setup and
-1.4 ns looser in hold. It also requires the check to fail on a file of port
+slow one and requires the check to fail on it. On run 41 it fails on 308
+of 318 ports, which it reads up to 0.89 ns looser in setup and 1.43 ns
+looser in hold at the slow corner. It also requires the check to fail on a file of port
 slacks with a line that it cannot read (``tests/cases/views/``).
 
 Engineering change orders
@@ -540,7 +518,7 @@ releases are listed in *WAINSCOT-TRS release history*.
 Spare cells
 ~~~~~~~~~~~
 
-Since release 1.3 the layout carries 80 groups of spare cells for a
+The layout carries 80 groups of spare cells for a
 metal-only ECO, each of twelve gates and two flip-flops with four tie cells
 (the mix and the spacing are derived in *WAINSCOT-TRS floorplan*, Spare
 cells). Their names tell the group and the function, as in
