@@ -446,3 +446,36 @@ from ``make power``).
      - 0
      - 2,898,211
      - *Release 1.5: the 7.5 ns layout*, *Release 1.5: sign-off of run 38*
+   * - 39
+     - repaired register block, before its unit gates' new terms
+     - working tree
+     - GDS
+     - +0.004
+     - 0.00
+     - +0.008
+     - 1
+     - 0
+     - --
+     - *Release 1.5: the register block repair*
+   * - 40
+     - repaired register block
+     - 058229a
+     - GDS, sign-off slack (133 MHz) failed
+     - +0.025
+     - 0.00
+     - +0.034
+     - 1
+     - 0
+     - 2,895,377
+     - *Release 1.5: the register block repair*
+   * - 41
+     - timing ECO aims 0.15 ns beyond the target
+     - c2959a4
+     - GDS, whole sign-off runs of both grades, own checks
+     - +0.026
+     - 0.00
+     - +0.034
+     - 1
+     - 0
+     - 2,895,360
+     - *Release 1.5: the register block repair*
