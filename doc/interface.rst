@@ -14,7 +14,7 @@ Ports
    ==================================  ====  ======  ======  ===============================
    port                                dir   edge    clock   meaning
    ==================================  ====  ======  ======  ===============================
-   ``core_clk``                        in    west            125 MHz core clock
+   ``core_clk``                        in    west            core clock, 133 or 125 MHz
    ``fabric_clk``                      in    west            50 MHz AHB clock, asynchronous
    ``core_rst_n``                      in    west            core reset, active low
    ``fabric_rst_n``                    in    west    fabric  AHB reset, active low,

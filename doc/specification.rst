@@ -6,8 +6,8 @@ the stage trajectory with a four-state Kalman filter, and resamples every line
 onto the ideal grid, first across the line and then across lines. It sits
 between flat-field correction and defect detection and reaches both through the
 image crossbar south of it. It is hardened flat on IHP SG13G2 as the level
-``wainscot_trs`` at 125 MHz, with eight line-buffer banks and two
-trajectory-store banks.
+``wainscot_trs`` in two speed grades on one layout, 133 MHz and 125 MHz,
+with eight line-buffer banks and two trajectory-store banks.
 
 This document is the specification from which the RTL, the reference model and
 the testbench are written. What is seen at the ports and registers is given in
@@ -376,12 +376,15 @@ sets and clears them).
 Clocks and timing budgets
 -------------------------
 
-``core_clk`` (125 MHz, 8.0 ns) clocks everything except the AHB registers,
+``core_clk`` (7.5 ns in the 133 MHz grade, 8.0 ns in the 125 MHz grade)
+clocks everything except the AHB registers,
 which run on ``fabric_clk`` (50 MHz, 20.0 ns), asynchronous to it.
 ``fabric_clk`` may stop between AHB transfers, and the pixel path and the
 estimator run on. In the shift mode both clock ports carry the 25 MHz scan
 clock. Every budget below is at the slow corner (1.08 V, 125 C) with 5%
-derates each way and the setup uncertainty subtracted.
+derates each way and the setup uncertainty subtracted. The table gives the
+125 MHz grade. In the 133 MHz grade the port budgets in nanoseconds are the
+same, so every core budget inside the block is 0.5 ns shorter.
 
 .. table:: Timing budgets
 
