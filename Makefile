@@ -6,6 +6,8 @@ SHELL := /bin/bash
 CONFIG := signoff/wainscot_trs.toml
 CONFIG_133 := signoff/wainscot_trs_133.toml
 SIGNOFF_OUT := build/signoff
+# Flags of both whole runs of make signoff; a release gives --release --record
+SIGNOFF_FLAGS ?=
 
 # Core clock period of the layout, in ns. Synthesis, the flow and the views
 # read it through constraints/func.sdc, and each sign-off configuration gives
@@ -210,8 +212,8 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.odb
 	@echo "signoff: own checks in $(SIGNOFF_OUT)/own.log"
 	-@{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/own.status; } & \
-	  signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status; wait
-	-signoff run $(CONFIG_133) --out $(SIGNOFF_OUT)/full_133; echo $$? > $(SIGNOFF_OUT)/full_133.status
+	  signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_OUT)/full.status; wait
+	-signoff run $(CONFIG_133) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_133; echo $$? > $(SIGNOFF_OUT)/full_133.status
 	@grep -E '^[a-z0-9-]+: (FAILED|PASS)|^own-checks: ' $(SIGNOFF_OUT)/own.log
 	@for run in full own full_133; do echo "signoff: $$run exit $$(cat $(SIGNOFF_OUT)/$$run.status)"; done
 	@for run in full own full_133; do test "$$(cat $(SIGNOFF_OUT)/$$run.status)" = 0 || exit 1; done
