@@ -267,8 +267,8 @@ After power-up you start the block as follows:
 1. Release ``fabric_rst_n`` and ``core_rst_n``. The fabric domain sends its
    reset configuration to the core once it sees the core out of reset.
 2. Wait until ``XFER`` bit 1 reads 1, which shows that the fabric domain has
-   seen the core out of reset. This takes the core's two synchronizer cycles
-   and up to three fabric cycles. Core reads and ``START`` are answered with
+   seen the core out of reset. This takes five core cycles and up to three
+   fabric cycles. Core reads and ``START`` are answered with
    ERROR before that.
 3. Write the noise terms, initial values and ``CTRL``. Each write starts a
    configuration transfer, and ``XFER`` bit 0 stays high until it is

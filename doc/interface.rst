@@ -236,8 +236,8 @@ in the cycle after its address phase.
 An ERROR takes two cycles, as AHB-Lite requires: ``HREADYOUT`` low with
 ``HRESP`` high, then both high. ``XFER`` bit 1 tells you when the fabric domain
 sees the core out of reset: from then on core reads and ``START`` are served.
-After ``core_rst_n`` rises this takes the core's two synchronizer cycles plus
-up to three fabric cycles. The core shows itself out of reset only once it has
+After ``core_rst_n`` rises this takes five core cycles, while no request from
+the fabric domain stands, plus up to three fabric cycles. The core shows itself out of reset only once it has
 seen both requests from the fabric domain low, so a read that waits across a
 core reset ends in ERROR and never with 0 from the reset.
 

@@ -351,8 +351,10 @@ Resets
 ``core_rst_n`` is asserted asynchronously and released through a synchronizer
 in the core domain. The synchronized reset is released at the second rising
 edge of ``core_clk`` after the port's release, and the core's registers first
-load at the third. A release that is asserted again before that third edge
-leaves the core in reset, and ``XFER`` bit 1 stays clear.
+load at the third. The core shows itself out of reset to the fabric domain
+at the fifth edge at the earliest, once it has seen both requests from the
+fabric domain low for two edges. A release that is asserted again before that
+fifth edge therefore leaves ``XFER`` bit 1 clear.
 
 A core reset alone clears the pixel path, the estimator and the line count,
 and stops the core: pixel and measurement inputs show ready low, the output
