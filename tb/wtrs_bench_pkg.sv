@@ -3314,16 +3314,24 @@ package wtrs_bench_pkg;
         end
         cut_reads += cut;
 
-        // Back-to-back XFER reads until bit 1 is set, then STATUS at once
+        // Back-to-back XFER reads until bit 1 is set, then STATUS at once. Every other delay
+        // retries STATUS after each ERROR instead, which raises the core read one fabric cycle sooner.
         polls = 0;
-        do begin
-          ahb_access(1'b0, REG_XFER, 32'd0, xfer, error, waits, 3'd2, 1'b1);
-          polls++;
-        end while (!xfer[1] && polls < 16);
-        ahb_access(1'b0, REG_STATUS, 32'd0, status, error, waits, 3'd2, 1'b1);
+        if (((delay - first_delay) / step) % 2 == 0) begin
+          do begin
+            ahb_access(1'b0, REG_XFER, 32'd0, xfer, error, waits, 3'd2, 1'b1);
+            polls++;
+          end while (!xfer[1] && polls < 16);
+          ahb_access(1'b0, REG_STATUS, 32'd0, status, error, waits, 3'd2, 1'b1);
+        end else begin
+          do begin
+            ahb_access(1'b0, REG_STATUS, 32'd0, status, error, waits, 3'd2, 1'b1);
+            polls++;
+          end while (error && polls < 16);
+        end
         if (error || status !== models[0].status_word(1'b1)) begin
           failed++;
-          fail($sformatf("STATUS read at once after XFER bit 1 rose, after a fabric reset %0d ns into a TRAJ read: %s %08h, expected %08h (the TRAJ word is %08h)",
+          fail($sformatf("STATUS read as soon as the core was seen out of reset, after a fabric reset %0d ns into a TRAJ read: %s %08h, expected %08h (the TRAJ word is %08h)",
                          delay, error ? "ERROR" : "OKAY", status, models[0].status_word(1'b1), word));
         end
         settle_config(4);
