@@ -832,8 +832,9 @@ package wtrs_bench_pkg;
     endtask
 
     // Read XFER in every fabric cycle with back-to-back transfers, and report whether bit 1 was seen set
-    task automatic watch_core_seen(int cycles, output bit seen);
+    task automatic watch_core_seen(int cycles, output bit seen, output realtime first_seen);
       seen = 1'b0;
+      first_seen = 0.0;
       while (ahb_busy) begin
         @(posedge vif.fabric_clk);
       end
@@ -852,6 +853,9 @@ package wtrs_bench_pkg;
         if (!vif.ahb_hreadyout || vif.ahb_hresp) begin
           fail($sformatf("XFER read in a back-to-back run answered HREADYOUT %0b HRESP %0b", vif.ahb_hreadyout,
                          vif.ahb_hresp));
+        end
+        if (vif.ahb_hrdata[1] && !seen) begin
+          first_seen = $realtime;
         end
         seen |= vif.ahb_hrdata[1];
       end
@@ -897,6 +901,113 @@ package wtrs_bench_pkg;
       done = 1'b1;
       $display("[%0t] core reset released across two core edges, a fabric edge %0.1f ns after the second",
                $realtime, fabric_edge - second_edge);
+    endtask
+
+    // First edge of either clock after a time
+    function automatic realtime next_edge(realtime after);
+      realtime core_edge;
+      realtime fabric_edge;
+      core_edge = last_core_edge;
+      while (core_edge <= after + 0.001) begin
+        core_edge += core_period / 2.0;
+      end
+      fabric_edge = last_fabric_edge;
+      while (fabric_edge <= after + 0.001) begin
+        fabric_edge += FABRIC_PERIOD / 2.0;
+      end
+      return (core_edge < fabric_edge) ? core_edge : fabric_edge;
+    endfunction
+
+    // Release the core reset at a swept phase against the fabric clock and assert it again at the
+    // last edge of either clock before the fifth core edge, which the block takes as its port.
+    // The core must stay unseen. Then a release held long enough must be seen within five core
+    // cycles and three fabric cycles, counted to the start of the read's data phase.
+    task automatic release_before_fifth_edge();
+      int exposed;
+      int late;
+      realtime margin;
+      core_reset_assert();
+      margin = 1.0e6;
+      repeat (8) @(posedge vif.fabric_clk);
+      exposed = 0;
+      late = 0;
+      for (int step = 0; step <= 44; step++) begin
+        realtime offset;
+        realtime port_release;
+        realtime fourth;
+        realtime fifth;
+        realtime previous;
+        realtime last;
+        realtime bound;
+        realtime seen_at;
+        realtime fabric_edge;
+        bit seen;
+        offset = 0.3 + 0.5 * step;
+
+        // Short window, ending before the fifth edge
+        fork
+          watch_core_seen(16, seen, seen_at);
+          begin
+            repeat (2) @(posedge vif.fabric_clk);
+            #(offset);
+            vif.core_rst_n = 1'b1;
+            port_release = next_edge($realtime);
+            fourth = last_core_edge;
+            while (fourth <= port_release + 0.001) begin
+              fourth += core_period;
+            end
+            fourth += 3.0 * core_period;
+            fifth = fourth + core_period;
+            previous = fourth;
+            last = next_edge(fourth);
+            while (next_edge(last) < fifth - 0.001) begin
+              previous = last;
+              last = next_edge(last);
+            end
+            #((previous + last) / 2.0 - $realtime);
+            vif.core_rst_n = 1'b0;
+
+            // Count windows where a fabric edge would sample a core seen at the fourth edge
+            fabric_edge = last_fabric_edge;
+            while (fabric_edge <= fourth + 0.001) begin
+              fabric_edge += FABRIC_PERIOD;
+            end
+            exposed += fabric_edge <= last + 0.001;
+          end
+        join
+        if (seen) begin
+          fail($sformatf("XFER bit 1 read 1 at %0t after a core reset released at %0t and asserted again at %0t, before the fifth core edge at %0t",
+                         seen_at, port_release, last, fifth));
+        end
+        repeat (4) @(posedge vif.fabric_clk);
+
+        // Long release, held until seen
+        fork
+          watch_core_seen(16, seen, seen_at);
+          begin
+            repeat (2) @(posedge vif.fabric_clk);
+            #(offset);
+            vif.core_rst_n = 1'b1;
+            port_release = next_edge($realtime);
+          end
+        join
+        bound = port_release + 5.0 * core_period + 3.0 * FABRIC_PERIOD + FABRIC_PERIOD / 2.0;
+        if (!seen || seen_at > bound + 0.001) begin
+          late++;
+          fail($sformatf("XFER bit 1 %s after a core reset released at %0t, expected 1 in the data phase sampled at %0t",
+                         seen ? $sformatf("first read 1 at %0t", seen_at) : "stayed 0", port_release, bound));
+        end
+        if (seen && bound - seen_at < margin) begin
+          margin = bound - seen_at;
+        end
+        core_reset_assert();
+        repeat (4) @(posedge vif.fabric_clk);
+      end
+      $display("[%0t] core reset released at 45 phases against the fabric clock: %0d windows open to a fabric edge after the fourth core edge, %0d full releases seen late, the earliest %0.1f ns inside the bound",
+               $realtime, exposed, late, margin);
+      require_case(exposed, 1, "windows with a fabric edge between the fourth core edge and the reset");
+      core_reset_release();
+      wait_core_seen();
     endtask
 
     // Fabric reset alone: the registers return to their reset values
@@ -1490,6 +1601,7 @@ package wtrs_bench_pkg;
       bit read_error;
       bit seen;
       bit released;
+      realtime seen_at;
       longint start;
       int first;
       int cut_line;
@@ -1640,7 +1752,7 @@ package wtrs_bench_pkg;
       core_reset_assert();
       repeat (8) @(posedge vif.fabric_clk);
       fork
-        watch_core_seen(16, seen);
+        watch_core_seen(16, seen, seen_at);
         begin
           repeat (2) @(posedge vif.fabric_clk);
           short_core_release(released);
@@ -1652,12 +1764,14 @@ package wtrs_bench_pkg;
 
       // A full release is seen, so the watch above can see one
       fork
-        watch_core_seen(16, seen);
+        watch_core_seen(16, seen, seen_at);
         core_reset_release();
       join
       if (!seen) begin
         fail("XFER bit 1 stayed clear for 16 fabric cycles after the core reset ended");
       end
+
+      release_before_fifth_edge();
 
       // Core resets as the last flagged line of a swath ends
       for (int lead = -1; lead <= 1; lead++) begin
