@@ -107,6 +107,8 @@ bench-flag-line:
 # The crossing runs stand beside it. Fabric resets meet the configuration
 # transfer and the core reads at a core period of 9.0 ns, and at 32 ns, where
 # the core is slower than the fabric and an answer stays in flight longest.
+# The run at 32 ns opens with the rounding cases and is also one of
+# design.json's runs, so bench-all and sign-off run it too.
 bench-crossings:
 	@$(MAKE) --no-print-directory bench TEST=crossings SIM_PERIOD_NS=9.0
 bench-crossings-slow-core:

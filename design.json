@@ -75,7 +75,7 @@
       "+test=window",
       "+test=random +seed=1",
       "+test=ahb",
-      "+test=rounding",
+      "+test=crossings +period_ns=32.0",
       "+test=correlation"
     ]
   },

@@ -95,14 +95,10 @@ files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", 
 plusargs = ["+test=flag_line"]
 
 # Fabric resets against the crossings of the configuration transfer and the
-# core reads, with the core at 9.0 ns and at 32 ns, slower than the fabric.
-# Each run's own period comes first, so it wins over the one sign-off appends.
+# core reads, with the core at 9.0 ns. The run at 32 ns, where the core is
+# slower than the fabric, is one of the design description's twelve. The
+# run's own period comes first, so it wins over the one sign-off appends.
 [[extra_bench]]
 top = "wainscot_trs_tb"
 files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", "tb/wainscot_trs_tb.sv"]
 plusargs = ["+test=crossings +period_ns=9.0"]
-
-[[extra_bench]]
-top = "wainscot_trs_tb"
-files = ["model/wtrs_model_pkg.sv", "tb/wtrs_tb_if.sv", "tb/wtrs_bench_pkg.sv", "tb/wainscot_trs_tb.sv"]
-plusargs = ["+test=crossings +period_ns=32.0"]

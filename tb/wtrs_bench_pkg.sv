@@ -3318,7 +3318,12 @@ package wtrs_bench_pkg;
     // Fabric resets against the handshakes of the configuration transfer and of the core reads
     task automatic run_crossings();
       swath_plan_t p;
+      run_rounding();
+
+      // Power up again for the fabric resets
+      core_reset_assert();
       bring_up(base_config());
+      ready_percent = 100;
       p = plan(4, 16);
       p.cor_per_line = 0;
       void'(queue_swath(p));
