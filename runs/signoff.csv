@@ -1,20 +1,20 @@
 name,figure,value
 wainscot_trs,bench_line_cycles,320
-wainscot_trs,bench_power_end_ns,71172
-wainscot_trs,bench_power_start_ns,17412
-wainscot_trs,cell_area_um2,1.51103e+06
+wainscot_trs,bench_power_end_ns,70668
+wainscot_trs,bench_power_start_ns,16908
+wainscot_trs,cell_area_um2,1.50821e+06
 wainscot_trs,core_area_um2,4.6221e+06
 wainscot_trs,die_area_um2,4.81636e+06
-wainscot_trs,excepted_endpoints,1274
+wainscot_trs,excepted_endpoints,1206
 wainscot_trs,exceptions,16
-wainscot_trs,hold_slack_ns,0.040386
+wainscot_trs,hold_slack_ns,0.072447
 wainscot_trs,max_delays_ns,28
 wainscot_trs,period_ns,8
-wainscot_trs,power_mw,83.2274
-wainscot_trs,setup_slack_ns,0.560574
-wainscot_trs,synth_cells,73599
-wainscot_trs,timed_endpoints,51737
-wainscot_trs,wire_length_um,6.61699e+06
+wainscot_trs,power_mw,83.8101
+wainscot_trs,setup_slack_ns,0.515149
+wainscot_trs,synth_cells,73384
+wainscot_trs,timed_endpoints,51747
+wainscot_trs,wire_length_um,6.32664e+06
 wainscot_trs_eco2,bench_line_cycles,320
 wainscot_trs_eco2,bench_power_end_ns,71172
 wainscot_trs_eco2,bench_power_start_ns,17412
