@@ -164,13 +164,13 @@ named.
       * - E1
         - A swath flags output lines 2 and 10. Software reads ``FLAG_LINE`` once a swath and rescans from it, but release 1.1 gives 10, the last flagged line, and keeps it into later swaths until a core reset. No run told the first flagged line from the last.
         - serious
-        - ECO 1: ``FLAG_LINE`` loads only the line that sets ``WINDOW`` and is cleared with it. Every run that sees two or more flagged lines in a swath checks ``FLAG_LINE`` against the first while ``WINDOW`` is set, and after ``START`` checks it reads 0.
+        - ECO 1: ``FLAG_LINE`` loads only the line that sets ``WINDOW`` and is cleared with it. Every run that sees two or more flagged lines in a swath checks ``FLAG_LINE`` against the first while ``WINDOW`` is set, and after a read that returned it, a later line or 0. Since release 1.5 a ``FLAG_LINE`` read that returns ``WINDOW`` clears both, and ``START`` leaves them.
         - ``window``, ``rounding``, the negative bench of release 1.2 (tag ``v1.2``), ``runs/13_eco1.rst``
       * - E2
         - A flagged output line ends in the core cycle in which a transfer carrying ``START`` is accepted. ``WINDOW`` drops the flag there, and release 1.1 loaded ``FLAG_LINE`` with the line, so it read a line while ``WINDOW`` was clear.
         - serious
-        - ECO 1 clears ``FLAG_LINE`` in that cycle, so both read clear. The ``window`` run sweeps the ``START`` write over nine cycle offsets around the end of a flagged one-line swath. Each outcome must be both clear or both holding the line, and the outcome must turn once between two lines that ended one cycle apart, one of which met the acceptance. The ports cannot tell a flag dropped in that cycle by both registers from one kept by both.
-        - ``window``, ``runs/13_eco1.rst``
+        - ECO 1 clears ``FLAG_LINE`` in that cycle, so both read clear. The ``window`` run sweeps the ``START`` write over nine cycle offsets around the end of a flagged one-line swath. Each outcome must be both clear or both holding the line, and the outcome must turn once between two lines that ended one cycle apart, one of which met the acceptance. The ports cannot tell a flag dropped in that cycle by both registers from one kept by both. Since release 1.5 ``START`` no longer clears either, so the sweep requires every flagged line of it to be reported by a ``FLAG_LINE`` read, and a read followed by ``START`` in the next transfer must report the swath's first flagged line by that read or the next.
+        - ``window``, ``runs/13_eco1.rst``, ``runs/22_register_block_repair.rst``
       * - E3
         - A flagged output line ends while the core reset is asserted.
         - minor
