@@ -300,10 +300,11 @@ The static drop of the block was signed off with each net fed at the
 crossings of a TopMetal2 grid with a strap of each net every 200 um, VDD from
 die y = 120 um and VSS half a pitch above, which gives 280 feed points a net.
 The points are listed in ``signoff/feed_points.toml``, and
-``scripts/feed_points.py`` derives them from the routed DEF. The drop inside
-the block was 0.25% (3.0 mV) at 90.7 mW (the whole sign-off run of release
-1.0, recorded in *Release 1.0*). Of the 3% allowed on each rail, the chip's
-grid and bumps therefore have 2.75% left.
+``scripts/feed_points.py`` derives them from the routed DEF. On run 41 the
+drop inside the block is 0.22% on VDD and 0.24% on VSS (2.68 and 2.85 mV) at
+89.39 mW in the 133 MHz grade, and 0.21% and 0.22% at 83.81 mW in the
+125 MHz grade (the release runs of release 1.5). Of the 3% allowed on each
+rail, the chip's grid and bumps therefore have 2.76% left.
 A TopMetal2 grid sparser than 200 um over the block raises the block's share,
 and you must then measure it again with your own feed points.
 

@@ -478,4 +478,4 @@ from ``make power``).
      - 1
      - 0
      - 2,895,360
-     - *Release 1.5: the register block repair*
+     - *Release 1.5: the register block repair*, *Release 1.5: the release runs*

@@ -14,30 +14,30 @@ of 2776 x 1735 um, in two speed grades on one layout: 133 MHz (7.5 ns) and
 
 ## Status
 
-The main line is release 1.5: the 133 MHz grade on a layout built at
-7.5 ns, signed off at 133 and 125 MHz ([doc/releases.rst](doc/releases.rst)
-has every release, its tag, verdict and how to build it; the last tagged
-release is 1.4, tag `v1.4`). Its RTL is release 1.4's function with ECO 2
-taken in and the register block repaired: six defects of the clock-domain
-crossings, the configuration transfer and the `FLAG_LINE` clear, each with a
-testbench case that fails on the earlier RTL
+The main line is release 1.5, tag `v1.5`: the 133 MHz grade on a layout
+built at 7.5 ns, signed off at 133 and 125 MHz
+([doc/releases.rst](doc/releases.rst) has every release, its tag, verdict
+and how to build it). Its RTL is release 1.4's function with ECO 2 taken in
+and the register block repaired: six defects of the clock-domain crossings,
+the configuration transfer and the `FLAG_LINE` clear, each with a test that
+fails on the earlier RTL
 ([runs/22_register_block_repair.rst](runs/22_register_block_repair.rst)).
 The layout is run 41, built from commit c2959a4 (`final.def` MD5
-afd90946a34e0a21ce3b598058522a8b, which a clean clone rebuilt byte for
-byte). Release 1.5 is not yet signed off: the release procedure (`make
-signoff SIGNOFF_FLAGS="--release --record"` from a clean checkout) has not
-been run on run 41, and the mutation check of the design's own twelve runs
-catches 24 of its 30 mutants where 26 are needed (see *Open*).
-
-The figures below are run 41's: the flow's, the project's own checks and
-sign-off's timing checks of both configurations
-([runs/reports/signoff_partial_run40_41.txt](runs/reports/signoff_partial_run40_41.txt)).
+afd90946a34e0a21ce3b598058522a8b, rebuilt byte for byte by clean clones).
+The release runs of both grades gave SIGNOFF PASS with 30 checks each, on
+commits d973a72 (125 MHz) and e0dd12c (133 MHz), after each configuration's
+figures were recorded in `runs/signoff.csv` by a run of its own; the
+project's own checks passed 14 of 15
+([runs/23_release_1_5.rst](runs/23_release_1_5.rst)). The figures below
+come from those runs and from `make power` on run 41.
 
 | target | specification | 133 MHz grade (7.5 ns) | 125 MHz grade (8.0 ns) |
 | --- | --- | --- | --- |
 | setup, slow corner, 5% OCV, 0.24 ns uncertainty | met | +0.015 ns (sign-off) | +0.515 ns (sign-off) |
 | hold, both corners | met | +0.072 ns (sign-off) | +0.072 ns (sign-off) |
 | line-buffer capture | met at 7.5 ns | banks clocked -0.26 to -0.34 ns ahead (built tree), -0.29 to -0.39 ns routed | same layout |
+| `power_mw` of the sign-off run | at most 90.8 mW / 85.1 mW (goals) | 89.39 mW | 83.81 mW |
+| static drop in the block, VDD / VSS | within the 3% of each rail | 0.22% / 0.24% | 0.21% / 0.22% |
 | full-load standard cells, typical / slow | 53.0 / 43.0 mW; 49.7 / 40.3 mW | 51.61 / 41.84 mW | 48.39 / 39.23 mW |
 | full-load total with banks, typical | | 89.84 mW | 84.23 mW |
 | idle, half width of full load (cells) | at most 15%, 65% | 2.6%, 60.5% | 2.6%, 60.5% |
@@ -47,9 +47,10 @@ sign-off's timing checks of both configurations
 | utilization | 62% | 62.6% routed | same layout |
 | global-route overflow | none | 1 track (listed) | same layout |
 | clock skew, flip-flops | at most 0.3 ns | 0.272 ns built tree, 0.363 ns routed (listed) | same layout |
-| router DRC, antennas | none | 0, 0 | same layout |
+| router DRC, antennas; DRC and LVS decks | none | 0, 0; pass | same layout |
+| mutants caught by the design's twelve runs | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | same bench |
 | scan | eight balanced chains | 8 chains of 1,432 or 1,433, each shifts its length | same layout |
-| cells | about 105,000 instances | 73,257 synthesized, 92,909 placed (fill left out) | same |
+| cells | about 105,000 instances | 73,384 synthesized, 92,909 placed (fill left out) | same |
 
 ## Closed and open
 
@@ -63,8 +64,10 @@ sign-off's timing checks of both configurations
   read-address defect, which a simulation without delays cannot show); the
   documents state the block as it is now, without release history; the
   integration notes give run 41's figures; power of each grade at its own
-  period, with both grades' standard-cell targets met; CI on a clean clone of
-  commit 6ec5adc passed 40 of 41 steps (the mutation check failed, below).
+  period, with both grades' standard-cell targets met; the release runs of
+  both grades (SIGNOFF PASS); tests that catch a fabric side ignoring the
+  core's read busy level (crossings run at 32 ns, one of the twelve) and a
+  core reset released one edge early (core-reset run).
 * Open, each in [signoff/pending](signoff/pending) with its cause and
   attempts where it is a target of the specification:
   * the flip-flops' clock skew on the routed layout, 0.363 ns (built tree
@@ -77,13 +80,13 @@ sign-off's timing checks of both configurations
   * the hand-off views: `pix_in_valid` reads hold 0.055 ns tighter and
     `scan_in[7]` setup 0.063 ns tighter and hold 0.056 ns looser in the
     timing views than flat, so `make views` fails.
-* Open in sign-off: the mutation check. The repaired RTL's draw holds two
-  mutants that the twelve runs at 8.0 ns do not reach, a fabric side that
-  ignores the core's read busy level (caught only with the core slower than
-  the fabric, in the crossings run at 32 ns) and a core reset released one
-  edge early; with the four survivors of earlier releases (15, 23, 27, 28,
-  which the project's own list expects to be equivalent) that leaves 24 of
-  30 caught.
+* Survivors of the twelve runs: mutants 15, 23, 27 and 28 over all modules
+  and 111 in control logic, as in release 1.4.
+* Weaknesses of the testbench: the `ahb` run still bounds `XFER` bit 1
+  after a core reset by two core and four fabric cycles, looser than the
+  interface's five core and three fabric cycles, which the `core_reset` run
+  checks; the fabric-reset case that returns a cut record read's word shows
+  only with the core slower than the fabric (the crossings run at 32 ns).
 * The metal-only trial ECO (`tests/cases/eco_metal_trial`) names run 38's
   cells, so it is out of CI and runs at commit bd02b1b.
 * `make gate-proof-contexts` still gives no answer and is not an own check.
